@@ -1,0 +1,126 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and ordering rules
+.. ===========================================================================
+
+=========================
+Glenboro-LDM interface
+=========================
+
+1 Ports
+=======
+
+All streaming ports use valid and ready. A beat transfers on a rising edge of
+``core_clk`` where both are high. A source holds valid and data until the
+beat transfers. Ready may change in any cycle, and no ready depends on the
+valid of the same port.
+
+Table 1 lists the ports.
+
+==================  =====  ======  ===========  =================================================
+Port                Dir    Width   Clock        Function
+==================  =====  ======  ===========  =================================================
+``core_clk``        in     1       (clock)      core clock, 889 ps
+``apb_clk``         in     1       (clock)      register clock, 5 ns
+``core_rst_n``      in     1       async        core reset, low active
+``apb_rst_n``       in     1       async        register reset, low active
+``eq_valid``        in     1       core_clk     equalizer beat valid
+``eq_ready``        out    1       core_clk     equalizer beat accepted
+``eq_first``        in     1       core_clk     first beat of a slot
+``eq_data``         in     160     core_clk     four layer lanes (specification, section 3.1)
+``desc_valid``      in     1       core_clk     descriptor valid
+``desc_ready``      out    1       core_clk     descriptor accepted
+``desc_data``       in     64      core_clk     descriptor (specification, section 3.2)
+``llr_valid``       out    1       core_clk     LLR beat valid
+``llr_ready``       in     1       core_clk     HARQ combiner accepts the beat
+``llr_data``        out    128     core_clk     16 LLRs, lane l in bits 8l+7 to 8l
+``llr_addr``        out    18      core_clk     codeword index of lane 0
+``llr_layer``       out    2       core_clk     layer of the beat
+``llr_mask``        out    16      core_clk     lanes to write
+``llr_last``        out    1       core_clk     last beat of the layer's codeword
+``apb_psel``        in     1       apb_clk      APB select
+``apb_penable``     in     1       apb_clk      APB enable
+``apb_pwrite``      in     1       apb_clk      APB write
+``apb_paddr``       in     12      apb_clk      byte address, bits 1:0 ignored
+``apb_pwdata``      in     32      apb_clk      write data
+``apb_prdata``      out    32      apb_clk      read data
+``apb_pready``      out    1       apb_clk      transfer done
+``apb_pslverr``     out    1       apb_clk      transfer failed
+``test_mode``       in     1       static       test mode: reset bypass, gates open
+``scan_en``         in     1       both         scan shift enable
+``scan_in``         in     17      both         chain inputs, 16 to 0 on core_clk, 16 on apb_clk
+``scan_out``        out    17      both         chain outputs, low until scan is inserted
+==================  =====  ======  ===========  =================================================
+
+``eq_ready`` is low while the core is in reset, while stage 1 of any layer
+reads the symbol buffers, and while the half for the next symbol is busy. It
+is high while the writer discards beats. ``desc_ready`` is low while the core
+is in reset, while the block is disabled and while the queue holds eight
+entries. ``llr_valid`` is low while the core is in reset.
+
+2 Registers
+===========
+
+Every register is 32 bits wide at a word address. An APB access takes two
+``apb_clk`` cycles (setup and access), with ``apb_pready`` high in the access
+cycle, except that an access to a core register waits for its snapshot (at
+most 16 ``apb_clk`` cycles). Reads of unused bits return 0. An access to an
+unmapped address completes with ``apb_pslverr`` and has no effect.
+
+Table 2 lists the registers.
+
+=======  ============  ====  ======  ==========================================================
+Offset   Name          Type  Reset   Fields
+=======  ============  ====  ======  ==========================================================
+0x000    ID            RO    -       0x4C444D01
+0x004    CAP           RO    -       [2:0] P = 2, [6:4] layers - 1 = 3, [11:8] queue entries / 2
+                                     = 4, [26:16] largest N = 1,920
+0x008    CTRL          RW    0       [0] enable
+0x00C    STATUS        RO    -       [0] core_reset, [1] busy, [2] slot_active, [3] image_taken
+0x010    ERRORS        W1C   0       [0] desc_reject, [1] ecc_corr, [2] ecc_uncorr,
+                                     [3] discard, [4] framing
+0x014    ERR_MASK      RW    0       [4:0] a set bit stops the flag of that error from being set
+0x018    ECC_INJECT    RW    0       [5:0] bit a, [13:8] bit b, [16] flip a, [17] flip b
+0x020    CNT_CORR      RO    -       [15:0] corrected symbol-buffer words, saturating
+0x024    CNT_UNCORR    RO    -       [15:0] uncorrectable symbol-buffer words, saturating
+0x028    CNT_DISCARD   RO    -       [23:0] discarded ``eq_`` beats, saturating
+0x02C    CNT_REJECT    RO    -       [15:0] rejected descriptor sets, saturating
+0x030    CNT_SLOTS     RO    -       [15:0] slots completed, wrapping
+=======  ============  ====  ======  ==========================================================
+
+``STATUS`` bits 3 to 1, ``ERRORS`` and the counters are core registers. The
+error flags are set on ``core_clk`` and cross with the counters. A write of 1
+to an ``ERRORS`` bit clears it when the write's clear request reaches the
+core. The counters are cleared by a core reset only.
+
+``ECC_INJECT`` is part of the configuration image. While a flip bit is set,
+every symbol-buffer write inverts that bit (0 to 38) of the stored word, so
+one flip gives corrected reads and two give uncorrectable ones.
+
+3 Ordering rules
+================
+
+Table 3 gives the outcome wherever requests meet on one address or resource.
+
+===================================  ===========================================================
+Case                                 Outcome
+===================================  ===========================================================
+Symbol-buffer bank, write and read   Stage-1 reads win. ``eq_ready`` is low during stage 1, so no
+                                     beat is lost or written late.
+Work buffer, stage and drain         A buffer is read by one stage or the drain and written by
+                                     one stage at a time. Stage 2 of a layer waits for the drain.
+Work buffer, stage and next stage    The next stage starts after the last word of the previous
+                                     stage is written, because its shift needs the stage maximum.
+Descriptor queue, full               ``desc_ready`` is low. No descriptor is dropped.
+Descriptor and ``eq_first`` together The descriptor set is complete only after its last beat.
+                                     A slot whose ``eq_first`` comes earlier is discarded and the
+                                     set that completes next is dropped (specification, 2.2).
+APB write and image request          The image is captured whole in one ``apb_clk`` cycle. A
+                                     write in the same cycle is in the next image.
+APB access during a core reset       ID, CAP, CTRL, ERR_MASK and ECC_INJECT complete normally.
+                                     Core registers complete with ``apb_pslverr`` and read 0.
+Core access during an APB reset      The core keeps its image and its counters.
+LLR back-pressure                    A beat is held until ``llr_ready``. The drain and the
+                                     engine stall behind it. No data is lost.
+Core reset during an LLR beat        ``llr_valid`` falls in the reset cycle. The beat is lost
+                                     with the rest of the slot.
+===================================  ===========================================================

@@ -1,0 +1,124 @@
+.. ===========================================================================
+.. microarchitecture.rst : unit interfaces and pipelines
+.. ===========================================================================
+
+================================
+Glenboro-LDM microarchitecture
+================================
+
+The units and their wiring are those of ``rtl/ldm.sv``. This document gives
+the meaning and timing of every signal between units. All signals are on
+``core_clk`` behind the unit's clock gate unless stated. A pulse is high for
+one cycle. Every reset is the synchronous, active-high ``rst`` from
+``ldm_reset_sync``.
+
+1 Clocking and reset
+====================
+
+``ldm_reset_sync`` clears two flip-flops asynchronously on ``rst_n_async``
+low, releases them through the clock, and passes the result through two
+further plain flip-flops. Its output ``rst`` is therefore asserted and
+released on clock edges. With ``test_mode`` high the output is the inverted
+input, so that the tester controls reset directly.
+
+``ldm_clock_gate`` instantiates ``ICGx1_ASAP7_75t_R`` with ``ENA = enable``
+and ``SE = test_mode``. The enable of each gate is computed in the same cycle
+as the edge it lets through. A unit raises ``busy`` in every cycle in which it
+holds state that still has to move, so that it gets the next edge.
+
+``ldm_sync`` is a two-flip-flop synchronizer for one bit, with synchronous
+reset.
+
+2 Sequencer and input writer
+============================
+
+Table 1 lists the signals between the sequencer and the writer.
+
+=================  ======  ==================================================================
+Signal             From    Meaning
+=================  ======  ==================================================================
+``set_valid``      seq     The oldest complete descriptor set not yet used by the writer is
+                           available. Level.
+``set_reject``     seq     That set was rejected. Valid with ``set_valid``.
+``set_info``       seq     Active layers, start PRB, N, ``n_sym``, ``n_sym_slot`` and ``len``
+                           of that set. Valid with ``set_valid``.
+``set_take``       writer  Pulse: the writer accepted ``eq_first`` and uses (or discards,
+                           if rejected) the set. The sequencer moves its writer pointer.
+``set_orphan``     writer  Pulse: ``eq_first`` was accepted with ``set_valid`` low. The
+                           sequencer owes one set and drops the next set to complete.
+``half_next``      seq     Half for the next symbol the writer starts.
+``half_free``      seq     Bit h: half h may be written.
+``sym_start``      writer  Pulse with the first stored beat of a symbol. The sequencer marks
+                           ``half_next`` busy and toggles it.
+``sym_done``       writer  Pulse after the last beat of a symbol has been written. Valid
+                           with ``sym_err_sum`` and ``sym_in_max`` per layer.
+``slot_done``      writer  Pulse with ``sym_done`` of the slot's last symbol.
+``cfg_request``    writer  Level to the register file: the writer waits for a slot and may
+                           take a new image.
+``cfg_taken``      regs    Pulse on ``core_clk``: ``cfg`` now holds a new image.
+=================  ======  ==================================================================
+
+The writer accepts a beat only when it can store it: in a slot, for the first
+beat of a symbol, ``half_free[half_next]`` must be high, and no beat is
+accepted while ``stage1_active`` is high. While discarding it accepts every
+beat. It sums ``err`` and takes the largest of |I| and |Q| (17 bits, so that
+-32,768 gives 32,768) over the stored REs of each active layer of the symbol.
+
+The sequencer keeps two symbol records (one per half), filled by ``sym_done``.
+From the oldest record it issues one job per active layer, in ascending layer
+order, each with that record's sum and maximum. When the engine reports
+``stage1_done`` for the last job of a record, the half of that record is
+freed. The sequencer frees a slot's queue entries after it has issued the
+slot's last job.
+
+3 Symbol-buffer read port
+=========================
+
+The engine reads the symbol buffers through the writer, which owns the SRAM
+ports and the channel registers. ``sb_rd_en`` with ``sb_rd_layer``,
+``sb_rd_half`` and ``sb_rd_pair`` (RE pair k div 2) reads RE 2k' from bank 0
+and RE 2k' + 1 from bank 1 of that layer at word ``1024 x half + pair``.
+Exactly ``SB_RD_LATENCY`` (3) cycles later ``sb_rd_valid`` is high with the
+two decoded REs on ``sb_rd_re0`` and ``sb_rd_re1``. The engine holds
+``stage1_active`` high from one cycle before its first read until its last
+read has returned. The writer counts corrected and uncorrectable words on
+``ev_ecc_corr`` and ``ev_ecc_uncorr`` (0 to 2 each cycle).
+
+4 Engine
+========
+
+``job_valid`` and ``job_ready`` hand over one layer symbol (``job_t``). The
+engine accepts a job when stage 1 can start: no other stage 1 is running and
+the work buffer that stage 1 writes is free. ``weight_start`` pulses with
+``weight_job`` when stage 1 of a job starts. ``stage1_done`` pulses when its
+last symbol-buffer read has returned.
+
+The drain presents two points per transfer (``drain_re0`` is the even point)
+in natural order, N / 2 transfers per job, with ``drain_first`` on the first
+and ``drain_last`` on the last, and ``drain_job`` and ``drain_exp`` (the block
+exponent E) stable through the job. The engine does not depend on
+``drain_ready`` for anything but the drain itself.
+
+Inside the engine, the butterfly cores, the twiddle multipliers and the
+block-floating-point shift form one pipeline of ``BFLY_LATENCY`` cycles from
+the butterfly input registers to the stored result.
+
+5 Back end
+==========
+
+``ldm_weight`` starts on ``weight_start`` and pushes one result per job into a
+two-entry queue: ``gain_mant`` (gm), ``gain_shift`` (44 + k + 16 - b, before E
+and the clamp) and ``gain_step`` (D). ``gain_valid`` is high while the queue
+holds a result. The demapper pops it with ``gain_pop`` on the transfer that
+carries ``drain_first`` and uses it for the whole job, with
+``gs = min(47, max(0, gain_shift - drain_exp))``. Results come out in job
+order, because jobs start and drain in order.
+
+The demapper gives 16 LLR lanes per transfer: lanes 0 to 7 hold bits 0 to
+Qm - 1 of the even point, lanes 8 to 15 those of the odd point, and unused
+lanes are 0. LLRs are already descrambled. ``out_first``, ``out_last`` and
+``out_job`` follow the drain's.
+
+The deinterleave writer turns eight such transfers (16 points) into the LLR
+beats of the specification, section 6.2, and keeps a code-block context for
+each layer, reset at the job with ``sym`` = 0.

@@ -92,9 +92,11 @@ these rules:
 2. If no complete set is held when ``eq_first`` arrives, the slot is discarded
    and one set is owed. The next set to complete is then dropped, so that
    later slots still meet their own sets.
-3. After a core reset, after a discarded or rejected slot, and while the
-   block is disabled, every beat is discarded and counted until rule 1 starts
-   a slot.
+3. Every beat that arrives while the writer waits for a slot and does not
+   start one by rule 1 is discarded and counted. This covers the beats after
+   a core reset, those of a discarded or rejected slot, those sent while the
+   block is disabled and stray beats between slots. Each ``eq_first`` that
+   finds no complete set owes one more set.
 4. ``eq_first`` on a beat inside a slot is ignored and sets the framing error
    flag.
 
@@ -171,8 +173,9 @@ Bits       Field         Meaning
 
 The modulation order is Qm = 2m with m = ``qm_code`` + 1. A descriptor is
 rejected when ``n_prb`` is not an allowed size, ``start_prb + n_prb`` exceeds
-273, ``n_sym`` is 0 or above 14, ``n_cb`` is 0, ``floor(n_sym x N / n_cb)`` is
-below 16, or bit 63 is set. A set is rejected when any of its descriptors is
+273, ``n_sym`` is 0 or above 14, ``n_cb`` is 0, ``n_cb`` is above 1 and
+``floor(n_sym x N / n_cb)`` is below 16, or bit 63 is set. The last rule keeps
+a 16-RE group to at most two parts, which one code block never needs. A set is rejected when any of its descriptors is
 rejected, when two descriptors name the same layer, or when a fifth
 descriptor arrives before ``last``. A rejected set sets the ``desc_reject``
 flag and counter.

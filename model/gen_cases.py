@@ -1,0 +1,293 @@
+# ============================================================================
+# gen_cases.py : testbench cases from the reference model
+# ============================================================================
+
+import bisect
+import math
+import os
+import random
+import sys
+from dataclasses import replace
+
+import numpy
+
+from ldm_model import (Descriptor, SIZES, SlotInput, code_blocks, equalized_res, gold_bits,
+                       pack_eq_beat, pack_llr_beat, run_slots, transmit)
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+# ---------------------------------------------------------------------------
+# Slots
+# ---------------------------------------------------------------------------
+
+
+def layer(number, n_prb, start_prb, n_sym, qm_code, n_cb, c_init):
+    return Descriptor(layer=number, last=0, n_prb=n_prb, start_prb=start_prb, n_sym=n_sym,
+                      qm_code=qm_code, n_cb=n_cb, c_init=c_init)
+
+
+def c_init_of(rnti, n_id):
+    return rnti * 32768 + n_id
+
+
+def junk(generator):
+    return (generator.randint(-32768, 32767), generator.randint(-32768, 32767), generator.randint(0, 255))
+
+
+def build_slot(generator, descriptors, snr_db, err_choices, inject=0, late=False, res=None):
+    """Codewords, REs and eq_ beats of one slot. descriptors are in send
+    order, err_choices gives the MMSE error values of each data symbol, drawn
+    at random for every RE, and res can replace the REs of a layer
+    ({layer: [symbol][k] -> (I, Q)})."""
+    descriptors = list(descriptors)
+    descriptors[-1] = replace(descriptors[-1], last=1)
+    noise_power = 10 ** (-snr_db / 10)
+
+    codewords = {}
+    symbols = {}
+    for d in descriptors:
+        n_points = 12 * d.n_prb
+        codewords[d.layer] = [generator.getrandbits(1) for _ in range(d.qm * d.n_sym * n_points)]
+        if res and d.layer in res:
+            symbols[d.layer] = res[d.layer]
+            continue
+        points = transmit(codewords[d.layer], d.c_init, d.m, n_points, d.n_sym, d.n_cb)
+        symbols[d.layer] = [equalized_res(p, noise_power, generator) for p in points]
+
+    length = max(12 * (d.start_prb + d.n_prb) for d in descriptors)
+    n_sym_slot = max(d.n_sym for d in descriptors)
+    beats = []
+    for sym in range(n_sym_slot):
+        for b in range(length):
+            lanes = [junk(generator) for _ in range(4)]
+            for d in descriptors:
+                k = b - 12 * d.start_prb
+                if sym < d.n_sym and 0 <= k < 12 * d.n_prb:
+                    lanes[d.layer] = symbols[d.layer][sym][k] + (generator.choice(err_choices[sym]),)
+            beats.append(lanes)
+
+    slot = SlotInput([d.encode() for d in descriptors], beats, inject, late)
+    return slot, codewords, symbols, (length, n_sym_slot)
+
+
+def boundaries_inside_groups(d):
+    n_points = 12 * d.n_prb
+    starts, _ = code_blocks(d.n_sym * n_points, d.n_cb)
+    return all((start % n_points) % 16 for start in starts[1:])
+
+
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
+
+
+def case_workload(generator):
+    layers = [layer(n, 160, 0, 3, 3, 7, c_init_of(0x4601 + 97 * n, 311 + n)) for n in (2, 0, 3, 1)]
+    assert all(boundaries_inside_groups(d) for d in layers)
+    return [build_slot(generator, layers, 30, [[0, 0, 0, 1], [0, 1], [0, 1, 1, 2]])], 0
+
+
+def case_sizes(generator):
+    order = list(range(len(SIZES)))
+    slots = []
+    for first in range(0, len(SIZES), 4):
+        chunk = order[first:first + 4]
+        numbers = sorted(generator.sample(range(4), len(chunk)))
+        generator.shuffle(chunk)
+        layers = []
+        for number, index in zip(numbers, chunk):
+            n_prb = SIZES[index]
+            n_points = 12 * n_prb
+            n_sym = 2 if n_points < 16 else 1
+            n_cb = 1 if n_points < 48 else generator.randint(1, min(5, n_points // 16))
+            start_prb = generator.randint(0, 12)
+            layers.append(layer(number, n_prb, start_prb, n_sym, index % 4, n_cb, generator.getrandbits(31)))
+        generator.shuffle(layers)
+        slots.append(build_slot(generator, layers, 28, [[0, 1], [0, 1, 1]]))
+    return slots, 0
+
+
+def case_codeblocks(generator):
+    layers = [layer(1, 80, 80, 2, 2, 7, c_init_of(0x0A11, 17)),
+              layer(0, 160, 0, 2, 3, 7, c_init_of(0x0B22, 18)),
+              layer(2, 45, 100, 2, 3, 3, c_init_of(0x0C33, 19))]
+    assert all(boundaries_inside_groups(d) for d in layers)
+    return [build_slot(generator, layers, 30, [[0, 1], [0, 0, 1]])], 0
+
+
+def case_slots(generator):
+    first = [layer(2, 50, 10, 3, 2, 3, c_init_of(0x1001, 1)),
+             layer(0, 24, 0, 3, 1, 2, c_init_of(0x1002, 2))]
+    second = [layer(3, 36, 0, 1, 3, 1, c_init_of(0x2001, 3)),
+              layer(1, 100, 5, 1, 0, 2, c_init_of(0x2002, 4)),
+              layer(0, 9, 120, 1, 1, 1, c_init_of(0x2003, 5))]
+    third = [layer(1, 18, 40, 4, 3, 3, c_init_of(0x3001, 6)),
+             layer(3, 75, 0, 5, 2, 6, c_init_of(0x3002, 7))]
+    return [build_slot(generator, first, 26, [[0, 1], [1], [0, 1, 2]]),
+            build_slot(generator, second, 22, [[1, 2, 3]]),
+            build_slot(generator, third, 30, [[0, 1], [0, 0, 1], [1], [0, 1, 1], [0, 0, 0, 1]])], 0
+
+
+def check_layers():
+    return [layer(1, 8, 3, 2, 2, 5, c_init_of(0x4242, 100)),
+            layer(0, 4, 0, 2, 1, 1, c_init_of(0x4243, 101))]
+
+
+def case_check(generator, inject=0):
+    return [build_slot(generator, check_layers(), 25, [[0, 1, 2], [1, 1, 2]], inject)], inject
+
+
+def case_ecc_single(generator):
+    return case_check(generator, (1 << 16) | 5)
+
+
+def case_ecc_double(generator):
+    return case_check(generator, (1 << 17) | (1 << 16) | (20 << 8) | 3)
+
+
+def case_traffic(generator):
+    layers = [layer(3, 80, 100, 4, 0, 2, c_init_of(0x5003, 9)),
+              layer(1, 80, 40, 4, 2, 5, c_init_of(0x5001, 9)),
+              layer(0, 80, 0, 4, 3, 7, c_init_of(0x5000, 9)),
+              layer(2, 80, 80, 4, 1, 3, c_init_of(0x5002, 9))]
+    return [build_slot(generator, layers, 28, [[0, 1], [1], [0, 1, 1], [0, 0, 1]])], 0
+
+
+def case_reject(generator):
+    bad = [layer(1, 10, 0, 2, 1, 1, c_init_of(0x6001, 1)),
+           layer(0, 7, 0, 2, 1, 1, c_init_of(0x6000, 1))]
+    good = [layer(3, 6, 2, 2, 0, 1, c_init_of(0x6003, 2)),
+            layer(2, 12, 0, 2, 1, 2, c_init_of(0x6002, 2))]
+    return [build_slot(generator, bad, 25, [[1], [1]]),
+            build_slot(generator, good, 20, [[2, 3], [1, 2, 3, 4]])], 0
+
+
+def case_late(generator):
+    early = [layer(0, 20, 0, 2, 2, 2, c_init_of(0x7000, 3)),
+             layer(1, 30, 5, 2, 2, 3, c_init_of(0x7001, 3)),
+             layer(2, 45, 0, 2, 2, 4, c_init_of(0x7002, 3))]
+    later = [layer(3, 48, 2, 3, 3, 5, c_init_of(0x7103, 4)),
+             layer(1, 16, 0, 3, 1, 2, c_init_of(0x7101, 4))]
+    return [build_slot(generator, early, 25, [[0, 1], [1, 2]], late=True),
+            build_slot(generator, later, 28, [[0, 1], [1], [0, 0, 1]])], 0
+
+
+def case_overflow(generator):
+    comb = [(generator.randint(-64, 64), generator.randint(-64, 64)) for _ in range(1920)]
+    for k in (0, 384, 768, 1152, 1536):
+        comb[k] = (30000, comb[k][1])
+    floor = [(-32768, -32768)] * 1920
+    layers = [layer(0, 160, 0, 1, 0, 1, c_init_of(0x0F00, 0)),
+              layer(1, 160, 0, 1, 1, 1, c_init_of(0x0F01, 0))]
+    return [build_slot(generator, layers, 30, [range(1, 7)], res={0: [comb], 1: [floor]})], 0
+
+
+CASES_BY_NAME = {
+    "workload":   (case_workload, 101),
+    "sizes":      (case_sizes, 102),
+    "codeblocks": (case_codeblocks, 103),
+    "slots":      (case_slots, 104),
+    "check":      (case_check, 105),
+    "traffic":    (case_traffic, 106),
+    "reject":     (case_reject, 107),
+    "late":       (case_late, 108),
+    "ecc_single": (case_ecc_single, 105),
+    "ecc_double": (case_ecc_double, 105),
+    "overflow":   (case_overflow, 109),
+}
+
+
+# ---------------------------------------------------------------------------
+# Output
+# ---------------------------------------------------------------------------
+
+
+def write_lines(path, width, values):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(f"{value:0{width}x}\n")
+
+
+def float_decisions(res, m, c_init, sym):
+    """Max-log hard decisions in floating point from the REs of one layer
+    symbol, descrambled, for bit j = 2m n + b of point n."""
+    n_points = len(res)
+    amplitude = math.sqrt(3 / (2 * (4**m - 1)))
+    points = numpy.fft.ifft([complex(i, q) for i, q in res]) * math.sqrt(n_points) / 8192 / amplitude
+    gold = gold_bits(c_init, 2 * m * sym * n_points, 2 * m * n_points)
+    decisions = []
+    for z in points:
+        levels = [z.real, z.imag]
+        for i in range(m):
+            decisions += [int(levels[0] < 0), int(levels[1] < 0)]
+            levels = [(1 << (m - 1 - i)) - abs(level) for level in levels]
+    return [bit ^ scrambling for bit, scrambling in zip(decisions, gold)]
+
+
+def bit_errors(block, slots):
+    """Hard-decision errors of the LLR beats and of float max-log decisions
+    against the transmitted codewords, and zero LLRs."""
+    fixed = floating = zeros = total = 0
+    for entry in block.layer_symbols:
+        slot, codewords, symbols, _ = slots[entry.slot]
+        d = next(Descriptor.decode(word) for word in slot.descriptors if word & 3 == entry.layer)
+        reference = float_decisions(symbols[entry.layer][entry.sym], d.m, d.c_init, entry.sym)
+        starts, sizes = code_blocks(d.n_sym * entry.n_points, d.n_cb)
+        codeword = codewords[entry.layer]
+        for beat in entry.beats:
+            for lane in range(16):
+                if (beat.mask >> lane) & 1:
+                    llr = beat.lanes[lane]
+                    index = beat.addr + lane
+                    total += 1
+                    zeros += llr == 0
+                    fixed += llr != 0 and (llr < 0) != codeword[index]
+
+        for n in range(entry.n_points):
+            c = entry.sym * entry.n_points + n
+            r = bisect.bisect_right(starts, c) - 1
+            for i in range(d.qm):
+                index = d.qm * starts[r] + i * sizes[r] + c - starts[r]
+                floating += reference[d.qm * n + i] != codeword[index]
+    return fixed, floating, zeros, total
+
+
+def write_case(name):
+    function, seed = CASES_BY_NAME[name]
+    generator = random.Random(seed)
+    slots, inject = function(generator)
+    inputs = [slot[0] for slot in slots]
+    block = run_slots(inputs)
+
+    directory = os.path.join(CASES, name)
+    os.makedirs(directory, exist_ok=True)
+    descriptors = [word for slot in inputs for word in slot.descriptors]
+    beats = [pack_eq_beat(int(number == 0), lanes)
+             for slot in inputs for number, lanes in enumerate(slot.beats)]
+    llrs = [pack_llr_beat(beat) for beat in block.output]
+    counters = block.counters()
+    length, n_sym_slot = slots[0][3]
+    meta = [len(descriptors), len(beats), len(llrs), counters["corr"], counters["uncorr"],
+            counters["discard"], counters["reject"], counters["slots"], inject, len(inputs),
+            length, n_sym_slot, 0, 0, 0, 0]
+    write_lines(os.path.join(directory, "desc.hex"), 16, descriptors)
+    write_lines(os.path.join(directory, "eq.hex"), 41, beats)
+    write_lines(os.path.join(directory, "llr.hex"), 42, llrs)
+    write_lines(os.path.join(directory, "meta.hex"), 8, meta)
+
+    exponents = sorted({entry.exponent for entry in block.layer_symbols})
+    lanes = [beat.lanes[lane] for beat in block.output for lane in range(16) if (beat.mask >> lane) & 1]
+    saturated = sum(abs(value) == 127 for value in lanes) / max(1, len(lanes))
+    fixed, floating, zeros, total = bit_errors(block, slots)
+    processed = sorted({entry.slot for entry in block.layer_symbols})
+    print(f"{name:<11} slots {len(inputs)} processed {processed} desc {len(descriptors)} "
+          f"eq {len(beats)} llr {len(llrs)} corr {counters['corr']} uncorr {counters['uncorr']} "
+          f"discard {counters['discard']} reject {counters['reject']} done {counters['slots']} "
+          f"exponents {exponents} saturated {saturated:.3f} "
+          f"bit errors {fixed} float {floating} zero {zeros} of {total}")
+
+
+if __name__ == "__main__":
+    for name in sys.argv[1:] or CASES_BY_NAME:
+        write_case(name)

@@ -198,10 +198,12 @@ package ldm_pkg;
 
   function automatic logic [5:0] secded_check(input logic [31:0] data);
     logic [5:0] check;
+    logic [5:0] position;
     check = '0;
     for (int i = 0; i < 32; i++) begin
+      position = secded_position(i);
       for (int j = 0; j < 6; j++) begin
-        if (secded_position(i)[j]) begin
+        if (position[j]) begin
           check[j] = check[j] ^ data[i];
         end
       end

@@ -87,7 +87,9 @@ Offset   Name          Type  Reset   Fields
 0x030    CNT_SLOTS     RO    -       [15:0] slots completed, wrapping
 =======  ============  ====  ======  ==========================================================
 
-``STATUS`` bits 3 to 1, ``ERRORS`` and the counters are core registers. The
+``STATUS``, ``ERRORS`` and the counters are core registers, read from a
+snapshot that the core returns. ``STATUS.image_taken`` is set once the core
+has loaded an image after its reset. The
 error flags are set on ``core_clk`` and cross with the counters. A write of 1
 to an ``ERRORS`` bit clears it when the write's clear request reaches the
 core. The counters are cleared by a core reset only.
@@ -117,7 +119,8 @@ Descriptor and ``eq_first`` together The descriptor set is complete only after i
 APB write and image request          The image is captured whole in one ``apb_clk`` cycle. A
                                      write in the same cycle is in the next image.
 APB access during a core reset       ID, CAP, CTRL, ERR_MASK and ECC_INJECT complete normally.
-                                     Core registers complete with ``apb_pslverr`` and read 0.
+                                     Core registers complete with ``apb_pslverr``; ``STATUS``
+                                     reads 1 (core_reset) and the others read 0.
 Core access during an APB reset      The core keeps its image and its counters.
 LLR back-pressure                    A beat is held until ``llr_ready``. The drain and the
                                      engine stall behind it. No data is lost.

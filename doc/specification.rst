@@ -463,7 +463,8 @@ While ``core_rst_n`` is asserted, ``eq_ready``, ``desc_ready`` and
 ``llr_valid`` are low and every core register is cleared: the queue, the
 contexts, the halves and the slot in flight. The APB side keeps its registers,
 reports ``STATUS.core_reset`` and completes an access to a core register
-(``STATUS`` bits 3 to 1, ``EVENTS`` and the counters) with ``apb_pslverr``.
+(``STATUS``, ``ERRORS`` and the counters) with ``apb_pslverr``. A read of
+``STATUS`` in that state still returns bit 0 set.
 After the release the core requests the image and discards ``eq_`` beats until
 a slot starts by the framing rules. The release reaches the core registers
 through two further plain flip-flops, so that it is synchronous and timed.

@@ -176,13 +176,14 @@ module ldm
   job_t             job;
   logic             job_ready;
   logic             stage1_done;
+  logic             queue_desc_ready;
 
   ldm_sequencer u_sequencer (
     .clk          (seq_clk),
     .rst          (core_rst),
     .cfg          (cfg),
     .desc_valid   (desc_valid),
-    .desc_ready   (desc_ready),
+    .desc_ready   (queue_desc_ready),
     .desc_data    (desc_data),
     .set_valid    (set_valid),
     .set_reject   (set_reject),
@@ -220,13 +221,14 @@ module ldm
   logic              sb_rd_valid;
   logic [31:0]       sb_rd_re0;
   logic [31:0]       sb_rd_re1;
+  logic              writer_eq_ready;
 
   ldm_input_writer u_writer (
     .clk           (writer_clk),
     .rst           (core_rst),
     .cfg           (cfg),
     .eq_valid      (eq_valid),
-    .eq_ready      (eq_ready),
+    .eq_ready      (writer_eq_ready),
     .eq_first      (eq_first),
     .eq_data       (eq_data),
     .set_valid     (set_valid),
@@ -262,6 +264,11 @@ module ldm
     .ev_discard    (ev_discard),
     .ev_framing    (ev_framing)
   );
+
+  // The ready outputs fall with core_rst_n itself, because the synchronized
+  // reset reaches the units two clock edges later.
+  assign eq_ready   = writer_eq_ready & core_rst_n;
+  assign desc_ready = queue_desc_ready & core_rst_n;
 
   // symbol buffer 2L + b is bank b of layer L
   for (genvar sb = 0; sb < 8; sb++) begin : g_sb
@@ -328,6 +335,7 @@ module ldm
   logic             weight_busy;
   logic             demap_busy;
   logic             deint_busy;
+  logic             deint_llr_valid;
   logic             llr_in_valid;
   logic             llr_in_ready;
   logic [15:0][7:0] llr_in;
@@ -382,7 +390,7 @@ module ldm
     .in_first  (llr_in_first),
     .in_last   (llr_in_last),
     .in_job    (llr_in_job),
-    .llr_valid (llr_valid),
+    .llr_valid (deint_llr_valid),
     .llr_ready (llr_ready),
     .llr_data  (llr_data),
     .llr_addr  (llr_addr),
@@ -393,6 +401,10 @@ module ldm
   );
 
   assign back_busy = weight_busy | demap_busy | deint_busy;
+
+  // The HARQ combiner stays out of reset, so a beat must not look valid in
+  // the cycles before the synchronized reset reaches the deinterleave writer.
+  assign llr_valid = deint_llr_valid & core_rst_n;
 
   // ---------------------------------------------------------------------------
   // Scan

@@ -1,0 +1,355 @@
+// ============================================================================
+// ldm_sequencer.sv : slot, symbol and layer-job schedule
+// ============================================================================
+
+module ldm_sequencer
+  import ldm_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+  input  cfg_t             cfg,
+
+  input  logic             desc_valid,
+  output logic             desc_ready,
+  input  logic [63:0]      desc_data,
+
+  output logic             set_valid,
+  output logic             set_reject,
+  output set_t             set_info,
+  input  logic             set_take,
+  input  logic             set_orphan,
+  output logic             half_next,
+  output logic [1:0]       half_free,
+  input  logic             sym_start,
+  input  logic             sym_done,
+  input  logic [3:0][18:0] sym_err_sum,
+  input  logic [3:0][16:0] sym_in_max,
+  input  logic             slot_done,
+
+  output logic             job_valid,
+  input  logic             job_ready,
+  output job_t             job,
+  input  logic             stage1_done,
+
+  output logic             slot_active,
+  output logic             ev_reject,
+  output logic             ev_slot_done
+);
+
+  // ---------------------------------------------------------------------------
+  // Descriptor queue
+  // ---------------------------------------------------------------------------
+  logic        set_complete;
+  logic [7:0]  set_checked;
+  logic [2:0]  set_head;
+  logic        release_head;
+  logic [2:0]  writer_set;
+  logic [2:0]  job_set;
+  logic [1:0]  job_layer;
+  logic [5:0]  job_size_idx;
+  logic [10:0] job_n_points;
+  logic [1:0]  job_qm_code;
+  logic [5:0]  job_n_cb;
+  logic [3:0]  job_n_sym;
+  logic [30:0] job_c_init;
+
+  ldm_desc_queue u_queue (
+    .clk          (clk),
+    .rst          (rst),
+    .enable       (cfg.enable),
+    .desc_valid   (desc_valid),
+    .desc_ready   (desc_ready),
+    .desc_data    (desc_data),
+    .set_complete (set_complete),
+    .set_checked  (set_checked),
+    .set_head     (set_head),
+    .release_head (release_head),
+    .info_set     (writer_set),
+    .info_reject  (set_reject),
+    .info         (set_info),
+    .job_set      (job_set),
+    .job_layer    (job_layer),
+    .job_size_idx (job_size_idx),
+    .job_n_points (job_n_points),
+    .job_qm_code  (job_qm_code),
+    .job_n_cb     (job_n_cb),
+    .job_n_sym    (job_n_sym),
+    .job_c_init   (job_c_init),
+    .ev_reject    (ev_reject)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Writer pointer and owed sets
+  // ---------------------------------------------------------------------------
+  logic [3:0] sets_waiting;
+  logic [3:0] waiting_kept;
+  logic [3:0] waiting_next;
+  logic       sets_any;
+  logic [7:0] owed;
+  logic [7:0] owed_next;
+  logic       owed_none;
+  logic       drop;
+  logic       pass;
+  logic [7:0] finished;
+  logic [7:0] in_use;
+  logic       job_slot_end;
+  logic [2:0] job_slot_set;
+
+  // sets_any and owed_none are registered, so set_valid is one gate deep
+  assign set_valid    = sets_any & owed_none;
+  assign drop         = sets_any & ~owed_none;
+  assign pass         = set_take | drop;
+  assign waiting_kept = sets_waiting + {3'd0, set_complete};
+  assign waiting_next = waiting_kept - {3'd0, pass};
+
+  always_comb begin
+    owed_next = owed;
+    if (set_orphan && !drop && owed != 8'hFF) begin
+      owed_next = owed + 8'd1;
+    end else if (drop && !set_orphan) begin
+      owed_next = owed - 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writer_set   <= 3'd0;
+      sets_waiting <= 4'd0;
+      sets_any     <= 1'b0;
+      owed         <= 8'd0;
+      owed_none    <= 1'b1;
+    end else begin
+      writer_set   <= writer_set + {2'b00, pass};
+      sets_waiting <= waiting_next;
+      owed         <= owed_next;
+      owed_none    <= owed_next == 8'd0;
+
+      // set_take arrives late from the writer and only selects
+      if (pass) begin
+        sets_any <= waiting_kept > 4'd1;
+      end else begin
+        sets_any <= waiting_kept != 4'd0;
+      end
+    end
+  end
+
+  // set life: taken for a slot, then finished, then released in order
+  assign release_head = finished[set_head] & set_checked[set_head];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finished <= 8'd0;
+      in_use   <= 8'd0;
+    end else begin
+      if (drop || (set_take && set_reject)) begin
+        finished[writer_set] <= 1'b1;
+      end
+      if (set_take && !set_reject) begin
+        in_use[writer_set] <= 1'b1;
+      end
+      if (job_valid && job_ready && job_slot_end) begin
+        finished[job_slot_set] <= 1'b1;
+        in_use[job_slot_set]   <= 1'b0;
+      end
+      if (release_head) begin
+        finished[set_head] <= 1'b0;
+      end
+    end
+  end
+
+  assign slot_active = |in_use;
+
+  // ---------------------------------------------------------------------------
+  // Halves and symbol records
+  // ---------------------------------------------------------------------------
+  logic [1:0]            half_busy;
+  logic                  fill_half;
+  logic                  dispatch_half;
+  logic                  done_half;
+
+  logic [2:0]            slot_set;
+  logic [3:0]            slot_layers;
+  logic [3:0][3:0]       slot_n_sym;
+  logic [3:0]            slot_sym;
+  logic [3:0]            sym_layers;
+
+  logic [1:0]            record_filled;
+  logic [1:0]            record_last;
+  logic [2:0]            record_set     [2];
+  logic [3:0]            record_sym     [2];
+  logic [3:0]            record_active  [2];
+  logic [3:0]            record_waiting [2];
+  logic [2:0]            record_pending [2];
+  logic [3:0][18:0]      record_err_sum [2];
+  logic [3:0][16:0]      record_in_max  [2];
+
+  logic                  record_free;
+  logic [3:0]            fill_active;
+
+  assign half_free   = ~half_busy;
+  assign fill_active = record_active[fill_half];
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layers
+    assign sym_layers[layer] = slot_layers[layer] & (slot_sym < slot_n_sym[layer]);
+  end
+
+  // the record of the last job's half is freed when that job's stage 1 ends
+  assign record_free = stage1_done & (record_pending[done_half] == 3'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_next     <= 1'b0;
+      half_busy     <= 2'b00;
+      fill_half     <= 1'b0;
+      done_half     <= 1'b0;
+      record_filled <= 2'b00;
+    end else begin
+      if (sym_start) begin
+        half_next            <= ~half_next;
+        half_busy[half_next] <= 1'b1;
+      end
+
+      if (sym_done) begin
+        fill_half                <= ~fill_half;
+        record_filled[fill_half] <= 1'b1;
+      end
+
+      if (record_free) begin
+        done_half                <= ~done_half;
+        half_busy[done_half]     <= 1'b0;
+        record_filled[done_half] <= 1'b0;
+      end
+    end
+  end
+
+  // Symbol n + 1 can start one cycle before symbol n is done, so a record
+  // takes its slot context at sym_start and its sums at sym_done.
+  always_ff @(posedge clk) begin
+    if (sym_start && set_take) begin
+      record_set[half_next]    <= writer_set;
+      record_sym[half_next]    <= 4'd0;
+      record_active[half_next] <= set_info.active;
+    end else if (sym_start) begin
+      record_set[half_next]    <= slot_set;
+      record_sym[half_next]    <= slot_sym;
+      record_active[half_next] <= sym_layers;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sym_start && set_take) begin
+      slot_set    <= writer_set;
+      slot_layers <= set_info.active;
+      slot_n_sym  <= set_info.n_sym;
+      slot_sym    <= 4'd1;
+    end else if (sym_start) begin
+      slot_sym <= slot_sym + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sym_done) begin
+      record_last[fill_half]    <= slot_done;
+      record_err_sum[fill_half] <= sym_err_sum;
+      record_in_max[fill_half]  <= sym_in_max;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Job dispatch
+  // ---------------------------------------------------------------------------
+  logic [3:0]       dispatch_mask;
+  logic [3:0]       dispatch_rest;
+  logic             dispatch;
+  logic             dispatch_last;
+  logic [3:0][18:0] dispatch_err_sum;
+  logic [3:0][16:0] dispatch_in_max;
+
+  assign dispatch_mask    = record_waiting[dispatch_half];
+  assign dispatch         = ~job_valid & record_filled[dispatch_half] & (dispatch_mask != 4'd0);
+  assign job_set          = record_set[dispatch_half];
+  assign dispatch_err_sum = record_err_sum[dispatch_half];
+  assign dispatch_in_max  = record_in_max[dispatch_half];
+
+  // lowest layer first
+  always_comb begin
+    casez (dispatch_mask)
+      4'b???1: job_layer = 2'd0;
+      4'b??10: job_layer = 2'd1;
+      4'b?100: job_layer = 2'd2;
+      default: job_layer = 2'd3;
+    endcase
+  end
+
+  assign dispatch_rest = dispatch_mask & ~(4'd1 << job_layer);
+  assign dispatch_last = dispatch_rest == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dispatch_half     <= 1'b0;
+      job_valid         <= 1'b0;
+      job_slot_end      <= 1'b0;
+      record_waiting[0] <= 4'd0;
+      record_waiting[1] <= 4'd0;
+    end else begin
+      if (sym_done) begin
+        record_waiting[fill_half] <= fill_active;
+      end
+
+      if (dispatch) begin
+        job_valid                     <= 1'b1;
+        job_slot_end                  <= dispatch_last & record_last[dispatch_half];
+        record_waiting[dispatch_half] <= dispatch_rest;
+        if (dispatch_last) begin
+          dispatch_half <= ~dispatch_half;
+        end
+      end else if (job_ready) begin
+        job_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dispatch) begin
+      job_slot_set <= job_set;
+      job.layer    <= job_layer;
+      job.size_idx <= job_size_idx;
+      job.n_points <= job_n_points;
+      job.qm_code  <= job_qm_code;
+      job.n_cb     <= job_n_cb;
+      job.n_sym    <= job_n_sym;
+      job.sym      <= record_sym[dispatch_half];
+      job.c_init   <= job_c_init;
+      job.half     <= dispatch_half;
+      job.err_sum  <= dispatch_err_sum[job_layer];
+      job.in_max   <= dispatch_in_max[job_layer];
+    end
+  end
+
+  // stage-1 completions come back in job order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_pending[0] <= 3'd0;
+      record_pending[1] <= 3'd0;
+    end else begin
+      if (sym_done) begin
+        record_pending[fill_half] <= 3'(fill_active[0])
+                                   + 3'(fill_active[1])
+                                   + 3'(fill_active[2])
+                                   + 3'(fill_active[3]);
+      end
+      if (stage1_done) begin
+        record_pending[done_half] <= record_pending[done_half] - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_slot_done <= 1'b0;
+    end else begin
+      ev_slot_done <= sym_done & slot_done;
+    end
+  end
+
+endmodule

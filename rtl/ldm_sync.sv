@@ -1,0 +1,24 @@
+// ============================================================================
+// ldm_sync.sv : two-flop synchronizer for one bit
+// ============================================================================
+
+module ldm_sync (
+  input  logic clk,
+  input  logic rst,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta     <= 1'b0;
+      sync_out <= 1'b0;
+    end else begin
+      meta     <= async_in;
+      sync_out <= meta;
+    end
+  end
+
+endmodule

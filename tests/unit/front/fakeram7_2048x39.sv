@@ -1,0 +1,32 @@
+// ============================================================================
+// fakeram7_2048x39.sv : behavioural symbol-buffer macro for simulation
+// ============================================================================
+
+// A write replaces the word, and the output is unknown after a cycle without
+// a read. The kit's own model ORs each write into the old word.
+module fakeram7_2048x39 (
+  output logic [38:0] rd_out,
+  input  logic [10:0] addr_in,
+  input  logic        we_in,
+  input  logic [38:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [38:0] memory [2048];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

@@ -159,8 +159,30 @@ def case_reject(generator):
            layer(0, 7, 0, 2, 1, 1, c_init_of(0x6000, 1))]
     good = [layer(3, 6, 2, 2, 0, 1, c_init_of(0x6003, 2)),
             layer(2, 12, 0, 2, 1, 2, c_init_of(0x6002, 2))]
+
+    # sets rejected before their last descriptor
+    short = [layer(1, 4, 0, 2, 0, 7, c_init_of(0x6011, 3)),
+             layer(3, 2, 0, 1, 1, 1, c_init_of(0x6013, 3))]
+    duplicate = [layer(0, 2, 0, 1, 0, 1, c_init_of(0x6020, 4)),
+                 layer(2, 1, 3, 1, 1, 1, c_init_of(0x6022, 4)),
+                 layer(0, 2, 4, 1, 2, 1, c_init_of(0x6020, 5)),
+                 layer(1, 3, 0, 1, 0, 1, c_init_of(0x6021, 4))]
+    oversized = [layer(0, 1, 0, 1, 0, 1, c_init_of(0x6030, 6)),
+                 layer(1, 2, 1, 1, 1, 1, c_init_of(0x6031, 6)),
+                 layer(2, 1, 2, 1, 2, 1, c_init_of(0x6032, 6)),
+                 layer(3, 3, 0, 1, 3, 1, c_init_of(0x6033, 6)),
+                 layer(2, 1, 4, 1, 0, 1, c_init_of(0x6032, 7)),
+                 layer(1, 2, 0, 1, 1, 1, c_init_of(0x6031, 7))]
+
+    # accepted at the code-block bounds
+    bounds = [layer(2, 1, 1, 1, 3, 1, c_init_of(0x6042, 8)),
+              layer(0, 4, 0, 2, 1, 6, c_init_of(0x6040, 8))]
     return [build_slot(generator, bad, 25, [[1], [1]]),
-            build_slot(generator, good, 20, [[2, 3], [1, 2, 3, 4]])], 0
+            build_slot(generator, good, 20, [[2, 3], [1, 2, 3, 4]]),
+            build_slot(generator, short, 25, [[1], [1]]),
+            build_slot(generator, duplicate, 25, [[1]]),
+            build_slot(generator, oversized, 25, [[1]]),
+            build_slot(generator, bounds, 24, [[1, 2], [0, 1, 2]])], 0
 
 
 def case_late(generator):

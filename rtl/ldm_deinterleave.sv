@@ -407,19 +407,31 @@ module ldm_deinterleave
     end
   end
 
+  // Layer, mask and last are control outputs for the HARQ combiner, so they
+  // are cleared by reset like llr_valid.
   always_ff @(posedge clk) begin
-    if (take && skid_valid) begin
-      llr_data  <= skid_data;
-      llr_addr  <= skid_address;
+    if (rst) begin
+      llr_layer <= '0;
+      llr_mask  <= '0;
+      llr_last  <= 1'b0;
+    end else if (take && skid_valid) begin
       llr_layer <= skid_layer;
       llr_mask  <= skid_mask;
       llr_last  <= skid_last;
     end else if (take && emit) begin
-      llr_data  <= beat_data;
-      llr_addr  <= beat_address;
       llr_layer <= group_layer[emit_bank];
       llr_mask  <= beat_mask;
       llr_last  <= beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && skid_valid) begin
+      llr_data  <= skid_data;
+      llr_addr  <= skid_address;
+    end else if (take && emit) begin
+      llr_data  <= beat_data;
+      llr_addr  <= beat_address;
     end
 
     if (emit) begin

@@ -85,28 +85,28 @@ module ldm_regs
 
   ldm_sync u_cfg_req_sync (
     .clk      (apb_clk),
-    .rst      (1'b0),
+    .rst      (apb_rst),
     .async_in (cfg_req),
     .sync_out (cfg_req_apb)
   );
 
   ldm_sync u_cfg_ack_sync (
     .clk      (core_clk),
-    .rst      (1'b0),
+    .rst      (core_rst),
     .async_in (cfg_ack),
     .sync_out (cfg_ack_core)
   );
 
   ldm_sync u_snap_req_sync (
     .clk      (core_clk),
-    .rst      (1'b0),
+    .rst      (core_rst),
     .async_in (snap_req),
     .sync_out (snap_req_core)
   );
 
   ldm_sync u_snap_ack_sync (
     .clk      (apb_clk),
-    .rst      (1'b0),
+    .rst      (apb_rst),
     .async_in (snap_ack),
     .sync_out (snap_ack_apb)
   );
@@ -305,7 +305,20 @@ module ldm_regs
   // ---------------------------------------------------------------------------
   // Core side: configuration
   // ---------------------------------------------------------------------------
-  logic image_taken;
+  logic       image_taken;
+  logic [4:0] ack_low_cycles;
+
+  // A request waits until the acknowledge has been low for 31 cycles. After a
+  // short core reset the APB side may still hold the acknowledge of the
+  // interrupted handshake, whose image would be stale, and 31 core cycles
+  // cover its synchronizer and reply.
+  always_ff @(posedge core_clk) begin
+    if (core_rst || cfg_ack_core) begin
+      ack_low_cycles <= '0;
+    end else if (ack_low_cycles != 5'd31) begin
+      ack_low_cycles <= ack_low_cycles + 5'd1;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -316,7 +329,7 @@ module ldm_regs
     end else begin
       cfg_taken <= 1'b0;
 
-      if (!cfg_req && !cfg_ack_core && cfg_request) begin
+      if (!cfg_req && ack_low_cycles == 5'd31 && cfg_request) begin
         cfg_req <= 1'b1;
       end
 

@@ -1,0 +1,111 @@
+# ============================================================================
+# setup.tcl : ldm design settings
+# ============================================================================
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+set design  ldm
+set build   build/ldm
+set reports $build/reports
+set logs    $build/logs
+set threads 8
+
+# core_clk period in ps, for mapping
+set clock_period 889
+
+set rtl_files [list rtl/ldm_pkg.sv]
+foreach file [lsort [glob rtl/*.sv]] {
+  if {$file ni $rtl_files} {
+    lappend rtl_files $file
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Platform
+# ---------------------------------------------------------------------------
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set lef_dir  $platform/lef
+
+# the first Vt gives the flops, tie cells and clock buffers
+set vt_list  {LVT RVT SLVT}
+set vt_tags  {LVT L RVT R SLVT SL}
+set flop_vt  [lindex $vt_list 0]
+set flop_tag [dict get $vt_tags $flop_vt]
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_list {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
+}
+
+set macros     {fakeram7_2048x39 fakeram7_256x256}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macros {
+  lappend macro_lefs $lef_dir/$macro.lef
+  lappend macro_libs $lib_dir/$macro.lib
+}
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+# SRAM views are typical only and serve every corner
+set corners {slow SS fast FF}
+
+foreach {corner suffix} $corners {
+  set cell_libs($corner) {}
+  foreach vt $vt_list {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      lappend cell_libs($corner) {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*]
+    }
+  }
+}
+
+set flop_lib [glob $lib_dir/asap7sc7p5t_SEQ_${flop_vt}_SS_nldm_*]
+
+# ---------------------------------------------------------------------------
+# Cells
+# ---------------------------------------------------------------------------
+# Flops are DFFHQNx1 and x2 only, whose scan twins SDFHx1 and x2 replace them
+# after the floorplan. DFFASRHQNx1 stays for the reset synchronizers.
+set dont_use {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  ICG*
+  SDF*
+  DFFHQx*
+  DFFHQNx3*
+  DFFL*
+  DHL*
+  DLL*
+}
+
+set place_dont_use {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  ICG*
+  SDFL*
+  SDFHx3*
+  SDFHx4*
+  DFFHQx*
+  DFFHQNx3*
+  DFFL*
+  DHL*
+  DLL*
+}
+
+set tie_high  TIEHIx1_ASAP7_75t_$flop_tag
+set tie_low   TIELOx1_ASAP7_75t_$flop_tag
+set buffer    BUFx2_ASAP7_75t_$flop_tag
+set tap_cell  TAPCELL_ASAP7_75t_$flop_tag
+set site      asap7sc7p5t
+
+# ---------------------------------------------------------------------------
+# Layers
+# ---------------------------------------------------------------------------
+set signal_layers   M2-M7
+set pin_layer_north M5
+set pin_layer_side  M4
+set supply_layer    M9

@@ -1,0 +1,42 @@
+# ============================================================================
+# load.tcl : libraries, databases and constraints
+# ============================================================================
+
+proc read_timing_libraries {names} {
+  global cell_libs macro_libs
+
+  # the kit's SIMPLE libraries time some arcs from output pins
+  suppress_message STA 1212
+
+  define_corners {*}$names
+  foreach corner $names {
+    foreach lib [concat $cell_libs($corner) $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# A constraint that matches nothing only warns in OpenSTA, so every warning
+# while the file is read stops the run.
+proc read_constraints {sdc} {
+  global released_pins
+
+  tee -variable messages -file /dev/null [list read_sdc $sdc]
+  if {[regexp {\[WARNING [A-Z]+-[0-9]+\][^\n]*} $messages warning]} {
+    utl::error FLW 3 "$sdc: $warning"
+  }
+
+  # OpenSTA passes no clock edge through an ICG whose enable or test enable
+  # is tied high, which leaves its registers untimed. Sign-off times them, so
+  # the flow takes such a pin as unknown.
+  set released_pins {}
+  foreach gate [get_cells -hierarchical -filter {ref_name =~ ICG*}] {
+    foreach pin [get_pins -of_objects $gate -filter {direction == input}] {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter {direction == output}]
+      if {[llength $driver] && [string match TIEHI* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        set_logic_dc $pin
+        lappend released_pins [get_full_name $pin]
+      }
+    }
+  }
+}

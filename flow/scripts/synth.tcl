@@ -1,0 +1,76 @@
+# ============================================================================
+# synth.tcl : Yosys synthesis of ldm at the slow corner
+# ============================================================================
+
+yosys -import
+source flow/ldm/setup.tcl
+
+# ---------------------------------------------------------------------------
+# Libraries and RTL
+# ---------------------------------------------------------------------------
+foreach lib [concat $cell_libs(slow) $macro_libs] {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# The SECDED functions of the package unroll about 60,000 loop steps in the
+# input writer, above the frontend's default limit of 4,000.
+read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions \
+  --unroll-limit 1000000 --top $design {*}$rtl_files
+setattr -unset init
+hierarchy -check -top $design
+
+# ---------------------------------------------------------------------------
+# Generic synthesis
+# ---------------------------------------------------------------------------
+# Units keep their hierarchy until the netlist is written, so that cells are
+# counted by module. The generic ABC pass and the stock adder map are left
+# out, because the delay mapping below gives faster carry chains on ASAP7.
+synth -top $design -noabc
+
+# flops keep the names of their registers
+chformal -remove
+delete t:\$print
+splitnets
+yosys rename -wire t:*DFF*
+opt -purge
+
+# ---------------------------------------------------------------------------
+# Mapping
+# ---------------------------------------------------------------------------
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+
+set liberty_args {}
+foreach lib $cell_libs(slow) {
+  lappend liberty_args -liberty $lib
+}
+
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+
+set constraints $build/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell $buffer"
+puts $handle "set_load 3.9"
+close $handle
+
+abc -D $clock_period -constr $constraints {*}$liberty_args {*}$dont_use_args \
+  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -p -c;upsize -c;dnsize -c"
+
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell $tie_high H -locell $tie_low L
+insbuf -buf $buffer A Y
+check -assert -mapped
+
+# ---------------------------------------------------------------------------
+# Reports and netlist
+# ---------------------------------------------------------------------------
+tee -o $reports/synth_cells.txt stat -top $design {*}$liberty_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1]
+
+flatten
+opt_clean -purge
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v

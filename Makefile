@@ -15,7 +15,7 @@ SETUP   = flow/ldm/setup.tcl
 LIBRARY = $(wildcard flow/lib/*.tcl)
 RTL     = $(wildcard rtl/*.sv)
 
-.PHONY: synth floorplan scan place ci-flow check-floorplan check-floorplan-fault clean
+.PHONY: synth floorplan scan place ci-flow check-floorplan check-floorplan-fault check-reset-x check-vt check-utilization check-latency model cases ci clean
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -46,8 +46,35 @@ $(BUILD)/3_place.odb: $(BUILD)/3_2_place_gp.odb flow/scripts/place.tcl $(SETUP) 
 # ---------------------------------------------------------------------------
 ci-flow: $(BUILD)/3_2_place_gp.odb
 
-check-floorplan: $(BUILD)/3_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl $(BUILD)/3_place.odb |& tee $(LOGS)/check_floorplan.log
+check-floorplan: $(BUILD)/3_2_place_gp.odb
+	$(OPENROAD) -db $< scripts/check_floorplan.tcl |& tee $(LOGS)/check_floorplan.log
+
+# the check must fail on a database with one symbol buffer turned
+check-floorplan-fault: $(BUILD)/3_2_place_gp.odb
+	! DAMAGE=rotate $(OPENROAD) -db $< scripts/check_floorplan.tcl |& tee $(LOGS)/check_floorplan_fault.log
+	grep -q "has orientation R0, expected MY" $(LOGS)/check_floorplan_fault.log
+
+check-reset-x: $(BUILD)/1_synth.v
+	scripts/checks/reset_x.sh rtl
+	scripts/checks/reset_x.sh netlist
+
+check-vt: $(BUILD)/3_place.odb
+	$(OPENROAD) -db $< scripts/checks/vt_mix.tcl
+
+check-utilization: $(BUILD)/3_place.odb
+	UTILIZATION="45 56" ASPECT="1.25 1.35" $(OPENROAD) -db $< scripts/checks/utilization.tcl
+
+check-latency:
+	scripts/checks/bfly_latency.sh
+
+model:
+	python3 model/ldm_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

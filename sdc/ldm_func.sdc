@@ -17,9 +17,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
-# The SRAM views are typical only, so their arcs and checks carry 10%.
+# The SRAM views are typical only, so their arcs carry 10% both ways and
+# their setup and hold checks 10% more.
 set srams [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x256}]
-set_timing_derate -early 0.90 -cell_delay -cell_check $srams
+set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late  1.10 -cell_delay -cell_check $srams
 
 # ---------------------------------------------------------------------------
@@ -96,39 +97,50 @@ set_output_delay {*}$outside -min 0    [get_ports {scan_out[16]}]
 # Resets
 # ---------------------------------------------------------------------------
 # Both resets are asserted asynchronously and released through their own
-# synchronizers. A bound of one cycle of their clock keeps the path to the
-# synchronizers timed, and hold has no meaning for them.
+# synchronizers, so each keeps only a bound of one cycle of its clock.
+
+# core reset: bounded to its synchronizer and ports
 set_max_delay -ignore_clock_latency 889 -from [get_ports core_rst_n]
+# core reset: asynchronous, so no hold check
 set_false_path -hold -from [get_ports core_rst_n]
 
+# APB reset: bounded to its synchronizer
 set_max_delay -ignore_clock_latency 5000 -from [get_ports apb_rst_n]
+# APB reset: asynchronous, so no hold check
 set_false_path -hold -from [get_ports apb_rst_n]
 
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
-# The handshake bits enter the first stages of ldm_sync from the other clock.
-# One core_clk cycle bounds their skew against the data that they qualify,
-# and hold has no meaning for them.
-set first_stages [get_pins {u_regs.u_*_sync.meta*/D}]
+# The handshake bits enter the first stages of ldm_sync from the other
+# clock. Each bound keeps a bit's skew against the data that it qualifies
+# within one core_clk cycle.
+set apb_first_stages  [get_pins {u_regs.u_cfg_req_sync.meta*/D u_regs.u_snap_ack_sync.meta*/D u_regs.u_core_reset_sync.meta*/D}]
+set core_first_stages [get_pins {u_regs.u_cfg_ack_sync.meta*/D u_regs.u_snap_req_sync.meta*/D}]
 
-set_max_delay -ignore_clock_latency 889 -from [get_clocks apb_clk] -to $first_stages
-set_false_path -hold -from [get_clocks apb_clk] -to $first_stages
+# request and reset bits into apb_clk synchronizers
+set_max_delay -ignore_clock_latency 889 -from [get_clocks core_clk] -to $apb_first_stages
+# crossing into apb_clk synchronizers has no hold relation
+set_false_path -hold -from [get_clocks core_clk] -to $apb_first_stages
 
-set_max_delay -ignore_clock_latency 889 -from [get_clocks core_clk] -to $first_stages
-set_false_path -hold -from [get_clocks core_clk] -to $first_stages
+# acknowledge and request bits into core_clk synchronizers
+set_max_delay -ignore_clock_latency 889 -from [get_clocks apb_clk] -to $core_first_stages
+# crossing into core_clk synchronizers has no hold relation
+set_false_path -hold -from [get_clocks apb_clk] -to $core_first_stages
 
 # The configuration image and the error clear are held on apb_clk from
 # before the handshake bit leaves until the core has taken them, at least
-# two core_clk cycles later. The same bound keeps them inside that window.
+# two core_clk cycles later, and the counter snapshot is held on core_clk
+# until the APB side has read it.
 set held_for_core [get_cells {u_regs.image[* u_regs.clear_request[*}]
+set held_for_apb  [get_cells {u_regs.snapshot[*}]
 
+# held image and clear: inside the handshake window
 set_max_delay -ignore_clock_latency 889 -from $held_for_core -to [get_clocks core_clk]
+# held image and clear: sampled only once stable
 set_false_path -hold -from $held_for_core -to [get_clocks core_clk]
 
-# The counter snapshot is held on core_clk from before the acknowledge
-# leaves until the APB side has read it.
-set held_for_apb [get_cells {u_regs.snapshot[*}]
-
+# held snapshot: inside the handshake window
 set_max_delay -ignore_clock_latency 889 -from $held_for_apb -to [get_clocks apb_clk]
+# held snapshot: sampled only once stable
 set_false_path -hold -from $held_for_apb -to [get_clocks apb_clk]

@@ -23,6 +23,61 @@ name = "shift"
 sdc  = ["sdc/ldm_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Ports beyond the specification's interfaces
+# ---------------------------------------------------------------------------
+[[timing.port]]
+name   = "*_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "*_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.178]
+output_ns = [0.0, 0.178]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# shift mode keeps the functional budgets
+[[timing.port]]
+name      = "eq_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "llr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "desc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "apb_p*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 [[macro]]

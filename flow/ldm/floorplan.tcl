@@ -139,5 +139,7 @@ set_io_pin_constraint -pin_names $east_pins  -region right:$half-$die_uy
 set_io_pin_constraint -pin_names $north_west -region top:$quarter-[expr {2 * $quarter - 2}]
 set_io_pin_constraint -pin_names $north_east -region top:[expr {2 * $quarter + 2}]-[expr {4 * $quarter}]
 
-place_pin -pin_name core_clk -layer $pin_layer_north -location [list [expr {$die_ux / 2}] $die_uy] -pin_size {0.024 0.192}
+# place_pin centres the pin on its location, so the location sits half a
+# pin inside the edge to keep the pin within the die.
+place_pin -pin_name core_clk -layer $pin_layer_north -location [list [expr {$die_ux / 2}] [expr {$die_uy - 0.096}]] -pin_size {0.024 0.192}
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north

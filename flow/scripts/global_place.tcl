@@ -23,5 +23,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+global_connect
 check_macros
+check_supplies
 write_db $build/3_2_place_gp.odb

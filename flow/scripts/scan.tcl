@@ -47,6 +47,36 @@ foreach flop [$block getInsts] {
   incr count
 }
 
+# ---------------------------------------------------------------------------
+# Register clock gates
+# ---------------------------------------------------------------------------
+# Synthesis ties the test enable of its ICGs low. In shift every gate must
+# pass the clock, so the test enable joins scan_en. The unit root gates
+# take test_mode from the RTL and keep it.
+set gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set enable [$gate findITerm SE]
+  set net    [$enable getNet]
+  if {$net eq "NULL" || $net eq $scan_enable} {
+    continue
+  }
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {$tied} {
+    $enable disconnect
+    $enable connect $scan_enable
+    incr gates
+  }
+}
+utl::info FLW 21 "$gates clock gates take scan_en"
+
 global_connect
 repair_tie_fanout -separation 2 [get_lib_pins */$tie_low/L]
 utl::info FLW 20 "$count flops replaced by scan flops"

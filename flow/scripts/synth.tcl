@@ -25,6 +25,7 @@ hierarchy -check -top $design
 # Units keep their hierarchy until the netlist is written, so that cells are
 # counted by module. The generic ABC pass and the stock adder map are left
 # out, because the delay mapping below gives faster carry chains on ASAP7.
+# Buffering is left to placement repair, which sees the wires.
 synth -top $design -noabc
 
 # flops keep the names of their registers
@@ -47,6 +48,10 @@ foreach lib $cell_libs(slow) {
   lappend liberty_args -liberty $lib
 }
 
+# Flops that share an enable are gated by one ICG, which replaces the enable
+# multiplexer of each flop. Its test enable is tied low here and joined to
+# scan_en by the scan stage.
+clockgate -pos ICGx1_ASAP7_75t_$flop_tag ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 
@@ -57,7 +62,7 @@ puts $handle "set_load 3.9"
 close $handle
 
 abc -D $clock_period -constr $constraints {*}$liberty_args {*}$dont_use_args \
-  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -p -c;upsize -c;dnsize -c"
+  -script "+strash;dch;map -B 0.9;topo;stime -c"
 
 setundef -zero
 splitnets

@@ -1,0 +1,18 @@
+.. ===========================================================================
+.. README.rst : table of implementation runs
+.. ===========================================================================
+
+================
+Run records
+================
+
+Each run that decided something has a record in this folder. Table 1 lists
+them with the stage each reached. Slacks are at the slow corner with the
+specification's derates and uncertainty; a dash marks a figure that the
+stage does not give.
+
+=====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
+Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC    Area (um2, cells + macros)
+=====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
+001    46aa927     synthesis    -          -           -          -         -      20,200 + 32,300
+=====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================

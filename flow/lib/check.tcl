@@ -61,6 +61,15 @@ proc check_macros {} {
 
 # Every supply pin is on its net and every net reaches the block pins.
 proc check_supplies {} {
+  check_supply_pins
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
+# Every supply pin is on its net. Before legalization the cells' rails
+# do not touch the grid, so this is the check of that stage.
+proc check_supply_pins {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -71,8 +80,5 @@ proc check_supplies {} {
         utl::error FLW 15 "[$inst getName]/[[$iterm getMTerm] getName] is not connected"
       }
     }
-  }
-  foreach net {VDD VSS} {
-    check_power_grid -net $net
   }
 }

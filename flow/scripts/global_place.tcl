@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl : timing-driven global placement
+# global_place.tcl : global placement and port buffers
 # ============================================================================
 
 source flow/ldm/setup.tcl
@@ -16,8 +16,11 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $place_dont_use
 
+# Placement is driven by wire length here. A timing-driven run calls the
+# resizer twice on every net, which takes over half an hour at this size,
+# and the repair stage that follows sees the same paths.
 buffer_ports -inputs -outputs
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -density 0.60 -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
 report_worst_slack -max
@@ -25,5 +28,5 @@ report_tns
 
 global_connect
 check_macros
-check_supplies
+check_supply_pins
 write_db $build/3_2_place_gp.odb

@@ -15,4 +15,5 @@ stage does not give.
 Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC    Area (um2, cells + macros)
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 001    46aa927     synthesis    -          -           -          -         -      20,200 + 32,300
+002    6e95e10     global pl.   -22,802    -31,074     -          -         -      17,210 + 32,682
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================

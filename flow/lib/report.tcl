@@ -7,13 +7,19 @@ proc report_stage {stage} {
   global reports
 
   set file $reports/${stage}_timing.rpt
-  report_worst_slack -max -corner slow > $file
-  report_tns -corner slow >> $file
+  report_worst_slack -max > $file
+  report_tns >> $file
   report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $file
 
-  report_design_area > $reports/${stage}_area.rpt
-  report_cell_usage >> $reports/${stage}_area.rpt
+  # report_cell_usage takes no redirection
+  tee -quiet -variable area report_design_area
+  tee -quiet -variable usage report_cell_usage
+  set handle [open $reports/${stage}_area.rpt w]
+  puts $handle $area
+  puts $handle $usage
+  close $handle
 
-  puts "$stage: worst slack [format %.1f [sta::worst_slack -max]] ps, total negative slack [format %.1f [sta::total_negative_slack -max]] ps"
-  puts [report_design_area]
+  report_worst_slack -max
+  report_tns
+  puts $area
 }

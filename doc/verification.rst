@@ -98,8 +98,26 @@ Bit 4 of ``u_idft.u_reader.group`` inverted at a stage start
   last input. A comparison of the original and the mutated reader over every
   stage of all 42 sizes found 157 differing cycles, all of that kind.
 
-5 Not yet run
+5 Four-state reset simulation
+============================
+
+``scripts/checks/reset_x.sh`` holds both resets for eight cycles of their
+clocks with no traffic and checks every control output for 200 cycles after
+the release. Its first runs found ``llr_layer``, ``llr_mask`` and
+``llr_last`` unknown after reset, and unreset handshake synchronizers that
+let the core load an image before the APB side had left reset. Both were
+fixed in commit 135856c, and the RTL run now passes.
+
+The run on the netlist of commit bcb23a0 still fails: ``desc_ready`` is
+unknown in 142 of 200 cycles. The core's image-request counter samples the
+APB side's acknowledge before the APB side's synchronous reset has reached
+it, because the core reset is released after 7 ns while the APB reset takes
+two ``apb_clk`` edges (10 ns) to arrive. In silicon the counter holds some
+value and the handshake settles once the APB reset has acted, but the block
+then depends on that ordering. The miss is listed in ``signoff/pending``.
+
+6 Not yet run
 =============
 
-Gate-level simulation, equivalence and the four-state reset simulation of
-the netlist need the layout of the first full pass and have not been run.
+Gate-level simulation and equivalence need the layout of the first full pass
+and have not been run.

@@ -108,13 +108,13 @@ the release. Its first runs found ``llr_layer``, ``llr_mask`` and
 let the core load an image before the APB side had left reset. Both were
 fixed in commit 135856c, and the RTL run now passes.
 
-The run on the netlist of commit bcb23a0 still fails: ``desc_ready`` is
-unknown in 142 of 200 cycles. The core's image-request counter samples the
-APB side's acknowledge before the APB side's synchronous reset has reached
-it, because the core reset is released after 7 ns while the APB reset takes
-two ``apb_clk`` edges (10 ns) to arrive. In silicon the counter holds some
-value and the handshake settles once the APB reset has acted, but the block
-then depends on that ordering. The miss is listed in ``signoff/pending``.
+The first run on the netlist then failed on ``desc_ready``, unknown in 142
+of 200 cycles: the core's image-request counter sampled the APB side's
+acknowledge before the APB side's synchronous reset had reached it, because
+the core reset is released after 7 ns while the APB reset takes two
+``apb_clk`` edges (10 ns) to arrive. The core now ignores the acknowledge for
+63 cycles after its reset, and both runs pass on the netlist of the current
+RTL.
 
 6 Not yet run
 =============

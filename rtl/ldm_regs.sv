@@ -307,13 +307,29 @@ module ldm_regs
   // ---------------------------------------------------------------------------
   logic       image_taken;
   logic [4:0] ack_low_cycles;
+  logic [5:0] settle_cycles;
+  logic       settled;
+
+  // For 63 cycles after its reset the core ignores the acknowledge. Both
+  // resets rise together at power-up, and the APB side's synchronous reset
+  // needs two apb_clk edges to reach its flops, so until then the
+  // acknowledge is not yet defined.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      settle_cycles <= '0;
+    end else if (!settled) begin
+      settle_cycles <= settle_cycles + 6'd1;
+    end
+  end
+
+  assign settled = settle_cycles == 6'd63;
 
   // A request waits until the acknowledge has been low for 31 cycles. After a
   // short core reset the APB side may still hold the acknowledge of the
   // interrupted handshake, whose image would be stale, and 31 core cycles
   // cover its synchronizer and reply.
   always_ff @(posedge core_clk) begin
-    if (core_rst || cfg_ack_core) begin
+    if (core_rst || !settled || cfg_ack_core) begin
       ack_low_cycles <= '0;
     end else if (ack_low_cycles != 5'd31) begin
       ack_low_cycles <= ack_low_cycles + 5'd1;

@@ -10,9 +10,21 @@ The global placement of run 002 was repaired for slew, capacitance and
 fanout (``repair_design``) and legalized (``detailed_placement``) at commit
 0e89ce0, with the same steps as ``flow/scripts/place.tcl`` up to its
 ``repair_timing``. Timing is at the slow corner with 5% OCV, the SRAMs' 10%
-derate, 27 ps of setup uncertainty and ideal clocks. The setup repair of
-``make place`` was stopped after 25 minutes in its first pass over 5,715
-violating endpoints, so this run has no timing repair.
+derate, 27 ps of setup uncertainty and ideal clocks.
+
+A ``make place`` run on the same database went on through
+``repair_timing`` and detailed placement and then stopped on the stage
+report (``report_worst_slack -corner`` is not a flag of this OpenSTA, fixed
+in 0e89ce0), so its database was not written. Its log gives the setup
+repair's result:
+
+::
+
+   Iter | Removed | Resized | Inserted | Cloned | Pin   | Area  |   WNS    |  StTNS   |   EnTNS
+     0* |       0 |       0 |        0 |      0 |     0 | +0.0% | -1060.882 | -240372.5 | -1172529.4
+  5300* |      71 |    4439 |      425 |     46 |   307 | +0.1% |  -117.846 |  -92118.2 |  -262098.9
+   [INFO RSZ-0051] Resized 7810 instances: 603 up, 0 up match, 0 down, 7207 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
 
 .. image:: 003_repair.png
    :width: 350
@@ -22,7 +34,8 @@ Table 1 gives the figures.
 =========================================  ==================================
 Item                                       Value
 =========================================  ==================================
-Worst setup slack, core_clk                -1,065.6 ps
+Worst setup slack, core_clk                -1,065.6 ps; -117.8 ps after
+                                           the setup repair of ``make place``
 Total negative slack                       -1,204 ns
 Violating endpoints before repair_timing   5,715
 Instances                                  178,763 (53,342 um2, 51%)
@@ -68,6 +81,8 @@ Next steps
   register in the sequencer, and duplicate the deinterleave writer's bank
   and row selects per group of lanes, so that no select drives more than
   about 32 pins.
-- Run the setup repair with a bounded number of passes after those
-  changes; the fanout trees it rebuilds are the first thing to look at.
+- The setup repair took the worst slack from -1,066 to -118 ps, mostly by
+  moving 7,207 cells to faster threshold flavours, which works against the
+  RVT share. After the RTL changes the remaining paths end in the butterfly
+  cores' product registers and need their own look.
 - The 19,172 scan tie cells go once the chains are stitched.

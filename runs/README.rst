@@ -17,4 +17,5 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 001    46aa927     synthesis    -          -           -          -         -      20,200 + 32,300
 002    6e95e10     global pl.   -22,802    -31,074     -          -         -      17,210 + 32,682
 003    0e89ce0     repair, dpl  -1,066     -1,204      -          -         -      20,660 + 32,682
+003    0e89ce0     setup rep.   -118       -262        -          -         -      not written
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================

@@ -5,7 +5,8 @@
 SHELL      := /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
-BUILD    = build/ldm
+BUILD   ?= build/ldm
+export BUILD
 LOGS     = $(BUILD)/logs
 REPORTS  = $(BUILD)/reports
 YOSYS    = yosys
@@ -15,7 +16,7 @@ SETUP   = flow/ldm/setup.tcl
 LIBRARY = $(wildcard flow/lib/*.tcl)
 RTL     = $(wildcard rtl/*.sv)
 
-.PHONY: synth floorplan scan place ci-flow check-floorplan check-floorplan-fault check-reset-x check-vt check-utilization check-latency model cases ci clean
+.PHONY: synth floorplan scan place cts route final signoff ci-flow check-floorplan check-floorplan-fault check-reset-x check-vt check-utilization check-latency model cases ci clean
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -38,30 +39,69 @@ $(BUILD)/3_1_scan.odb: $(BUILD)/2_floorplan.odb flow/scripts/scan.tcl $(SETUP) $
 $(BUILD)/3_2_place_gp.odb: $(BUILD)/3_1_scan.odb flow/scripts/global_place.tcl $(SETUP) $(LIBRARY)
 	$(OPENROAD) flow/scripts/global_place.tcl |& tee $(LOGS)/3_2_place_gp.log
 
-$(BUILD)/3_place.odb: $(BUILD)/3_2_place_gp.odb flow/scripts/place.tcl $(SETUP) $(LIBRARY)
-	$(OPENROAD) flow/scripts/place.tcl |& tee $(LOGS)/3_3_place.log
+$(BUILD)/3_3_scan_chains.odb: $(BUILD)/3_2_place_gp.odb flow/scripts/scan_chains.tcl $(SETUP) $(LIBRARY)
+	$(OPENROAD) flow/scripts/scan_chains.tcl |& tee $(LOGS)/3_3_scan_chains.log
+
+$(BUILD)/3_place.odb: $(BUILD)/3_3_scan_chains.odb flow/scripts/place.tcl $(SETUP) $(LIBRARY)
+	$(OPENROAD) flow/scripts/place.tcl |& tee $(LOGS)/3_4_place.log
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/scripts/cts.tcl flow/ldm/clock.tcl $(SETUP) $(LIBRARY)
+	$(OPENROAD) flow/scripts/cts.tcl |& tee $(LOGS)/4_cts.log
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/scripts/global_route.tcl $(SETUP) $(LIBRARY)
+	$(OPENROAD) flow/scripts/global_route.tcl |& tee $(LOGS)/5_1_grt.log
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl $(SETUP)
+	$(OPENROAD) flow/scripts/detail_route.tcl |& tee $(LOGS)/5_2_route.log
+
+$(BUILD)/%.spef: $(BUILD)/%.odb flow/scripts/extract.tcl
+	STAGE=$* $(OPENROAD) flow/scripts/extract.tcl |& tee $(LOGS)/$*_extract.log
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/scripts/eco.tcl flow/ldm/eco.tcl $(SETUP) $(LIBRARY)
+	$(OPENROAD) flow/scripts/eco.tcl |& tee $(LOGS)/5_3_eco.log
+
+$(BUILD)/5_4_recover.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/scripts/recover.tcl flow/ldm/eco.tcl $(SETUP) $(LIBRARY)
+	$(OPENROAD) flow/scripts/recover.tcl |& tee $(LOGS)/5_4_recover.log
+
+$(BUILD)/6_final.odb: $(BUILD)/5_4_recover.odb flow/scripts/final.tcl $(SETUP)
+	$(OPENROAD) flow/scripts/final.tcl |& tee $(LOGS)/6_final.log
+
+# The layer map and LEF paths of the stream-out come from the kit's KLayout
+# technology, copied into the build with this design's LEFs.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	scripts/stream_out.sh $(BUILD) |& tee $(LOGS)/6_gds.log
+
+cts: $(BUILD)/4_cts.odb
+signoff: $(BUILD)/6_final.gds
+	scripts/signoff.sh
+
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.gds
 
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-ci-flow: $(BUILD)/3_2_place_gp.odb
+ci-flow: $(BUILD)/3_3_scan_chains.odb
 
-check-floorplan: $(BUILD)/3_2_place_gp.odb
+check-floorplan: $(BUILD)/3_3_scan_chains.odb
 	$(OPENROAD) -db $< scripts/check_floorplan.tcl |& tee $(LOGS)/check_floorplan.log
 
-# the check must fail on a database with one symbol buffer turned
-check-floorplan-fault: $(BUILD)/3_2_place_gp.odb
+# the check must fail on a database with one symbol buffer turned, and on
+# one with a broken scan chain
+check-floorplan-fault: $(BUILD)/3_3_scan_chains.odb
 	! DAMAGE=rotate $(OPENROAD) -db $< scripts/check_floorplan.tcl |& tee $(LOGS)/check_floorplan_fault.log
 	grep -q "has orientation R0, expected MY" $(LOGS)/check_floorplan_fault.log
+	! DAMAGE=chain $(OPENROAD) -db $< scripts/check_floorplan.tcl |& tee $(LOGS)/check_floorplan_chain_fault.log
+	grep -q "does not reach scan_out" $(LOGS)/check_floorplan_chain_fault.log
 
 check-reset-x: $(BUILD)/1_synth.v
 	scripts/checks/reset_x.sh rtl
 	scripts/checks/reset_x.sh netlist
 
-check-vt: $(BUILD)/3_place.odb
+check-vt: $(BUILD)/6_final.odb
 	$(OPENROAD) -db $< scripts/checks/vt_mix.tcl
 
-check-utilization: $(BUILD)/3_place.odb
+check-utilization: $(BUILD)/6_final.odb
 	UTILIZATION="45 56" ASPECT="1.25 1.35" $(OPENROAD) -db $< scripts/checks/utilization.tcl
 
 check-latency:

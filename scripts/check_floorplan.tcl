@@ -2,7 +2,8 @@
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ============================================================================
 # usage: openroad -no_init -no_splash -exit -db DATABASE scripts/check_floorplan.tcl
-# DAMAGE=rotate turns one symbol buffer before the check, to see it fail.
+# DAMAGE=rotate turns one symbol buffer and DAMAGE=chain breaks one scan
+# chain before the check, to see it fail.
 
 source flow/ldm/setup.tcl
 
@@ -253,6 +254,127 @@ foreach inst [$block getInsts] {
   }
 }
 puts "check_floorplan: $scan scan flops, $plain plain flops"
+
+# Chains 0 to 15 shift on core_clk and chain 16 on apb_clk. Each is traced
+# from its scan input port through SI and QN to its scan output port.
+if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) eq "chain"} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match *.meta* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  [[$block findInst [lindex [lsort $names] 100]] findITerm SI] disconnect
+}
+
+proc clock_root {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match CKBUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+}
+
+# the next SI on a net, through any buffers
+proc next_scan_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+    if {[string match BUF* $master]} {
+      set found [next_scan_input [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+proc reaches_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[reaches_port [[$inst findITerm Y] getNet] $port]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set chained {}
+set lengths {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  set clock  [expr {$chain < 16 ? "core_clk" : "apb_clk"}]
+  set port   [$block findBTerm "scan_in\[$chain\]"]
+  set iterm  [next_scan_input [$port getNet]]
+  set length 0
+  set last   ""
+  while {$iterm ne ""} {
+    set flop [$iterm getInst]
+    if {[dict exists $chained [$flop getName]]} {
+      fault "chain $chain loops at [$flop getName]"
+      break
+    }
+    dict set chained [$flop getName] $chain
+    if {[clock_root [[$flop findITerm CLK] getNet]] ne $clock} {
+      fault "chain $chain on $clock holds [$flop getName], clocked otherwise"
+    }
+    incr length
+    set last  $flop
+    set iterm [next_scan_input [[$flop findITerm QN] getNet]]
+  }
+  if {$last eq "" || ![reaches_port [[$last findITerm QN] getNet] "scan_out\[$chain\]"]} {
+    fault "chain $chain does not reach scan_out\[$chain\] (broken after $length flops)"
+  }
+  if {$last ne "" && [string match *.meta* [$last getName]]} {
+    fault "chain $chain ends on synchronizer first stage [$last getName]"
+  }
+  lappend lengths $length
+}
+puts "check_floorplan: chain lengths $lengths"
+
+set core_lengths [lrange $lengths 0 15]
+if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+  fault "core_clk chains are not balanced: $core_lengths"
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $chained $name]} {
+    continue
+  }
+  if {![string match *.meta* $name]} {
+    fault "scan flop $name is on no chain"
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Verdict

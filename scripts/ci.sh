@@ -36,7 +36,7 @@ function_checks() {
 }
 
 early_checks() {
-  signoff run signoff/ldm.toml --early build/ldm/3_2_place_gp.odb > build/signoff-ci/early.log 2>&1
+  signoff run signoff/ldm.toml --early build/ldm/3_3_scan_chains.odb > build/signoff-ci/early.log 2>&1
   verdict build/signoff-ci/early.log
 }
 

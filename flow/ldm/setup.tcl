@@ -7,9 +7,15 @@
 # ---------------------------------------------------------------------------
 set design  ldm
 set build   build/ldm
+if {[info exists ::env(BUILD)]} {
+  set build $::env(BUILD)
+}
 set reports $build/reports
 set logs    $build/logs
 set threads 8
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
 
 # core_clk period in ps, for mapping
 set clock_period 889
@@ -51,14 +57,16 @@ foreach macro $macros {
 # ---------------------------------------------------------------------------
 # Corners
 # ---------------------------------------------------------------------------
-# SRAM views are typical only and serve every corner
+# SRAM views are typical only and serve every corner. The kit holds a later
+# release of one fast library beside the one that the others match, and the
+# earlier release is taken.
 set corners {slow SS fast FF}
 
 foreach {corner suffix} $corners {
   set cell_libs($corner) {}
   foreach vt $vt_list {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
-      lappend cell_libs($corner) {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*]
+      lappend cell_libs($corner) [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*]] 0]
     }
   }
 }

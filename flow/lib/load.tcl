@@ -17,13 +17,16 @@ proc read_timing_libraries {names} {
 }
 
 # A constraint that matches nothing only warns in OpenSTA, so every warning
-# while the file is read stops the run.
+# while the file is read stops the run. When the file is read a second time,
+# after the tree, the enables released below warn that they are tied (STA-1521).
 proc read_constraints {sdc} {
   global released_pins
 
   tee -variable messages -file /dev/null [list read_sdc $sdc]
-  if {[regexp {\[WARNING [A-Z]+-[0-9]+\][^\n]*} $messages warning]} {
-    utl::error FLW 3 "$sdc: $warning"
+  foreach line [split $messages "\n"] {
+    if {[regexp {\[WARNING ([A-Z]+-[0-9]+)\]} $line -> code] && $code ne "STA-1521"} {
+      utl::error FLW 3 "$sdc: $line"
+    }
   }
 
   # OpenSTA passes no clock edge through an ICG whose enable or test enable
@@ -39,4 +42,10 @@ proc read_constraints {sdc} {
       }
     }
   }
+}
+
+# Shift paths (QN to SI) are timed only while scan_en is free, so the flow
+# frees it wherever hold is repaired. Sign-off holds it in each mode.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
 }

@@ -9,7 +9,7 @@ source flow/lib/report.tcl
 
 set_thread_count $threads
 read_timing_libraries slow
-read_db $build/3_2_place_gp.odb
+read_db $build/3_3_scan_chains.odb
 read_constraints sdc/ldm_func.sdc
 
 source $platform/setRC.tcl

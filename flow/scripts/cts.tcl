@@ -1,0 +1,62 @@
+# ============================================================================
+# cts.tcl : clock tree and repair at the slow and fast corners
+# ============================================================================
+
+source flow/ldm/setup.tcl
+source flow/lib/load.tcl
+source flow/lib/check.tcl
+source flow/lib/report.tcl
+source flow/ldm/clock.tcl
+
+set_thread_count $threads
+read_timing_libraries {slow fast}
+read_db $build/3_place.odb
+read_constraints sdc/ldm_func.sdc
+free_scan_enable
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $place_dont_use
+
+# ---------------------------------------------------------------------------
+# Tree
+# ---------------------------------------------------------------------------
+place_root_gates
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+detach_sram_clocks
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# Port budgets count from the mean arrival at the registers once the tree
+# exists, so the constraints are read again with propagated clocks.
+set ::clock_tree_built 1
+read_constraints sdc/ldm_func.sdc
+free_scan_enable
+estimate_parasitics -placement
+attach_sram_clocks
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_latency -clock core_clk
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_cts
+report_worst_slack -min
+check_supplies
+
+write_db $build/4_cts.odb

@@ -1,0 +1,73 @@
+# ============================================================================
+# eco.tcl : timing ECO on the routed database
+# ============================================================================
+
+source flow/ldm/setup.tcl
+source flow/lib/load.tcl
+source flow/lib/report.tcl
+source flow/ldm/clock.tcl
+source flow/ldm/eco.tcl
+
+set_thread_count $threads
+read_timing_libraries {slow fast}
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints sdc/ldm_func.sdc
+free_scan_enable
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $place_dont_use
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Before
+# ---------------------------------------------------------------------------
+read_spef $build/5_2_route.spef
+report_stage 5_3_eco_before
+report_worst_slack -min
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_limit
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# Nets on new, resized or moved cells lose their wires and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 50 "[dict size $touched] nets rerouted by the ECO"
+
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+global_connect
+
+write_db $build/5_3_eco.odb

@@ -1,0 +1,99 @@
+# ============================================================================
+# recover.tcl : leakage recovery toward RVT, in place
+# ============================================================================
+
+source flow/ldm/setup.tcl
+source flow/lib/load.tcl
+source flow/lib/report.tcl
+source flow/ldm/eco.tcl
+
+set_thread_count $threads
+read_timing_libraries slow
+read_db $build/5_3_eco.odb
+set ::clock_tree_built 1
+read_constraints sdc/ldm_func.sdc
+read_spef $build/5_3_eco.spef
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Candidates
+# ---------------------------------------------------------------------------
+# The flavours share one layout, so a swap needs no new routing. Cells of
+# the clock tree and the flops keep their flavour.
+proc candidates {} {
+  global recovery_target
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour]} {
+      continue
+    }
+    if {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master] || [string match TIE* $master]} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {!$clocked} {
+      lappend found [list $inst $stem$recovery_target $master]
+    }
+  }
+  return $found
+}
+
+proc output_slack {inst} {
+  set slack 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      set slack [expr {min($slack, $value)}]
+    }
+  }
+  return $slack
+}
+
+# ---------------------------------------------------------------------------
+# Rounds
+# ---------------------------------------------------------------------------
+set floor [expr {min(0.0, [sta::worst_slack_cmd max] * 1e12)}]
+utl::info FLW 60 [format "setup slack before recovery %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+
+foreach threshold $recovery_thresholds {
+  set swapped {}
+  foreach entry [candidates] {
+    lassign $entry inst target original
+    if {[output_slack $inst] > $threshold} {
+      lappend swapped $entry
+    }
+  }
+  foreach entry $swapped {
+    lassign $entry inst target original
+    replace_cell [$inst getName] $target
+  }
+
+  # swapped cells that now sit on a failing path go back
+  set reverted 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+    if {$worst >= $floor} {
+      break
+    }
+    foreach entry $swapped {
+      lassign $entry inst target original
+      if {[[$inst getMaster] getName] eq $target && [output_slack $inst] < $floor} {
+        replace_cell [$inst getName] $original
+        incr reverted
+      }
+    }
+  }
+  utl::info FLW 61 [format "threshold %d ps: %d cells to RVT, %d back, setup slack %.1f ps" \
+    $threshold [llength $swapped] $reverted [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+
+report_stage 5_4_recover
+write_db $build/5_4_recover.odb

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh : full sign-off run and the project's own checks
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build/ldm}
+logs=$build/logs
+mkdir -p "$logs"
+
+passed=""
+failed=""
+
+check() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  if "$@" > "$logs/signoff_$name.log" 2>&1; then
+    passed="$passed $name"
+    echo "=== $name: pass"
+  else
+    failed="$failed $name"
+    echo "=== $name: FAIL (see $logs/signoff_$name.log)"
+  fi
+  tail -3 "$logs/signoff_$name.log"
+}
+
+# ---------------------------------------------------------------------------
+# Sign-off command
+# ---------------------------------------------------------------------------
+# The verdict is the command's. OPEN exits 0 while every miss stands in
+# signoff/pending, so it is reported as it stands, not as a pass.
+check signoff signoff run signoff/ldm.toml
+grep -E '^SIGNOFF ' "$logs/signoff_signoff.log" | tail -1
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+check reset_x     make check-reset-x
+check latency     make check-latency
+check vt_mix      make check-vt
+check utilization make check-utilization
+check floorplan   make check-floorplan
+check scan_shift  make check-scan
+check clock_tree  make check-clock
+check idle_ratio  make check-idle
+
+echo "passed:${passed:- none}"
+echo "failed:${failed:- none}"
+[ -z "$failed" ]

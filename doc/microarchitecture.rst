@@ -41,7 +41,8 @@ Signal             From    Meaning
                            available. Level.
 ``set_reject``     seq     That set was rejected. Valid with ``set_valid``.
 ``set_info``       seq     Active layers, start PRB, N, ``n_sym``, ``n_sym_slot`` and ``len``
-                           of that set. Valid with ``set_valid``.
+                           of that set. Valid with ``set_valid`` once ``active`` or
+                           ``set_reject`` is set.
 ``set_take``       writer  Pulse: the writer accepted ``eq_first`` and uses (or discards,
                            if rejected) the set. The sequencer moves its writer pointer.
 ``set_orphan``     writer  Pulse: ``eq_first`` was accepted with ``set_valid`` low. The
@@ -64,12 +65,27 @@ accepted while ``stage1_active`` is high. While discarding it accepts every
 beat. It sums ``err`` and takes the largest of |I| and |Q| (17 bits, so that
 -32,768 gives 32,768) over the stored REs of each active layer of the symbol.
 
+The descriptor queue reads ``set_reject`` and ``set_info`` through two
+registers, the set record first and then its entries, so they show the queue
+two cycles late. For two cycles after the writer pointer moves, ``active`` and
+``set_reject`` read as 0. The writer therefore waits up to two cycles longer
+for a set after its checks end or after the pointer moves, and never takes a
+set on the flags of the set before it.
+
 The sequencer keeps two symbol records (one per half), filled by ``sym_done``.
 From the oldest record it issues one job per active layer, in ascending layer
 order, each with that record's sum and maximum. When the engine reports
 ``stage1_done`` for the last job of a record, the half of that record is
 freed. The sequencer frees a slot's queue entries after it has issued the
 slot's last job.
+
+A job is issued over three cycles, so that the wide multiplexers in front of
+the job register are selected straight from registers. The first cycle picks
+the record and the layer and registers them, with one-hot copies of the sum
+select. The second registers the one-hot select of the layer's queue entry,
+and the third loads the job register and raises ``job_valid``. The next job
+is picked in the cycle after the engine takes one, so the issue is hidden
+behind stage 1 and adds two cycles only where the engine waits for a symbol.
 
 3 Symbol-buffer read port
 =========================

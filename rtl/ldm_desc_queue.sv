@@ -18,11 +18,13 @@ module ldm_desc_queue
   output logic [2:0]  set_head,
   input  logic        release_head,
 
-  input  logic [2:0]  info_set,
+  input  logic [7:0]  info_select,
+  input  logic        info_move,
   output logic        info_reject,
   output set_t        info,
 
-  input  logic [2:0]  job_set,
+  input  logic        job_pick,
+  input  logic [7:0]  job_set,
   input  logic [1:0]  job_layer,
   output logic [5:0]  job_size_idx,
   output logic [10:0] job_n_points,
@@ -333,34 +335,178 @@ module ldm_desc_queue
   end
 
   // ---------------------------------------------------------------------------
-  // Read ports
+  // Writer read port
   // ---------------------------------------------------------------------------
-  logic            info_valid;
-  logic [3:0][2:0] info_entry;
-  logic [3:0][2:0] job_record;
-  logic [2:0]      job_entry;
+  // set_info is read through two registers, the set record and then its
+  // entries, so it shows the queue two cycles late. For two cycles after the
+  // writer's pointer moves, active and reject read as 0, so that the writer
+  // never takes a set on the flags of the set before it.
+  logic             info_checked;
+  logic             info_rejected;
+  logic [3:0]       info_active;
+  logic [3:0][2:0]  info_entry;
+  logic [11:0]      info_len;
+  logic [3:0]       info_n_sym_slot;
 
-  // active stays 0 until the set's checks have finished
-  assign info_valid      = set_checked[info_set] & ~record_reject[info_set];
-  assign info_reject     = set_checked[info_set] & record_reject[info_set];
-  assign info_entry      = record_entry[info_set];
-  assign info.active     = info_valid ? record_active[info_set] : 4'd0;
-  assign info.len        = record_len[info_set];
-  assign info.n_sym_slot = record_n_sym[info_set];
+  logic             lookup_checked;
+  logic             lookup_rejected;
+  logic [3:0]       lookup_active;
+  logic [3:0][7:0]  lookup_entry;
+  logic [11:0]      lookup_len;
+  logic [3:0]       lookup_n_sym_slot;
 
-  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_info
-    assign info.start_prb[layer] = entry_start_prb[info_entry[layer]];
-    assign info.n_points[layer]  = entry_n_points[info_entry[layer]];
-    assign info.n_sym[layer]     = entry_n_sym[info_entry[layer]];
+  logic [3:0][8:0]  entry_start_prb_selected;
+  logic [3:0][10:0] entry_n_points_selected;
+  logic [3:0][3:0]  entry_n_sym_selected;
+
+  logic             info_change;
+  logic [1:0]       refresh;
+  logic             moved;
+  logic             held_reject;
+  logic [3:0]       held_active;
+  logic [11:0]      held_len;
+  logic [3:0]       held_n_sym_slot;
+  logic [3:0][8:0]  held_start_prb;
+  logic [3:0][10:0] held_n_points;
+  logic [3:0][3:0]  held_n_sym;
+  logic             held_current;
+
+  // The read registers are loaded only for two cycles after the queue or the
+  // pointer changes, so that they take no clock while the block is idle.
+  assign info_change = store | done_valid | release_head | info_move;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refresh <= 2'b11;
+    end else begin
+      refresh <= {refresh[0], info_change};
+    end
   end
 
-  assign job_record   = record_entry[job_set];
-  assign job_entry    = job_record[job_layer];
-  assign job_size_idx = entry_size_idx[job_entry];
-  assign job_n_points = entry_n_points[job_entry];
-  assign job_qm_code  = entry_qm_code[job_entry];
-  assign job_n_cb     = entry_n_cb[job_entry];
-  assign job_n_sym    = entry_n_sym[job_entry];
-  assign job_c_init   = entry_c_init[job_entry];
+  // set record
+  always_comb begin
+    info_checked    = 1'b0;
+    info_rejected   = 1'b0;
+    info_active     = 4'd0;
+    info_entry      = '0;
+    info_len        = 12'd0;
+    info_n_sym_slot = 4'd0;
+    for (int set = 0; set < QUEUE_ENTRIES; set++) begin
+      info_checked    |= set_checked[set] & info_select[set];
+      info_rejected   |= record_reject[set] & info_select[set];
+      info_active     |= record_active[set] & {4{info_select[set]}};
+      info_entry      |= record_entry[set] & {12{info_select[set]}};
+      info_len        |= record_len[set] & {12{info_select[set]}};
+      info_n_sym_slot |= record_n_sym[set] & {4{info_select[set]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refresh[0]) begin
+      lookup_checked    <= info_checked;
+      lookup_rejected   <= info_rejected;
+      lookup_active     <= info_active;
+      lookup_len        <= info_len;
+      lookup_n_sym_slot <= info_n_sym_slot;
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        lookup_entry[layer] <= 8'd1 << info_entry[layer];
+      end
+    end
+  end
+
+  // entries of the set
+  always_comb begin
+    entry_start_prb_selected = '0;
+    entry_n_points_selected  = '0;
+    entry_n_sym_selected     = '0;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      for (int entry = 0; entry < QUEUE_ENTRIES; entry++) begin
+        entry_start_prb_selected[layer] |= entry_start_prb[entry] & {9{lookup_entry[layer][entry]}};
+        entry_n_points_selected[layer]  |= entry_n_points[entry] & {11{lookup_entry[layer][entry]}};
+        entry_n_sym_selected[layer]     |= entry_n_sym[entry] & {4{lookup_entry[layer][entry]}};
+      end
+    end
+  end
+
+  // active stays 0 until the set's checks have finished
+  always_ff @(posedge clk) begin
+    if (refresh != 2'b00) begin
+      held_reject     <= lookup_checked & lookup_rejected;
+      held_active     <= (lookup_checked & ~lookup_rejected) ? lookup_active : 4'd0;
+      held_len        <= lookup_len;
+      held_n_sym_slot <= lookup_n_sym_slot;
+      held_start_prb  <= entry_start_prb_selected;
+      held_n_points   <= entry_n_points_selected;
+      held_n_sym      <= entry_n_sym_selected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      moved        <= 1'b1;
+      held_current <= 1'b0;
+    end else begin
+      moved        <= info_move;
+      held_current <= ~info_move & ~moved;
+    end
+  end
+
+  assign info_reject     = held_current & held_reject;
+  assign info.active     = held_current ? held_active : 4'd0;
+  assign info.start_prb  = held_start_prb;
+  assign info.n_points   = held_n_points;
+  assign info.n_sym      = held_n_sym;
+  assign info.n_sym_slot = held_n_sym_slot;
+  assign info.len        = held_len;
+
+  // ---------------------------------------------------------------------------
+  // Job read port
+  // ---------------------------------------------------------------------------
+  // The entry select is registered one cycle after the pick, as two one-hot
+  // copies of about 30 loads each. Keep stops synthesis from merging them.
+  logic [3:0][2:0] job_record;
+  logic [2:0]      pick_entry;
+  logic [7:0]      format_select;
+  logic [7:0]      scramble_select;
+
+  always_comb begin
+    job_record = '0;
+    for (int set = 0; set < QUEUE_ENTRIES; set++) begin
+      job_record |= record_entry[set] & {12{job_set[set]}};
+    end
+  end
+
+  assign pick_entry = job_record[job_layer];
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (job_pick) begin
+      format_select <= 8'd1 << pick_entry;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (job_pick) begin
+      scramble_select <= 8'd1 << pick_entry;
+    end
+  end
+
+  always_comb begin
+    job_size_idx = 6'd0;
+    job_n_points = 11'd0;
+    job_qm_code  = 2'd0;
+    job_n_cb     = 6'd0;
+    job_n_sym    = 4'd0;
+    job_c_init   = 31'd0;
+    for (int entry = 0; entry < QUEUE_ENTRIES; entry++) begin
+      job_size_idx |= entry_size_idx[entry] & {6{format_select[entry]}};
+      job_n_points |= entry_n_points[entry] & {11{format_select[entry]}};
+      job_qm_code  |= entry_qm_code[entry] & {2{format_select[entry]}};
+      job_n_cb     |= entry_n_cb[entry] & {6{format_select[entry]}};
+      job_n_sym    |= entry_n_sym[entry] & {4{format_select[entry]}};
+      job_c_init   |= entry_c_init[entry] & {31{scramble_select[entry]}};
+    end
+  end
 
 endmodule

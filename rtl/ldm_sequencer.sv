@@ -44,7 +44,10 @@ module ldm_sequencer
   logic [2:0]  set_head;
   logic        release_head;
   logic [2:0]  writer_set;
-  logic [2:0]  job_set;
+  logic [7:0]  writer_select;
+  logic        pass;
+  logic        job_pick;
+  logic [7:0]  job_set;
   logic [1:0]  job_layer;
   logic [5:0]  job_size_idx;
   logic [10:0] job_n_points;
@@ -64,9 +67,11 @@ module ldm_sequencer
     .set_checked  (set_checked),
     .set_head     (set_head),
     .release_head (release_head),
-    .info_set     (writer_set),
+    .info_select  (writer_select),
+    .info_move    (pass),
     .info_reject  (set_reject),
     .info         (set_info),
+    .job_pick     (job_pick),
     .job_set      (job_set),
     .job_layer    (job_layer),
     .job_size_idx (job_size_idx),
@@ -89,7 +94,6 @@ module ldm_sequencer
   logic [7:0] owed_next;
   logic       owed_none;
   logic       drop;
-  logic       pass;
   logic [7:0] finished;
   logic [7:0] in_use;
   logic       job_slot_end;
@@ -113,16 +117,18 @@ module ldm_sequencer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      writer_set   <= 3'd0;
-      sets_waiting <= 4'd0;
-      sets_any     <= 1'b0;
-      owed         <= 8'd0;
-      owed_none    <= 1'b1;
+      writer_set    <= 3'd0;
+      writer_select <= 8'd1;
+      sets_waiting  <= 4'd0;
+      sets_any      <= 1'b0;
+      owed          <= 8'd0;
+      owed_none     <= 1'b1;
     end else begin
-      writer_set   <= writer_set + {2'b00, pass};
-      sets_waiting <= waiting_next;
-      owed         <= owed_next;
-      owed_none    <= owed_next == 8'd0;
+      writer_set    <= writer_set + {2'b00, pass};
+      writer_select <= pass ? {writer_select[6:0], writer_select[7]} : writer_select;
+      sets_waiting  <= waiting_next;
+      owed          <= owed_next;
+      owed_none     <= owed_next == 8'd0;
 
       // set_take arrives late from the writer and only selects
       if (pass) begin
@@ -258,71 +264,139 @@ module ldm_sequencer
   // ---------------------------------------------------------------------------
   // Job dispatch
   // ---------------------------------------------------------------------------
-  logic [3:0]       dispatch_mask;
-  logic [3:0]       dispatch_rest;
-  logic             dispatch;
-  logic             dispatch_last;
-  logic [3:0][18:0] dispatch_err_sum;
-  logic [3:0][16:0] dispatch_in_max;
+  // A job is issued over three cycles. The pick registers the half, layer and
+  // set, the queue then registers its entry select, and the job register loads
+  // last, so that every wide select comes straight from a register.
+  logic [3:0] dispatch_mask;
+  logic [3:0] dispatch_rest;
+  logic [1:0] dispatch_layer;
+  logic       dispatch;
+  logic       dispatch_last;
 
-  assign dispatch_mask    = record_waiting[dispatch_half];
-  assign dispatch         = ~job_valid & record_filled[dispatch_half] & (dispatch_mask != 4'd0);
-  assign job_set          = record_set[dispatch_half];
-  assign dispatch_err_sum = record_err_sum[dispatch_half];
-  assign dispatch_in_max  = record_in_max[dispatch_half];
+  logic       pick_valid;
+  logic       issue_valid;
+  logic       pick_half;
+  logic [1:0] pick_layer;
+  logic [2:0] pick_set;
+  logic [7:0] pick_set_select;
+  logic [3:0] pick_sym;
+  logic       pick_end;
+  logic [7:0] sum_select;
+  logic [7:0] max_select;
+
+  assign dispatch_mask = record_waiting[dispatch_half];
+  assign dispatch      = ~job_valid & ~pick_valid & ~issue_valid
+                       & record_filled[dispatch_half] & (dispatch_mask != 4'd0);
 
   // lowest layer first
   always_comb begin
     casez (dispatch_mask)
-      4'b???1: job_layer = 2'd0;
-      4'b??10: job_layer = 2'd1;
-      4'b?100: job_layer = 2'd2;
-      default: job_layer = 2'd3;
+      4'b???1: dispatch_layer = 2'd0;
+      4'b??10: dispatch_layer = 2'd1;
+      4'b?100: dispatch_layer = 2'd2;
+      default: dispatch_layer = 2'd3;
     endcase
   end
 
-  assign dispatch_rest = dispatch_mask & ~(4'd1 << job_layer);
+  assign dispatch_rest = dispatch_mask & ~(4'd1 << dispatch_layer);
   assign dispatch_last = dispatch_rest == 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       dispatch_half     <= 1'b0;
+      pick_valid        <= 1'b0;
+      issue_valid       <= 1'b0;
       job_valid         <= 1'b0;
       job_slot_end      <= 1'b0;
       record_waiting[0] <= 4'd0;
       record_waiting[1] <= 4'd0;
     end else begin
+      pick_valid  <= dispatch;
+      issue_valid <= pick_valid;
+
       if (sym_done) begin
         record_waiting[fill_half] <= fill_active;
       end
 
       if (dispatch) begin
-        job_valid                     <= 1'b1;
-        job_slot_end                  <= dispatch_last & record_last[dispatch_half];
         record_waiting[dispatch_half] <= dispatch_rest;
         if (dispatch_last) begin
           dispatch_half <= ~dispatch_half;
         end
+      end
+
+      if (issue_valid) begin
+        job_valid    <= 1'b1;
+        job_slot_end <= pick_end;
       end else if (job_ready) begin
         job_valid <= 1'b0;
       end
     end
   end
 
+  // pick
   always_ff @(posedge clk) begin
     if (dispatch) begin
-      job_slot_set <= job_set;
-      job.layer    <= job_layer;
+      pick_half       <= dispatch_half;
+      pick_layer      <= dispatch_layer;
+      pick_set        <= record_set[dispatch_half];
+      pick_set_select <= 8'd1 << record_set[dispatch_half];
+      pick_sym        <= record_sym[dispatch_half];
+      pick_end        <= dispatch_last & record_last[dispatch_half];
+    end
+  end
+
+  // The sum select is held in two one-hot copies, one for err_sum and one
+  // for in_max, to keep each line under 20 loads. Keep stops synthesis from
+  // merging them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (dispatch) begin
+      sum_select <= 8'd1 << {dispatch_half, dispatch_layer};
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (dispatch) begin
+      max_select <= 8'd1 << {dispatch_half, dispatch_layer};
+    end
+  end
+
+  assign job_set   = pick_set_select;
+  assign job_layer = pick_layer;
+  assign job_pick  = pick_valid;
+
+  // layer sums
+  logic [18:0] issue_err_sum;
+  logic [16:0] issue_in_max;
+
+  always_comb begin
+    issue_err_sum = 19'd0;
+    issue_in_max  = 17'd0;
+    for (int half = 0; half < 2; half++) begin
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        issue_err_sum |= record_err_sum[half][layer] & {19{sum_select[half * LAYERS + layer]}};
+        issue_in_max  |= record_in_max[half][layer] & {17{max_select[half * LAYERS + layer]}};
+      end
+    end
+  end
+
+  // job register
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      job_slot_set <= pick_set;
+      job.layer    <= pick_layer;
       job.size_idx <= job_size_idx;
       job.n_points <= job_n_points;
       job.qm_code  <= job_qm_code;
       job.n_cb     <= job_n_cb;
       job.n_sym    <= job_n_sym;
-      job.sym      <= record_sym[dispatch_half];
+      job.sym      <= pick_sym;
       job.c_init   <= job_c_init;
-      job.half     <= dispatch_half;
-      job.err_sum  <= dispatch_err_sum[job_layer];
-      job.in_max   <= dispatch_in_max[job_layer];
+      job.half     <= pick_half;
+      job.err_sum  <= issue_err_sum;
+      job.in_max   <= issue_in_max;
     end
   end
 

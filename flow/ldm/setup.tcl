@@ -104,6 +104,15 @@ set place_dont_use {
   DLL*
 }
 
+# Setup repair works on this share of the failing endpoints, in percent. At
+# 100 the repair at placement takes about 40 minutes on 5,700 failing
+# endpoints, and the clock tree and global route repeat it, so the stages
+# work on the worst path of each group until the RTL has closed the rest.
+set setup_repair_tns 0
+if {[info exists ::env(REPAIR_TNS)]} {
+  set setup_repair_tns $::env(REPAIR_TNS)
+}
+
 set tie_high  TIEHIx1_ASAP7_75t_$flop_tag
 set tie_low   TIELOx1_ASAP7_75t_$flop_tag
 set buffer    BUFx2_ASAP7_75t_$flop_tag

@@ -47,12 +47,13 @@ report_clock_latency -clock core_clk
 # Repair
 # ---------------------------------------------------------------------------
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns $setup_repair_tns
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 estimate_parasitics -placement
 report_stage 4_cts

@@ -43,12 +43,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns $setup_repair_tns
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+global_connect
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing to do
 # there and is kept for the flow's order.

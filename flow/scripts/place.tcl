@@ -18,13 +18,14 @@ set_dont_use $place_dont_use
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns $setup_repair_tns
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+global_connect
 estimate_parasitics -placement
 report_stage 3_place
 check_supplies

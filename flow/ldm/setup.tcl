@@ -57,9 +57,9 @@ foreach macro $macros {
 # ---------------------------------------------------------------------------
 # Corners
 # ---------------------------------------------------------------------------
-# SRAM views are typical only and serve every corner. The kit holds a later
-# release of one fast library beside the one that the others match, and the
-# earlier release is taken.
+# SRAM views are typical only and serve every corner. The kit gives one fast
+# library under two names (one a link to the other), so the first match of
+# each group is read.
 set corners {slow SS fast FF}
 
 foreach {corner suffix} $corners {

@@ -67,6 +67,25 @@ module ldm
     .rst         (apb_rst)
   );
 
+  // Each unit takes a registered copy of the core reset, so that no reset
+  // net spans the die. The copies are kept apart in synthesis, and every
+  // unit leaves reset in the same cycle, one after core_rst.
+  logic regs_core_rst;
+  logic seq_rst;
+  logic writer_rst;
+  logic engine_rst;
+  logic weight_rst;
+  logic demap_rst;
+  logic deint_rst;
+
+  (* keep *) always_ff @(posedge core_clk) regs_core_rst <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) seq_rst       <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) writer_rst    <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) engine_rst    <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) weight_rst    <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) demap_rst     <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) deint_rst     <= core_rst;
+
   // ---------------------------------------------------------------------------
   // Unit clocks
   // ---------------------------------------------------------------------------
@@ -144,7 +163,7 @@ module ldm
     .apb_pslverr   (apb_pslverr),
     .apb_busy      (regs_busy),
     .core_clk      (seq_clk),
-    .core_rst      (core_rst),
+    .core_rst      (regs_core_rst),
     .cfg_request   (cfg_request),
     .cfg           (cfg),
     .cfg_taken     (cfg_taken),
@@ -180,7 +199,7 @@ module ldm
 
   ldm_sequencer u_sequencer (
     .clk          (seq_clk),
-    .rst          (core_rst),
+    .rst          (seq_rst),
     .cfg          (cfg),
     .desc_valid   (desc_valid),
     .desc_ready   (queue_desc_ready),
@@ -225,7 +244,7 @@ module ldm
 
   ldm_input_writer u_writer (
     .clk           (writer_clk),
-    .rst           (core_rst),
+    .rst           (writer_rst),
     .cfg           (cfg),
     .eq_valid      (eq_valid),
     .eq_ready      (writer_eq_ready),
@@ -298,7 +317,7 @@ module ldm
 
   ldm_idft u_idft (
     .clk           (engine_clk),
-    .rst           (core_rst),
+    .rst           (engine_rst),
     .job_valid     (job_valid),
     .job_ready     (job_ready),
     .job           (job),
@@ -345,7 +364,7 @@ module ldm
 
   ldm_weight u_weight (
     .clk        (back_clk),
-    .rst        (core_rst),
+    .rst        (weight_rst),
     .start      (weight_start),
     .job        (weight_job),
     .gain_valid (gain_valid),
@@ -358,7 +377,7 @@ module ldm
 
   ldm_demapper u_demapper (
     .clk          (back_clk),
-    .rst          (core_rst),
+    .rst          (demap_rst),
     .drain_valid  (drain_valid),
     .drain_ready  (drain_ready),
     .drain_re0    (drain_re0),
@@ -383,7 +402,7 @@ module ldm
 
   ldm_deinterleave u_deinterleave (
     .clk       (back_clk),
-    .rst       (core_rst),
+    .rst       (deint_rst),
     .in_valid  (llr_in_valid),
     .in_ready  (llr_in_ready),
     .in_llr    (llr_in),

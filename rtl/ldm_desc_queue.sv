@@ -352,6 +352,7 @@ module ldm_desc_queue
   logic             lookup_rejected;
   logic [3:0]       lookup_active;
   logic [3:0][7:0]  lookup_entry;
+  logic [7:0]       lookup_row;
   logic [11:0]      lookup_len;
   logic [3:0]       lookup_n_sym_slot;
 
@@ -408,8 +409,8 @@ module ldm_desc_queue
       lookup_active     <= info_active;
       lookup_len        <= info_len;
       lookup_n_sym_slot <= info_n_sym_slot;
-      for (int layer = 0; layer < LAYERS; layer++) begin
-        lookup_entry[layer] <= 8'd1 << info_entry[layer];
+      for (int part = 0; part < LAYERS; part++) begin
+        lookup_entry[part] <= 8'd1 << info_entry[part];
       end
     end
   end
@@ -419,11 +420,14 @@ module ldm_desc_queue
     entry_start_prb_selected = '0;
     entry_n_points_selected  = '0;
     entry_n_sym_selected     = '0;
-    for (int layer = 0; layer < LAYERS; layer++) begin
-      for (int entry = 0; entry < QUEUE_ENTRIES; entry++) begin
-        entry_start_prb_selected[layer] |= entry_start_prb[entry] & {9{lookup_entry[layer][entry]}};
-        entry_n_points_selected[layer]  |= entry_n_points[entry] & {11{lookup_entry[layer][entry]}};
-        entry_n_sym_selected[layer]     |= entry_n_sym[entry] & {4{lookup_entry[layer][entry]}};
+    for (int part = 0; part < LAYERS; part++) begin
+      lookup_row = lookup_entry[part];
+      for (int slot = 0; slot < QUEUE_ENTRIES; slot++) begin
+        if (lookup_row[slot]) begin
+          entry_start_prb_selected[part] = entry_start_prb_selected[part] | entry_start_prb[slot];
+          entry_n_points_selected[part]  = entry_n_points_selected[part] | entry_n_points[slot];
+          entry_n_sym_selected[part]     = entry_n_sym_selected[part] | entry_n_sym[slot];
+        end
       end
     end
   end

@@ -104,13 +104,17 @@ set place_dont_use {
   DLL*
 }
 
-# Setup repair works on this share of the failing endpoints, in percent. At
-# 100 the repair at placement takes about 40 minutes on 5,700 failing
-# endpoints, and the clock tree and global route repeat it, so the stages
-# work on the worst path of each group until the RTL has closed the rest.
-set setup_repair_tns 0
-if {[info exists ::env(REPAIR_TNS)]} {
-  set setup_repair_tns $::env(REPAIR_TNS)
+# Setup repair covers every failing endpoint, but stops after a number of
+# endpoint repairs and leaves out the last-gasp pass. At the trial netlist's
+# 5,700 failing endpoints a full repair took 40 minutes at placement, and
+# the last-gasp pass on one endpoint ran for over 20 more, while the
+# remaining paths need RTL changes rather than sizing.
+set setup_repair_tns        100
+set setup_repair_iterations 1500
+foreach {name variable} {REPAIR_TNS setup_repair_tns REPAIR_ITERATIONS setup_repair_iterations} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
 }
 
 set tie_high  TIEHIx1_ASAP7_75t_$flop_tag

@@ -47,7 +47,7 @@ report_clock_latency -clock core_clk
 # Repair
 # ---------------------------------------------------------------------------
 repair_design
-repair_timing -setup -repair_tns $setup_repair_tns
+repair_timing -setup -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations -skip_last_gasp
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 detailed_placement

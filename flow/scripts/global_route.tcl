@@ -43,7 +43,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns $setup_repair_tns
+repair_timing -setup -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations -skip_last_gasp
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 global_route -start_incremental

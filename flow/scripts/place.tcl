@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl : repair and detailed placement
+# place.tcl : setup repair and detailed placement
 # ============================================================================
 
 source flow/ldm/setup.tcl
@@ -9,7 +9,7 @@ source flow/lib/report.tcl
 
 set_thread_count $threads
 read_timing_libraries slow
-read_db $build/3_3_scan_chains.odb
+read_db $build/3_4_resize.odb
 read_constraints sdc/ldm_func.sdc
 
 source $platform/setRC.tcl
@@ -17,8 +17,7 @@ set_routing_layers -signal $signal_layers
 set_dont_use $place_dont_use
 estimate_parasitics -placement
 
-repair_design
-repair_timing -setup -repair_tns $setup_repair_tns
+repair_timing -setup -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations -skip_last_gasp
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -128,13 +128,35 @@ and the clamp) and ``gain_step`` (D). ``gain_valid`` is high while the queue
 holds a result. The demapper pops it with ``gain_pop`` on the transfer that
 carries ``drain_first`` and uses it for the whole job, with
 ``gs = min(47, max(0, gain_shift - drain_exp))``. Results come out in job
-order, because jobs start and drain in order.
+order, because jobs start and drain in order. The weight unit reads the seed
+table for i and i + 1 in one state and the size table into registers, and
+holds its state one-hot as well, so no table lookup or state decode lies in
+front of the multiplier operands.
 
 The demapper gives 16 LLR lanes per transfer: lanes 0 to 7 hold bits 0 to
 Qm - 1 of the even point, lanes 8 to 15 those of the odd point, and unused
 lanes are 0. LLRs are already descrambled. ``out_first``, ``out_last`` and
 ``out_job`` follow the drain's.
 
+The gain and the shift are registered once for each of the four arithmetic
+lanes (I and Q of the two points) on ``gain_pop``, and the threshold step
+follows the transfers down the pipeline. The product z gm is kept in
+carry-save form for two stages and then added, and the shift is applied from
+one-hot copies before the clamp to 18 bits, so the pipeline has nine stages.
+The output queue holds eleven transfers and is read through a one-hot select,
+with a copy for each quarter of the LLRs. ``ldm_gold`` takes the layer, the
+restart and Qm of a job with ``c_init`` on ``gain_pop`` and holds them itself.
+
 The deinterleave writer turns eight such transfers (16 points) into the LLR
 beats of the specification, section 6.2, and keeps a code-block context for
-each layer, reset at the job with ``sym`` = 0.
+each layer, reset at the job with ``sym`` = 0. The setup of a group takes
+five cycles, and 23 at the first group of a layer in a slot, which divides
+by C one bit per cycle.
+
+A beat is emitted in one cycle and read from its bank in the next, through a
+registered one-hot bank and row select with a copy for each group of four
+lanes. It then goes to the port registers, or to a two-entry queue while the
+port is held. Emission keeps a credit for each beat until ``llr_valid`` and
+``llr_ready`` pass it, with at most three out, so ``llr_ready`` enables only
+the port registers. With the queue empty, a beat reaches the port registers
+two cycles after it is emitted.

@@ -27,6 +27,16 @@ module ldm_deinterleave
 );
 
   // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+  // Each copy of a bank or port select drives the 32 data bits of one group
+  // of four lanes.
+  localparam int GROUPS      = 4;
+  localparam int GROUP_LANES = 16 / GROUPS;
+  localparam int GROUP_BITS  = 128 / GROUPS;
+  localparam int QUEUE       = 2;
+
+  // ---------------------------------------------------------------------------
   // Banks
   // ---------------------------------------------------------------------------
   // bank[b][p][i] holds bit i of point p of the group in bank b. A group
@@ -78,10 +88,19 @@ module ldm_deinterleave
 
   // points 2t and 2t + 1 of the group come with its transfer t
   always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      for (int t = 0; t < 8; t++) begin
+        if (accept && fill_bank == 1'(b) && fill_index == 3'(t)) begin
+          bank[b][2 * t]     <= in_llr[7:0];
+          bank[b][2 * t + 1] <= in_llr[15:8];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (accept) begin
-      bank[fill_bank][{fill_index, 1'b0}] <= in_llr[7:0];
-      bank[fill_bank][{fill_index, 1'b1}] <= in_llr[15:8];
-      points_left                         <= left - 11'd2;
+      points_left <= left - 11'd2;
     end
 
     if (accept && group_start) begin
@@ -120,22 +139,41 @@ module ldm_deinterleave
     SETUP_DIVIDE,
     SETUP_INIT,
     SETUP_READ,
+    SETUP_SCALE,
     SETUP_SPLIT,
     SETUP_WRITE
   } setup_t;
 
   setup_t      setup_state;
   logic        setup_bank;
+  logic        fact_bank;
+  logic [1:0]  initializing;
+  logic        writing;
+  logic        setup_start;
   logic [3:0]  divide_count;
   logic [5:0]  remainder;
   logic [15:0] quotient;
-  logic [5:0]  divisor;
   logic [5:0]  remainder_next;
   logic [15:0] quotient_next;
 
+  // facts of the group in setup
   logic [1:0]  layer;
   logic [1:0]  qm_code;
   logic [4:0]  length;
+  logic [3:0]  n_sym;
+  logic [10:0] n_points;
+  logic [5:0]  divisor;
+
+  // one-hot layer, one copy for each pair of context fields
+  logic [2:0][LAYERS-1:0] context_select;
+
+  logic [14:0] read_offset;
+  logic [14:0] read_size;
+  logic [17:0] read_base;
+  logic [5:0]  read_block;
+  logic [14:0] read_low;
+  logic [5:0]  read_boundary;
+
   logic [14:0] offset;
   logic [14:0] size;
   logic [17:0] base;
@@ -150,7 +188,10 @@ module ldm_deinterleave
   logic [14:0] size_next;
   logic [15:0] length_mask;
   logic [15:0] room_mask;
+  logic [15:0] lanes_before;
+  logic [15:0] lanes_after;
   logic        crossing;
+  logic        block_done;
 
   // per bank: the parts of its group
   logic [1:0][17:0] part0_address;
@@ -161,24 +202,34 @@ module ldm_deinterleave
   logic [1:0][15:0] part1_mask;
   logic [1:0]       two_parts;
 
-  assign layer   = group_layer[setup_bank];
-  assign qm_code = group_qm[setup_bank];
-  assign length  = group_length[setup_bank];
-  assign divisor = group_n_cb[setup_bank];
+  assign setup_start = allocated[setup_bank] & ~prepared[setup_bank];
 
-  // two restoring steps per cycle
+  // one restoring step per cycle
   always_comb begin
     logic [6:0] trial;
-    remainder_next = remainder;
-    quotient_next  = quotient;
-    for (int s = 0; s < 2; s++) begin
-      trial         = {remainder_next, quotient_next[15]};
-      quotient_next = {quotient_next[14:0], 1'b0};
-      if (trial >= {1'b0, divisor}) begin
-        trial            = trial - {1'b0, divisor};
-        quotient_next[0] = 1'b1;
-      end
-      remainder_next = trial[5:0];
+    trial         = {remainder, quotient[15]};
+    quotient_next = {quotient[14:0], 1'b0};
+    if (trial >= {1'b0, divisor}) begin
+      trial            = trial - {1'b0, divisor};
+      quotient_next[0] = 1'b1;
+    end
+    remainder_next = trial[5:0];
+  end
+
+  always_comb begin
+    read_offset   = '0;
+    read_size     = '0;
+    read_base     = '0;
+    read_block    = '0;
+    read_low      = '0;
+    read_boundary = '0;
+    for (int l = 0; l < LAYERS; l++) begin
+      read_offset   |= context_select[0][l] ? context_offset[l]   : 15'd0;
+      read_size     |= context_select[0][l] ? context_size[l]     : 15'd0;
+      read_base     |= context_select[1][l] ? context_base[l]     : 18'd0;
+      read_block    |= context_select[1][l] ? context_block[l]    : 6'd0;
+      read_low      |= context_select[2][l] ? context_low[l]      : 15'd0;
+      read_boundary |= context_select[2][l] ? context_boundary[l] : 6'd0;
     end
   end
 
@@ -189,8 +240,6 @@ module ldm_deinterleave
     end
   end
 
-  assign crossing = ({11'd0, length} > room);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       setup_state <= SETUP_IDLE;
@@ -198,9 +247,9 @@ module ldm_deinterleave
     end else begin
       case (setup_state)
         SETUP_IDLE: begin
-          if (allocated[setup_bank] && !prepared[setup_bank] && group_restart[setup_bank]) begin
+          if (setup_start && group_restart[setup_bank]) begin
             setup_state <= SETUP_PRODUCT;
-          end else if (allocated[setup_bank] && !prepared[setup_bank]) begin
+          end else if (setup_start) begin
             setup_state <= SETUP_READ;
           end
         end
@@ -208,7 +257,7 @@ module ldm_deinterleave
           setup_state <= SETUP_DIVIDE;
         end
         SETUP_DIVIDE: begin
-          if (divide_count == 4'd7) begin
+          if (divide_count == 4'd15) begin
             setup_state <= SETUP_INIT;
           end
         end
@@ -216,6 +265,9 @@ module ldm_deinterleave
           setup_state <= SETUP_READ;
         end
         SETUP_READ: begin
+          setup_state <= SETUP_SCALE;
+        end
+        SETUP_SCALE: begin
           setup_state <= SETUP_SPLIT;
         end
         SETUP_SPLIT: begin
@@ -229,10 +281,62 @@ module ldm_deinterleave
     end
   end
 
+  // Copies of the bank and of the init and write states drive the wide
+  // selects, so that no decode of setup_state sits in front of them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fact_bank <= 1'b0;
+    end else if (setup_state == SETUP_WRITE) begin
+      fact_bank <= ~fact_bank;
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_initializing
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        initializing[c] <= 1'b0;
+      end else begin
+        initializing[c] <= (setup_state == SETUP_DIVIDE) && (divide_count == 4'd15);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writing <= 1'b0;
+    end else begin
+      writing <= (setup_state == SETUP_SPLIT);
+    end
+  end
+
+  // group facts are copied once, so that no later step selects by bank
+  always_ff @(posedge clk) begin
+    if (setup_state == SETUP_IDLE && setup_start) begin
+      layer    <= group_layer[fact_bank];
+      qm_code  <= group_qm[fact_bank];
+      length   <= group_length[fact_bank];
+      n_sym    <= group_n_sym[fact_bank];
+      n_points <= group_n_points[fact_bank];
+      divisor  <= group_n_cb[fact_bank];
+    end
+  end
+
+  // Synthesis would merge the copies, which have the same inputs.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (setup_state == SETUP_IDLE && setup_start) begin
+      for (int c = 0; c < 3; c++) begin
+        context_select[c] <= LAYERS'(1) << group_layer[fact_bank];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     case (setup_state)
       SETUP_PRODUCT: begin
-        quotient     <= 16'(group_n_sym[setup_bank] * group_n_points[setup_bank]);
+        quotient     <= 16'(n_sym * n_points);
         remainder    <= '0;
         divide_count <= '0;
       end
@@ -243,56 +347,44 @@ module ldm_deinterleave
         divide_count <= divide_count + 4'd1;
       end
 
-      // blocks from C - X on are one RE longer
-      SETUP_INIT: begin
-        context_low[layer]      <= quotient[14:0];
-        context_boundary[layer] <= divisor - remainder;
-        context_block[layer]    <= '0;
-        context_size[layer]     <= quotient[14:0];
-        context_base[layer]     <= '0;
-        context_offset[layer]   <= '0;
+      SETUP_READ: begin
+        offset   <= read_offset;
+        size     <= read_size;
+        base     <= read_base;
+        block    <= read_block;
+        low      <= read_low;
+        boundary <= read_boundary;
       end
 
-      SETUP_READ: begin
-        offset   <= context_offset[layer];
-        size     <= context_size[layer];
-        base     <= context_base[layer];
-        block    <= context_block[layer];
-        low      <= context_low[layer];
-        boundary <= context_boundary[layer];
+      SETUP_SCALE: begin
         case (qm_code)
-          2'd0:    size_bits <= {2'd0, context_size[layer], 1'b0};
-          2'd1:    size_bits <= {1'd0, context_size[layer], 2'd0};
-          2'd2:    size_bits <= {1'd0, context_size[layer], 2'd0} + {2'd0, context_size[layer], 1'b0};
-          default: size_bits <= {context_size[layer], 3'd0};
+          2'd0:    size_bits <= {2'd0, size, 1'b0};
+          2'd1:    size_bits <= {1'd0, size, 2'd0};
+          2'd2:    size_bits <= {1'd0, size, 2'd0} + {2'd0, size, 1'b0};
+          default: size_bits <= {size, 3'd0};
         endcase
+        room          <= {1'b0, size} - {1'b0, offset};
+        first_address <= base + {3'd0, offset};
+        block_next    <= block + 6'd1;
+        size_next     <= low + {14'd0, (block + 6'd1 >= boundary)};
       end
 
       SETUP_SPLIT: begin
-        room          <= {1'b0, size} - {1'b0, offset};
-        first_address <= base + {3'd0, offset};
-        base_next     <= base + size_bits;
-        block_next    <= block + 6'd1;
-        size_next     <= low + {14'd0, (block + 6'd1 >= boundary)};
+        base_next    <= base + size_bits;
+        lanes_before <= length_mask & room_mask;
+        lanes_after  <= length_mask & ~room_mask;
+        crossing     <= ({11'd0, length} > room);
+        block_done   <= ({11'd0, length} >= room);
       end
 
       SETUP_WRITE: begin
         part0_address[setup_bank] <= first_address;
         part0_step[setup_bank]    <= size;
-        part0_mask[setup_bank]    <= length_mask & room_mask;
+        part0_mask[setup_bank]    <= lanes_before;
         part1_address[setup_bank] <= base_next - {2'd0, room};
         part1_step[setup_bank]    <= size_next;
-        part1_mask[setup_bank]    <= length_mask & ~room_mask;
+        part1_mask[setup_bank]    <= lanes_after;
         two_parts[setup_bank]     <= crossing;
-
-        if ({11'd0, length} >= room) begin
-          context_block[layer]  <= block_next;
-          context_size[layer]   <= size_next;
-          context_base[layer]   <= base_next;
-          context_offset[layer] <= 15'(length - room[4:0]);
-        end else begin
-          context_offset[layer] <= offset + {10'd0, length};
-        end
       end
 
       default: begin
@@ -300,37 +392,87 @@ module ldm_deinterleave
     endcase
   end
 
+  // blocks from C - X on are one RE longer
+  always_ff @(posedge clk) begin
+    if (initializing[0]) begin
+      context_low[layer]      <= quotient[14:0];
+      context_boundary[layer] <= divisor - remainder;
+    end
+
+    if (initializing[0] || (writing && block_done)) begin
+      context_block[layer] <= initializing[0] ? 6'd0 : block_next;
+      context_size[layer]  <= initializing[0] ? quotient[14:0] : size_next;
+    end
+
+    if (initializing[1] || (writing && block_done)) begin
+      context_base[layer] <= initializing[1] ? 18'd0 : base_next;
+    end
+
+    if (initializing[1]) begin
+      context_offset[layer] <= '0;
+    end else if (writing && block_done) begin
+      context_offset[layer] <= 15'(length - room[4:0]);
+    end else if (writing) begin
+      context_offset[layer] <= offset + {10'd0, length};
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Emission
   // ---------------------------------------------------------------------------
-  // one beat per cycle, row i at the part's address plus i R_r
-  logic         emit_bank;
-  logic         emit_part;
-  logic [2:0]   emit_row;
-  logic [17:0]  emit_offset;
-  logic         emit;
-  logic         last_row;
-  logic         final_part;
-  logic [15:0]  beat_mask;
-  logic [17:0]  beat_step;
-  logic [127:0] beat_data;
-  logic [17:0]  beat_address;
-  logic         beat_last;
-  logic         skid_valid;
-
-  assign emit         = complete[emit_bank] & prepared[emit_bank] & ~skid_valid;
-  assign last_row     = (emit_row == {group_qm[emit_bank], 1'b1});
-  assign final_part   = emit_part | ~two_parts[emit_bank];
-  assign beat_mask    = emit_part ? part1_mask[emit_bank] : part0_mask[emit_bank];
-  assign beat_step    = {3'd0, emit_part ? part1_step[emit_bank] : part0_step[emit_bank]};
-  assign beat_address = (emit_part ? part1_address[emit_bank] : part0_address[emit_bank]) + emit_offset;
-  assign beat_last    = group_last[emit_bank] & final_part & last_row;
+  // One beat per cycle, row i at the part's address plus i R_r. The bank
+  // and part are also held one-hot (bit 2 bank + part), one copy for the
+  // address and step and one for the other part facts.
+  logic            emit_bank;
+  logic            emit_part;
+  logic [2:0]      emit_row;
+  logic [17:0]     emit_offset;
+  logic [1:0][3:0] source;
+  logic [3:0]      source_next;
+  logic            credit;
+  logic            emit;
+  logic            last_row;
+  logic            final_part;
+  logic            next_bank;
+  logic            next_part;
+  logic [17:0]     part_address;
+  logic [17:0]     part_step;
+  logic [15:0]     part_mask;
+  logic [1:0]      part_qm;
+  logic [1:0]      part_layer;
+  logic            part_last;
+  logic            part_split;
 
   always_comb begin
-    for (int l = 0; l < 16; l++) begin
-      beat_data[8 * l +: 8] = beat_mask[l] ? bank[emit_bank][l][emit_row] : 8'd0;
+    part_address = '0;
+    part_step    = '0;
+    part_mask    = '0;
+    part_qm      = '0;
+    part_layer   = '0;
+    part_last    = 1'b0;
+    part_split   = 1'b0;
+    for (int b = 0; b < 2; b++) begin
+      part_address |= source[0][2 * b]     ? part0_address[b]       : 18'd0;
+      part_address |= source[0][2 * b + 1] ? part1_address[b]       : 18'd0;
+      part_step    |= source[0][2 * b]     ? {3'd0, part0_step[b]}  : 18'd0;
+      part_step    |= source[0][2 * b + 1] ? {3'd0, part1_step[b]}  : 18'd0;
+      part_mask    |= source[1][2 * b]     ? part0_mask[b]          : 16'd0;
+      part_mask    |= source[1][2 * b + 1] ? part1_mask[b]          : 16'd0;
+      if (source[1][2 * b] || source[1][2 * b + 1]) begin
+        part_qm    |= group_qm[b];
+        part_layer |= group_layer[b];
+        part_last  |= group_last[b];
+        part_split |= two_parts[b];
+      end
     end
   end
+
+  assign emit        = complete[emit_bank] & prepared[emit_bank] & credit;
+  assign last_row    = (emit_row == {part_qm, 1'b1});
+  assign final_part  = emit_part | ~part_split;
+  assign next_bank   = (last_row & final_part) ? ~emit_bank : emit_bank;
+  assign next_part   = last_row ? ~final_part : emit_part;
+  assign source_next = 4'(1) << {next_bank, next_part};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -339,16 +481,27 @@ module ldm_deinterleave
       emit_row    <= '0;
       emit_offset <= '0;
     end else if (emit) begin
+      emit_bank <= next_bank;
+      emit_part <= next_part;
       if (last_row) begin
         emit_row    <= '0;
         emit_offset <= '0;
-        emit_part   <= ~final_part;
-        if (final_part) begin
-          emit_bank <= ~emit_bank;
-        end
       end else begin
         emit_row    <= emit_row + 3'd1;
-        emit_offset <= emit_offset + beat_step;
+        emit_offset <= emit_offset + part_step;
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int c = 0; c < 2; c++) begin
+        source[c] <= 4'b0001;
+      end
+    end else if (emit) begin
+      for (int c = 0; c < 2; c++) begin
+        source[c] <= source_next;
       end
     end
   end
@@ -381,29 +534,182 @@ module ldm_deinterleave
   end
 
   // ---------------------------------------------------------------------------
-  // Output registers
+  // Beat stage
   // ---------------------------------------------------------------------------
-  // The skid register takes every emitted beat and is valid only for a beat
-  // emitted while the port stalls. llr_ready thus enables the port registers
-  // and no other data register.
-  logic [127:0] skid_data;
-  logic [17:0]  skid_address;
-  logic [1:0]   skid_layer;
-  logic [15:0]  skid_mask;
-  logic         skid_last;
-  logic         take;
-
-  assign take = ~llr_valid | llr_ready;
+  // The bank is read one cycle after emission, through a one-hot bank and
+  // row select with a copy for each lane group. A freed bank is written at
+  // the earliest by a transfer accepted in that cycle, so the read still
+  // sees the emitted group.
+  logic                    stage_valid;
+  logic [GROUPS-1:0][15:0] stage_select;
+  logic [15:0]             stage_mask;
+  logic [17:0]             stage_address;
+  logic [1:0]              stage_layer;
+  logic                    stage_last;
+  logic [127:0]            beat_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      llr_valid  <= 1'b0;
-      skid_valid <= 1'b0;
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      stage_mask    <= part_mask;
+      stage_address <= part_address + emit_offset;
+      stage_layer   <= part_layer;
+      stage_last    <= part_last & final_part & last_row;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        stage_select[g] <= 16'(1) << {emit_bank, emit_row};
+      end
+    end
+  end
+
+  always_comb begin
+    logic [7:0]  value;
+    logic [15:0] select;
+    for (int l = 0; l < 16; l++) begin
+      select = stage_select[l / GROUP_LANES];
+      value  = '0;
+      for (int b = 0; b < 2; b++) begin
+        for (int r = 0; r < 8; r++) begin
+          value |= select[8 * b + r] ? bank[b][l][r] : 8'd0;
+        end
+      end
+      beat_data[8 * l +: 8] = stage_mask[l] ? value : 8'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output registers
+  // ---------------------------------------------------------------------------
+  // A beat goes from the stage to the port registers, or to a two-entry
+  // queue while the port stalls or the queue is not empty. Emission holds a
+  // credit for each beat until the port passes it, and at most three are
+  // out, so the stage never has to wait. llr_ready thus enables the port
+  // registers and no other data register.
+  logic [QUEUE-1:0][127:0] queue_data;
+  logic [QUEUE-1:0][17:0]  queue_address;
+  logic [QUEUE-1:0][1:0]   queue_layer;
+  logic [QUEUE-1:0][15:0]  queue_mask;
+  logic [QUEUE-1:0]        queue_last;
+  logic [1:0]              queue_count;
+  logic [1:0]              queue_count_next;
+  logic                    queue_head;
+  logic                    queue_tail;
+  logic [1:0]              inflight;
+  logic [1:0]              inflight_next;
+  logic                    take;
+  logic                    queued;
+  logic                    push;
+  logic                    pop;
+  logic                    load;
+
+  // one-hot source of the next port load (queue entry 0, entry 1, stage),
+  // a copy for each data group and one for the address, layer, mask and last
+  logic [GROUPS:0][2:0]    pick;
+  logic [2:0]              pick_next;
+  logic [127:0]            port_data;
+  logic [17:0]             port_address;
+  logic [1:0]              port_layer;
+  logic [15:0]             port_mask;
+  logic                    port_last;
+
+  assign take             = ~llr_valid | llr_ready;
+  assign queued           = (queue_count != 2'd0);
+  assign pop              = take & queued;
+  assign push             = stage_valid & ~(take & ~queued);
+  assign load             = take & (queued | stage_valid);
+  assign queue_count_next = queue_count + 2'(push) - 2'(pop);
+  assign inflight_next    = inflight + 2'(emit) - 2'(llr_valid & llr_ready);
+
+  always_comb begin
+    if (queue_count_next == 2'd0) begin
+      pick_next = 3'b100;
+    end else if (queue_head ^ pop) begin
+      pick_next = 3'b010;
+    end else begin
+      pick_next = 3'b001;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+      queue_head  <= 1'b0;
+      queue_tail  <= 1'b0;
+      inflight    <= '0;
+      credit      <= 1'b1;
+    end else begin
+      queue_count <= queue_count_next;
+      queue_head  <= queue_head ^ pop;
+      queue_tail  <= queue_tail ^ push;
+      inflight    <= inflight_next;
+      credit      <= (inflight_next != 2'd3);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int g = 0; g <= GROUPS; g++) begin
+        pick[g] <= 3'b100;
+      end
+    end else begin
+      for (int g = 0; g <= GROUPS; g++) begin
+        pick[g] <= pick_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_data[queue_tail]    <= beat_data;
+      queue_address[queue_tail] <= stage_address;
+      queue_layer[queue_tail]   <= stage_layer;
+      queue_mask[queue_tail]    <= stage_mask;
+      queue_last[queue_tail]    <= stage_last;
+    end
+  end
+
+  always_comb begin
+    logic [2:0] choice;
+    for (int g = 0; g < GROUPS; g++) begin
+      choice = pick[g];
+      port_data[GROUP_BITS * g +: GROUP_BITS] =
+          (choice[0] ? queue_data[0][GROUP_BITS * g +: GROUP_BITS] : '0)
+        | (choice[1] ? queue_data[1][GROUP_BITS * g +: GROUP_BITS] : '0)
+        | (choice[2] ? beat_data[GROUP_BITS * g +: GROUP_BITS]     : '0);
+    end
+
+    port_address = (pick[GROUPS][0] ? queue_address[0] : '0)
+                 | (pick[GROUPS][1] ? queue_address[1] : '0)
+                 | (pick[GROUPS][2] ? stage_address    : '0);
+    port_layer   = (pick[GROUPS][0] ? queue_layer[0] : '0)
+                 | (pick[GROUPS][1] ? queue_layer[1] : '0)
+                 | (pick[GROUPS][2] ? stage_layer    : '0);
+    port_mask    = (pick[GROUPS][0] ? queue_mask[0] : '0)
+                 | (pick[GROUPS][1] ? queue_mask[1] : '0)
+                 | (pick[GROUPS][2] ? stage_mask    : '0);
+    port_last    = (pick[GROUPS][0] & queue_last[0])
+                 | (pick[GROUPS][1] & queue_last[1])
+                 | (pick[GROUPS][2] & stage_last);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      llr_valid <= 1'b0;
     end else if (take) begin
-      llr_valid  <= skid_valid | emit;
-      skid_valid <= 1'b0;
-    end else if (emit) begin
-      skid_valid <= 1'b1;
+      llr_valid <= queued | stage_valid;
     end
   end
 
@@ -414,35 +720,29 @@ module ldm_deinterleave
       llr_layer <= '0;
       llr_mask  <= '0;
       llr_last  <= 1'b0;
-    end else if (take && skid_valid) begin
-      llr_layer <= skid_layer;
-      llr_mask  <= skid_mask;
-      llr_last  <= skid_last;
-    end else if (take && emit) begin
-      llr_layer <= group_layer[emit_bank];
-      llr_mask  <= beat_mask;
-      llr_last  <= beat_last;
+    end else if (load) begin
+      llr_layer <= port_layer;
+      llr_mask  <= port_mask;
+      llr_last  <= port_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take && skid_valid) begin
-      llr_data  <= skid_data;
-      llr_addr  <= skid_address;
-    end else if (take && emit) begin
-      llr_data  <= beat_data;
-      llr_addr  <= beat_address;
-    end
-
-    if (emit) begin
-      skid_data    <= beat_data;
-      skid_address <= beat_address;
-      skid_layer   <= group_layer[emit_bank];
-      skid_mask    <= beat_mask;
-      skid_last    <= beat_last;
+    if (load) begin
+      llr_data <= port_data;
+      llr_addr <= port_address;
     end
   end
 
-  assign busy = (|allocated) | (setup_state != SETUP_IDLE) | llr_valid | skid_valid;
+  assign busy = (|allocated) | (setup_state != SETUP_IDLE) | (inflight != 2'd0);
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push && queue_count == 2'(QUEUE) && !pop));
+    end
+  end
 
 endmodule

@@ -9,13 +9,12 @@ module ldm_gold
 
   input  logic        capture,
   input  logic [30:0] c_init,
-
-  input  logic        advance,
-  input  logic        first,
   input  logic        restart,
-  input  logic        last,
   input  logic [1:0]  layer,
   input  logic [1:0]  qm_code,
+
+  input  logic        advance,
+  input  logic        last,
   output logic [15:0] flip
 );
 
@@ -70,9 +69,51 @@ module ldm_gold
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Job
+  // ---------------------------------------------------------------------------
+  // The window of a job's first transfer comes from the start state or from
+  // the layer's saved state, and every later one from the running state.
+  // The source and the order are held one-hot, with a copy for each half of
+  // x1 and x2 and one for the lanes, so that no select drives more than
+  // about 16 bits.
+  localparam int SOURCES = 2 + LAYERS;
+
+  logic [1:0]                   job_layer;
+  logic [SOURCES-1:0]           source_next;
+  logic [3:0][SOURCES-1:0]      source;
+  logic [4:0][3:0]              order;
+
+  always_comb begin
+    if (capture && restart) begin
+      source_next = SOURCES'(2);
+    end else if (capture) begin
+      source_next = SOURCES'(4) << layer;
+    end else begin
+      source_next = SOURCES'(1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (capture) begin
       x2_start_held <= x2_start;
+      job_layer     <= layer;
+    end
+  end
+
+  // Synthesis would merge the copies, which have the same inputs.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (capture || advance) begin
+      for (int c = 0; c < 4; c++) begin
+        source[c] <= source_next;
+      end
+    end
+
+    if (capture) begin
+      for (int c = 0; c < 5; c++) begin
+        order[c] <= 4'(1) << qm_code;
+      end
     end
   end
 
@@ -96,15 +137,21 @@ module ldm_gold
   logic [15:0]             sequence_bits;
 
   always_comb begin
-    if (first && restart) begin
-      x1_window = X1_START;
-      x2_window = x2_start_held;
-    end else if (first) begin
-      x1_window = x1_saved[layer];
-      x2_window = x2_saved[layer];
-    end else begin
-      x1_window = x1_state;
-      x2_window = x2_state;
+    logic [SOURCES-1:0] from1;
+    logic [SOURCES-1:0] from2;
+    logic [30:0]        saved1;
+    logic [30:0]        saved2;
+    for (int t = 0; t < 31; t++) begin
+      from1        = (t < 16) ? source[0] : source[1];
+      from2        = (t < 16) ? source[2] : source[3];
+      x1_window[t] = (from1[0] & x1_state[t]) | (from1[1] & X1_START[t]);
+      x2_window[t] = (from2[0] & x2_state[t]) | (from2[1] & x2_start_held[t]);
+      for (int l = 0; l < LAYERS; l++) begin
+        saved1        = x1_saved[l];
+        saved2        = x2_saved[l];
+        x1_window[t] |= from1[2 + l] & saved1[t];
+        x2_window[t] |= from2[2 + l] & saved2[t];
+      end
     end
   end
 
@@ -116,20 +163,25 @@ module ldm_gold
     end
   end
 
+  // moved on by 4, 8, 12 or 16 bits
   always_comb begin
-    case (qm_code)
-      2'd0:    x1_next = {x1_ahead[3:0],  x1_window[30:4]};
-      2'd1:    x1_next = {x1_ahead[7:0],  x1_window[30:8]};
-      2'd2:    x1_next = {x1_ahead[11:0], x1_window[30:12]};
-      default: x1_next = {x1_ahead[15:0], x1_window[30:16]};
-    endcase
-
-    case (qm_code)
-      2'd0:    x2_next = {x2_ahead[3:0],  x2_window[30:4]};
-      2'd1:    x2_next = {x2_ahead[7:0],  x2_window[30:8]};
-      2'd2:    x2_next = {x2_ahead[11:0], x2_window[30:12]};
-      default: x2_next = {x2_ahead[15:0], x2_window[30:16]};
-    endcase
+    logic [3:0] order1;
+    logic [3:0] order2;
+    for (int t = 0; t < 31; t++) begin
+      order1     = (t < 16) ? order[0] : order[1];
+      order2     = (t < 16) ? order[2] : order[3];
+      x1_next[t] = 1'b0;
+      x2_next[t] = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        if (t + 4 * (q + 1) < 31) begin
+          x1_next[t] |= order1[q] & x1_window[t + 4 * (q + 1)];
+          x2_next[t] |= order2[q] & x2_window[t + 4 * (q + 1)];
+        end else begin
+          x1_next[t] |= order1[q] & x1_ahead[t + 4 * (q + 1) - 31];
+          x2_next[t] |= order2[q] & x2_ahead[t + 4 * (q + 1) - 31];
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -139,8 +191,8 @@ module ldm_gold
     end
 
     if (advance && last) begin
-      x1_saved[layer] <= x1_next;
-      x2_saved[layer] <= x2_next;
+      x1_saved[job_layer] <= x1_next;
+      x2_saved[job_layer] <= x2_next;
     end
   end
 
@@ -151,13 +203,13 @@ module ldm_gold
   assign sequence_bits = x1_window[15:0] ^ x2_window[15:0];
 
   always_comb begin
-    flip[7:0] = sequence_bits[7:0];
-    case (qm_code)
-      2'd0:    flip[15:8] = {6'd0, sequence_bits[3:2]};
-      2'd1:    flip[15:8] = {4'd0, sequence_bits[7:4]};
-      2'd2:    flip[15:8] = {2'd0, sequence_bits[11:6]};
-      default: flip[15:8] = sequence_bits[15:8];
-    endcase
+    flip[7:0]  = sequence_bits[7:0];
+    flip[15:8] = '0;
+    for (int q = 0; q < 4; q++) begin
+      for (int b = 0; b < 2 * (q + 1); b++) begin
+        flip[8 + b] |= order[4][q] & sequence_bits[2 * (q + 1) + b];
+      end
+    end
   end
 
 endmodule

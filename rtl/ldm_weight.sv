@@ -187,7 +187,9 @@ module ldm_weight
   // One shift-and-add multiplier serves every product. The narrow operand is
   // the multiplicand, so that the adder is 19 bits wide, and the wide operand
   // is shifted through the low half of the product register. An n-step
-  // product ends at bit 35 - n.
+  // product ends at bit 35 - n. The state is also held one-hot in phase,
+  // and the last multiply step in a register, so that the datapath selects
+  // come straight from flops.
   typedef enum logic [3:0] {
     IDLE,
     NORMALIZE,
@@ -205,96 +207,106 @@ module ldm_weight
     ROUND_STEP
   } state_t;
 
-  state_t      state;
-  logic [5:0]  count;
-  logic [18:0] normal;
-  logic [4:0]  exponent;
-  logic [5:0]  size_idx;
-  logic [1:0]  qm_code;
-  logic [16:0] base;
-  logic [16:0] seed_value;
-  logic [11:0] rounded;
-  logic [16:0] reciprocal;
-  logic [17:0] multiplicand;
-  logic [53:0] product;
-  logic [18:0] partial;
-  logic [53:0] stepped;
-  logic        last_step;
-  logic [2:0]  msb_offset;
-  size_t       size;
+  localparam int STATES = 14;
 
-  // the seed table is read for i in SEED and for i + 1 in SLOPE
-  assign size       = size_info(size_idx);
-  assign seed_value = seed({1'b0, normal[17:12]} + 7'(state == SLOPE));
-  assign last_step  = (count == 6'd1);
-  assign partial    = product[53:35] + (product[0] ? {1'b0, multiplicand} : 19'd0);
-  assign stepped    = {1'b0, partial, product[34:1]};
-  assign finish     = (state == ROUND_STEP);
+  state_t             state;
+  state_t             state_next;
+  logic [STATES-1:0]  phase;
+  logic [5:0]         count;
+  logic               last_step;
+  logic [18:0]        normal;
+  logic [4:0]         exponent;
+  logic [5:0]         size_idx;
+  logic [1:0]         qm_code;
+  logic [16:0]        base;
+  logic [16:0]        base_after;
+  logic [10:0]        size_points;
+  logic [17:0]        size_sqrt;
+  logic [11:0]        rounded;
+  logic [16:0]        reciprocal;
+  logic [17:0]        multiplicand;
+  logic [53:0]        product;
+  logic [18:0]        partial;
+  logic [53:0]        stepped;
+  logic [2:0]         msb_offset;
+  size_t              size;
+
+  assign size     = size_info(size_idx);
+  assign partial  = product[53:35] + (product[0] ? {1'b0, multiplicand} : 19'd0);
+  assign stepped  = {1'b0, partial, product[34:1]};
+  assign finish   = phase[ROUND_STEP];
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (occupied[work] && !done[work]) begin
+          state_next = NORMALIZE;
+        end
+      end
+      NORMALIZE: begin
+        if (normal[18]) begin
+          state_next = SEED;
+        end
+      end
+      SEED: begin
+        state_next = SLOPE;
+      end
+      SLOPE: begin
+        state_next = MULTIPLY_FRACTION;
+      end
+      MULTIPLY_FRACTION: begin
+        if (last_step) begin
+          state_next = ROUND_FRACTION;
+        end
+      end
+      ROUND_FRACTION: begin
+        state_next = RECIPROCAL;
+      end
+      RECIPROCAL: begin
+        state_next = MULTIPLY_SQRT;
+      end
+      MULTIPLY_SQRT: begin
+        if (last_step) begin
+          state_next = MULTIPLY_AMPLITUDE;
+        end
+      end
+      MULTIPLY_AMPLITUDE: begin
+        if (last_step) begin
+          state_next = MANTISSA;
+        end
+      end
+      MANTISSA: begin
+        state_next = MULTIPLY_SIZE;
+      end
+      MULTIPLY_SIZE: begin
+        if (last_step) begin
+          state_next = MULTIPLY_STEP;
+        end
+      end
+      MULTIPLY_STEP: begin
+        if (last_step) begin
+          state_next = SCALE_STEP;
+        end
+      end
+      SCALE_STEP: begin
+        if (count == 6'd0) begin
+          state_next = ROUND_STEP;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
+      phase <= STATES'(1) << IDLE;
     end else begin
-      case (state)
-        IDLE: begin
-          if (occupied[work] && !done[work]) begin
-            state <= NORMALIZE;
-          end
-        end
-        NORMALIZE: begin
-          if (normal[18]) begin
-            state <= SEED;
-          end
-        end
-        SEED: begin
-          state <= SLOPE;
-        end
-        SLOPE: begin
-          state <= MULTIPLY_FRACTION;
-        end
-        MULTIPLY_FRACTION: begin
-          if (last_step) begin
-            state <= ROUND_FRACTION;
-          end
-        end
-        ROUND_FRACTION: begin
-          state <= RECIPROCAL;
-        end
-        RECIPROCAL: begin
-          state <= MULTIPLY_SQRT;
-        end
-        MULTIPLY_SQRT: begin
-          if (last_step) begin
-            state <= MULTIPLY_AMPLITUDE;
-          end
-        end
-        MULTIPLY_AMPLITUDE: begin
-          if (last_step) begin
-            state <= MANTISSA;
-          end
-        end
-        MANTISSA: begin
-          state <= MULTIPLY_SIZE;
-        end
-        MULTIPLY_SIZE: begin
-          if (last_step) begin
-            state <= MULTIPLY_STEP;
-          end
-        end
-        MULTIPLY_STEP: begin
-          if (last_step) begin
-            state <= SCALE_STEP;
-          end
-        end
-        SCALE_STEP: begin
-          if (count == 6'd0) begin
-            state <= ROUND_STEP;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= state_next;
+      phase <= STATES'(1) << state_next;
     end
   end
 
@@ -314,9 +326,39 @@ module ldm_weight
   // D = min(16383, (t + 1) / 2) with t = N DA R / 2^(21 + k)
   assign result_step = (product[25:0] >= 26'd32767) ? 14'd16383 : 14'((product[25:0] + 26'd1) >> 1);
 
+  // The product register takes one of its sources through an AND-OR of
+  // phase bits, not a priority chain.
+  logic        stepping;
+  logic        handover;
+  logic [53:0] product_next;
+
+  assign stepping = phase[MULTIPLY_FRACTION] | phase[MULTIPLY_AMPLITUDE]
+                  | (~last_step & (phase[MULTIPLY_SQRT] | phase[MULTIPLY_SIZE] | phase[MULTIPLY_STEP]));
+  assign handover = (phase[SCALE_STEP] & (count != 6'd0));
+
+  always_comb begin
+    product_next = ({54{stepping}}                           & stepped)
+                 | ({54{phase[SLOPE]}}                       & {42'd0, normal[11:0]})
+                 | ({54{phase[RECIPROCAL]}}                  & {36'd0, size_sqrt})
+                 | ({54{phase[MULTIPLY_SQRT] & last_step}}   & {19'd0, stepped[51:17]})
+                 | ({54{phase[MANTISSA]}}                    & {37'd0, step_scale(qm_code)})
+                 | ({54{phase[MULTIPLY_SIZE] & last_step}}   & {26'd0, stepped[45:18]})
+                 | ({54{phase[MULTIPLY_STEP] & last_step}}   & {28'd0, stepped[53:28]})
+                 | ({54{handover}}                           & {1'b0, product[53:1]});
+  end
+
   always_ff @(posedge clk) begin
-    case (state)
-      IDLE: begin
+    if (phase[SLOPE] || phase[RECIPROCAL] || phase[MANTISSA] || stepping || handover
+        || ((phase[MULTIPLY_SQRT] || phase[MULTIPLY_SIZE] || phase[MULTIPLY_STEP]) && last_step)) begin
+      product <= product_next;
+    end
+  end
+
+  // a multiply step that loads count with n makes the step n - 1 cycles on
+  // the last one
+  always_ff @(posedge clk) begin
+    unique case (1'b1)
+      phase[IDLE]: begin
         normal   <= (entry_err_sum[work] == 19'd0) ? 19'd1 : entry_err_sum[work];
         exponent <= 5'd18;
         size_idx <= entry_size[work];
@@ -324,89 +366,90 @@ module ldm_weight
       end
 
       // u = esum 2^(18 - k)
-      NORMALIZE: begin
+      phase[NORMALIZE]: begin
         if (!normal[18]) begin
           normal   <= {normal[17:0], 1'b0};
           exponent <= exponent - 5'd1;
         end
+        size_points <= size.n_points;
+        size_sqrt   <= size.sqrt_n;
       end
 
-      // T0[i], then T0[i] - T0[i + 1]
-      SEED: begin
-        base <= seed_value;
+      // T0[i] and T0[i + 1]
+      phase[SEED]: begin
+        base       <= seed({1'b0, normal[17:12]});
+        base_after <= seed({1'b0, normal[17:12]} + 7'd1);
       end
 
-      SLOPE: begin
-        multiplicand <= {8'd0, 10'(base - seed_value)};
-        product      <= {42'd0, normal[11:0]};
+      phase[SLOPE]: begin
+        multiplicand <= {8'd0, 10'(base - base_after)};
         count        <= 6'd12;
+        last_step    <= 1'b0;
       end
 
-      MULTIPLY_FRACTION: begin
-        product <= stepped;
-        count   <= count - 6'd1;
+      phase[MULTIPLY_FRACTION]: begin
+        count     <= count - 6'd1;
+        last_step <= (count == 6'd2);
       end
 
-      ROUND_FRACTION: begin
+      phase[ROUND_FRACTION]: begin
         rounded <= 12'((product[44:23] + 22'd2048) >> 12);
       end
 
-      RECIPROCAL: begin
+      phase[RECIPROCAL]: begin
         reciprocal   <= base - {5'd0, rounded};
         multiplicand <= {1'b0, base - {5'd0, rounded}};
-        product      <= {36'd0, size.sqrt_n};
         count        <= 6'd18;
+        last_step    <= 1'b0;
       end
 
-      MULTIPLY_SQRT: begin
+      phase[MULTIPLY_SQRT]: begin
         if (last_step) begin
           multiplicand <= {4'd0, amplitude(qm_code)};
-          product      <= {19'd0, stepped[51:17]};
           count        <= 6'd35;
+          last_step    <= 1'b0;
         end else begin
-          product <= stepped;
-          count   <= count - 6'd1;
+          count     <= count - 6'd1;
+          last_step <= (count == 6'd2);
         end
       end
 
-      MULTIPLY_AMPLITUDE: begin
-        product <= stepped;
-        count   <= count - 6'd1;
+      phase[MULTIPLY_AMPLITUDE]: begin
+        count     <= count - 6'd1;
+        last_step <= (count == 6'd2);
       end
 
-      MANTISSA: begin
+      phase[MANTISSA]: begin
         result_mant  <= product[7'd39 + 7'(msb_offset) -: 16];
         result_shift <= 7'(7'd20 + {2'd0, exponent} - {4'd0, msb_offset});
-        multiplicand <= {7'd0, size.n_points};
-        product      <= {37'd0, step_scale(qm_code)};
+        multiplicand <= {7'd0, size_points};
         count        <= 6'd17;
+        last_step    <= 1'b0;
       end
 
-      MULTIPLY_SIZE: begin
+      phase[MULTIPLY_SIZE]: begin
         if (last_step) begin
           multiplicand <= {1'b0, reciprocal};
-          product      <= {26'd0, stepped[45:18]};
           count        <= 6'd28;
+          last_step    <= 1'b0;
         end else begin
-          product <= stepped;
-          count   <= count - 6'd1;
+          count     <= count - 6'd1;
+          last_step <= (count == 6'd2);
         end
       end
 
       // N DA R ends at bit 7, so a shift of 28 + k leaves t
-      MULTIPLY_STEP: begin
+      phase[MULTIPLY_STEP]: begin
         if (last_step) begin
-          product <= {28'd0, stepped[53:28]};
           count   <= {1'b0, exponent};
         end else begin
-          product <= stepped;
-          count   <= count - 6'd1;
+          count     <= count - 6'd1;
+          last_step <= (count == 6'd2);
         end
       end
 
-      SCALE_STEP: begin
+      phase[SCALE_STEP]: begin
         if (count != 6'd0) begin
-          product <= {1'b0, product[53:1]};
           count   <= count - 6'd1;
         end
       end

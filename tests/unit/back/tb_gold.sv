@@ -8,24 +8,22 @@ module tb_gold;
   logic        clk = 1'b0;
   logic        capture;
   logic [30:0] c_init;
-  logic        advance;
-  logic        first;
   logic        restart;
-  logic        last;
   logic [1:0]  layer;
   logic [1:0]  qm_code;
+  logic        advance;
+  logic        last;
   logic [15:0] flip;
 
   ldm_gold dut (
     .clk     (clk),
     .capture (capture),
     .c_init  (c_init),
-    .advance (advance),
-    .first   (first),
     .restart (restart),
-    .last    (last),
     .layer   (layer),
     .qm_code (qm_code),
+    .advance (advance),
+    .last    (last),
     .flip    (flip)
   );
 
@@ -82,8 +80,9 @@ module tb_gold;
   // ---------------------------------------------------------------------------
   // Stimulus and check
   // ---------------------------------------------------------------------------
-  // A job's start state is captured one cycle ahead of its first transfer,
-  // as the demapper does with its job registers.
+  // A job's start state, layer and order are captured one cycle ahead of its
+  // first transfer, as the demapper does with its job registers. They take
+  // random values in every other cycle, which the generator must ignore.
   int index  = 0;
   int errors = 0;
 
@@ -101,16 +100,19 @@ module tb_gold;
     capture <= 1'b0;
     advance <= 1'b0;
     if (index < expected.size()) begin
+      c_init  <= 31'($urandom);
+      restart <= 1'($urandom);
+      layer   <= 2'($urandom);
+      qm_code <= 2'($urandom);
       if (is_first[index] && !capture) begin
         capture <= 1'b1;
         c_init  <= job_c_init[index];
-      end else if (is_first[index] || $urandom_range(0, 99) < 80) begin
-        advance <= 1'b1;
-        first   <= is_first[index];
         restart <= job_start[index];
-        last    <= is_last[index];
         layer   <= job_layer[index];
         qm_code <= job_qm[index];
+      end else if (is_first[index] || $urandom_range(0, 99) < 80) begin
+        advance <= 1'b1;
+        last    <= is_last[index];
       end
     end else if (expected.size() != 0) begin
       $display("gold: %0d transfers, %0d errors", index, errors);

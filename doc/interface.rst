@@ -51,11 +51,16 @@ Port                Dir    Width   Clock        Function
 ``scan_out``        out    17      both         chain outputs, low until scan is inserted
 ==================  =====  ======  ===========  =================================================
 
-``eq_ready`` is low while the core is in reset, while stage 1 of any layer
-reads the symbol buffers, and while the half for the next symbol is busy. It
-is high while the writer discards beats. ``desc_ready`` is low while the core
-is in reset, while the block is disabled and while the queue holds eight
-entries. ``llr_valid`` is low while the core is in reset.
+``eq_ready`` is driven by a flop. It is low while the core is in reset and in
+the first cycle after the synchronized reset ends, so a beat offered in that
+cycle transfers in the next one. The writer holds up to two beats ahead of
+its write pipeline, in its input and spill registers, and ``eq_ready`` is low
+while both are full. They fill while stage 1 of any layer reads the symbol
+buffers and while the half for the next symbol is busy, because the writer
+then takes no beat from its input register. It is high while the writer
+discards beats. ``desc_ready`` is low while the core is in reset, while the
+block is disabled and while the queue holds eight entries. ``llr_valid`` is
+low while the core is in reset.
 
 2 Registers
 ===========
@@ -106,8 +111,8 @@ Table 3 gives the outcome wherever requests meet on one address or resource.
 ===================================  ===========================================================
 Case                                 Outcome
 ===================================  ===========================================================
-Symbol-buffer bank, write and read   Stage-1 reads win. ``eq_ready`` is low during stage 1, so no
-                                     beat is lost or written late.
+Symbol-buffer bank, write and read   Stage-1 reads win. The writer writes no beat during stage 1
+                                     and holds at most two, so no beat is lost or written late.
 Work buffer, stage and drain         A buffer is read by one stage or the drain and written by
                                      one stage at a time. Stage 2 of a layer waits for the drain.
 Work buffer, stage and next stage    The next stage starts after the last word of the previous

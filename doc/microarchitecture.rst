@@ -59,11 +59,39 @@ Signal             From    Meaning
 ``cfg_taken``      regs    Pulse on ``core_clk``: ``cfg`` now holds a new image.
 =================  ======  ==================================================================
 
-The writer accepts a beat only when it can store it: in a slot, for the first
-beat of a symbol, ``half_free[half_next]`` must be high, and no beat is
-accepted while ``stage1_active`` is high. While discarding it accepts every
-beat. It sums ``err`` and takes the largest of |I| and |Q| (17 bits, so that
--32,768 gives 32,768) over the stored REs of each active layer of the symbol.
+The writer takes a beat from its input register only when it can store it:
+in a slot, for the first beat of a symbol, ``half_free[half_next]`` must be
+high, and no beat is taken while ``stage1_active`` is high. While discarding
+it takes every beat. It sums ``err`` and takes the largest of |I| and |Q| (17
+bits, so that -32,768 gives 32,768) over the stored REs of each active layer
+of the symbol.
+
+Table 2 lists the stages of the writer. A beat that is taken moves one stage
+per cycle. ``eq_ready`` is a flop, low while both the input and the spill
+register hold a beat. The decision to take a beat uses registered terms only,
+and ``stage1_active`` and ``half_free[half_next]`` are registered one cycle
+late for it. The late copy of ``stage1_active`` still stops the writes in
+time, because the engine raises it a cycle before its first read, and it also
+holds the placement and write stages. The half is stale only in the cycle
+after the writer's own ``sym_start``, and the next symbol starts at least 12
+beats later.
+
+=============  =========================================  =======================================
+Stage          Registers                                  Work
+=============  =========================================  =======================================
+Port           ``ready``, spill register                  holds a beat while the input register
+                                                          is full
+Input          input register, framing counters           takes the beat or holds it, slot and
+                                                          symbol position, RE index per layer
+Placement      ``w1_`` registers                          SECDED encode, |I| and |Q|
+Write          ``sb_ce``, ``sb_we``, ``sb_addr``,         symbol-buffer port, error injection
+               ``sb_wdata``
+Sums           ``sum_`` registers                         |I| against |Q|
+Symbol         ``sym_err_sum``, ``sym_in_max``            sums and maximum, then ``sym_done``
+=============  =========================================  =======================================
+
+``sym_done`` is high three cycles after the last beat of a symbol is taken,
+in the cycle after its SRAM write.
 
 The descriptor queue reads ``set_reject`` and ``set_info`` through two
 registers, the set record first and then its entries, so they show the queue
@@ -98,7 +126,8 @@ Exactly ``SB_RD_LATENCY`` (3) cycles later ``sb_rd_valid`` is high with the
 two decoded REs on ``sb_rd_re0`` and ``sb_rd_re1``. The engine holds
 ``stage1_active`` high from one cycle before its first read until its last
 read has returned. The writer counts corrected and uncorrectable words on
-``ev_ecc_corr`` and ``ev_ecc_uncorr`` (0 to 2 each cycle).
+``ev_ecc_corr`` and ``ev_ecc_uncorr`` (0 to 2 each cycle), one cycle after
+``sb_rd_valid``, from syndromes registered in the decode cycle.
 
 4 Engine
 ========

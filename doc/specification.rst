@@ -122,8 +122,9 @@ symbols do not collide.
 The writer starts a symbol in a half only when that half is free. A half
 becomes busy when the writer starts a symbol in it and becomes free when stage
 1 of the last active layer of that symbol has finished reading. While stage 1
-of any layer is reading the symbol buffers, ``eq_ready`` is low, because the
-symbol-buffer SRAMs have a single port.
+of any layer is reading the symbol buffers, the writer writes no beat, because
+the symbol-buffer SRAMs have a single port. It holds at most two beats in that
+time, and ``eq_ready`` is low while it holds two.
 
 The MMSE sum and input maximum of a layer symbol are copied into the layer
 job when its stage 1 starts, so a later symbol in the same half cannot
@@ -468,6 +469,8 @@ reports ``STATUS.core_reset`` and completes an access to a core register
 After the release the core requests the image and discards ``eq_`` beats until
 a slot starts by the framing rules. The release reaches the core registers
 through two further plain flip-flops, so that it is synchronous and timed.
+``eq_ready`` is a flop that the reset clears, so it stays low for one more
+cycle after the release reaches the writer.
 
 7.3 APB reset alone
 -------------------

@@ -56,63 +56,112 @@ module ldm_input_writer
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Input register
+  // Equalizer port
   // ---------------------------------------------------------------------------
-  logic         in_valid;
-  logic         in_first;
-  logic [159:0] in_data;
-  logic         move;
+  localparam int SLICES = 10;
 
-  // every stage of the write pipeline moves together
-  assign eq_ready = move;
+  logic              ready;
+  logic              accept;
+  logic              take;
+  logic              in_free;
+  logic              spill_next;
+  logic              spill_valid;
+  logic [SLICES-1:0] spill_select;
+  logic              spill_first;
+  logic [159:0]      spill_data;
+  logic              in_valid;
+  logic              in_first;
+  logic [159:0]      in_data;
+
+  // eq_ready comes from a flop. The beat that arrives in the cycle after the
+  // input register stops is held in the spill register.
+  assign eq_ready   = ready;
+  assign accept     = eq_valid & ready;
+  assign in_free    = ~in_valid | take;
+  assign spill_next = ~in_free & (spill_valid | accept);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      ready    <= 1'b0;
       in_valid <= 1'b0;
       in_first <= 1'b0;
-    end else if (move) begin
-      in_valid <= eq_valid;
-      in_first <= eq_valid & eq_first;
+    end else begin
+      ready <= ~spill_next;
+      if (in_free) begin
+        in_valid <= spill_valid | accept;
+        in_first <= spill_valid ? spill_first : accept & eq_first;
+      end
     end
   end
 
+  // The spill flags need no reset of their own, because the input register
+  // is empty from the first reset edge on and spill_next is then 0.
   always_ff @(posedge clk) begin
-    if (move && eq_valid) begin
-      in_data <= eq_data;
+    spill_valid <= spill_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && !in_free) begin
+      spill_first <= eq_first;
+      spill_data  <= eq_data;
+    end
+  end
+
+  // One copy of spill_valid steers each 16-bit slice of the input register,
+  // to keep the select fanout low. The keep stops synthesis from merging them.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_input
+    (* keep *)
+    always_ff @(posedge clk) begin
+      spill_select[slice] <= spill_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (in_free && (spill_valid || accept)) begin
+        in_data[16 * slice +: 16] <= spill_select[slice] ? spill_data[16 * slice +: 16]
+                                                          : eq_data[16 * slice +: 16];
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // Slot framing
   // ---------------------------------------------------------------------------
+  logic             reading;
+  logic             half_ok;
   logic             in_slot;
   logic             at_sym_start;
   logic             set_ready;
-  logic             half_ok;
+  logic             opening;
   logic             start_candidate;
-  logic             stall;
+  logic             outside;
   logic             slot_start;
   logic             slot_beat;
   logic             discard;
 
-  assign half_ok         = half_free[half_next];
-  assign start_candidate = in_valid & ~in_slot & in_first & cfg.enable & set_valid;
+  // The engine raises stage1_active a cycle before its first read, so the
+  // registered copy still stops the writes in time. half_ok is a cycle old,
+  // which only matters in the cycle after the writer's own sym_start, and the
+  // next symbol is at least 12 beats away.
+  always_ff @(posedge clk) begin
+    reading <= stage1_active;
+    half_ok <= half_free[half_next];
+  end
+
+  assign opening         = in_valid & ~in_slot & in_first;
+  assign start_candidate = opening & cfg.enable & set_valid;
 
   // An eq_first waits here while its set is still in the descriptor checks
   // or its half is busy. The set was fixed when the beat was accepted, so
-  // the wait does not change the pairing.
-  assign stall = (in_valid & in_slot & at_sym_start & ~half_ok)
-               | (start_candidate & ~(set_ready & half_ok));
-
-  // set_take and set_orphan leave out the stall terms that cannot apply,
-  // because the sequencer's pointer update follows them in the same cycle
-  assign move       = ~rst & ~stage1_active & ~stall;
-  assign set_take   = ~rst & ~stage1_active & start_candidate & set_ready & half_ok;
-  assign set_orphan = ~rst & ~stage1_active & in_valid & ~in_slot & in_first & cfg.enable & ~set_valid;
+  // the wait does not change the pairing. Inside a slot, the first beat of
+  // a symbol waits for its half.
+  assign set_take   = ~reading & start_candidate & set_ready & half_ok;
+  assign set_orphan = ~reading & opening & cfg.enable & ~set_valid;
   assign slot_start = set_take & ~set_reject;
-  assign slot_beat  = move & in_valid & in_slot;
+  assign slot_beat  = in_valid & in_slot & ~reading & ~(at_sym_start & ~half_ok);
+  assign outside    = in_valid & ~in_slot & ~reading & ~(start_candidate & ~(set_ready & half_ok));
+  assign take       = slot_beat | outside;
   assign sym_start  = (slot_beat & at_sym_start) | slot_start;
-  assign discard    = move & in_valid & ~in_slot & ~slot_start;
+  assign discard    = outside & ~slot_start;
 
   // set_info is complete once active or set_reject is set
   always_ff @(posedge clk) begin
@@ -126,93 +175,89 @@ module ldm_input_writer
     end
   end
 
-  // slot parameters
+  // Slot parameters load from set_info while an eq_first waits outside a
+  // slot, so that their enable does not wait for the stall terms. They are
+  // used only once the slot has started.
   logic [3:0]       slot_layers;
-  logic [3:0][8:0]  slot_start_prb;
+  logic [3:0][12:0] slot_offset;
   logic [3:0][10:0] slot_n_points;
   logic [3:0][3:0]  slot_n_sym;
   logic [3:0]       slot_n_sym_slot;
-  logic [11:0]      slot_len;
+  logic [11:0]      slot_end;
 
   always_ff @(posedge clk) begin
-    if (slot_start) begin
+    if (opening) begin
       slot_layers     <= set_info.active;
-      slot_start_prb  <= set_info.start_prb;
       slot_n_points   <= set_info.n_points;
       slot_n_sym      <= set_info.n_sym;
       slot_n_sym_slot <= set_info.n_sym_slot;
-      slot_len        <= set_info.len;
+      slot_end        <= set_info.len - 12'd1;
+    end
+  end
+
+  // beat of RE 0 of each layer
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_offset
+    always_ff @(posedge clk) begin
+      if (opening) begin
+        slot_offset[layer] <= {set_info.start_prb[layer], 3'd0} + {1'b0, set_info.start_prb[layer], 2'd0};
+      end
     end
   end
 
   // beat position, counted for the beat in the input register
-  logic [11:0]      beat_count;
-  logic [8:0]       prb;
-  logic [3:0]       sub;
+  logic [11:0]      beat;
   logic [3:0]       sym_count;
-  logic [3:0][10:0] re_index;
   logic [3:0]       sym_layers;
-  logic [3:0]       store;
-  logic [3:0]       first_store;
   logic             sym_last;
   logic             slot_last;
+  logic             slot_next;
 
-  assign sym_last  = beat_count == slot_len;
+  assign sym_last  = beat == slot_end;
   assign slot_last = sym_last & (sym_count == slot_n_sym_slot);
+  assign slot_next = slot_start | (in_slot & ~(slot_beat & slot_last));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_slot      <= 1'b0;
       at_sym_start <= 1'b0;
-    end else if (slot_start) begin
-      in_slot      <= 1'b1;
-      at_sym_start <= 1'b0;
-    end else if (slot_beat) begin
-      in_slot      <= ~slot_last;
-      at_sym_start <= sym_last;
+    end else begin
+      in_slot <= slot_next;
+      if (slot_start) begin
+        at_sym_start <= 1'b0;
+      end else if (slot_beat) begin
+        at_sym_start <= sym_last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_start) begin
-      beat_count <= 12'd2;
-      prb        <= 9'd0;
-      sub        <= 4'd1;
+    if (opening) begin
+      beat       <= 12'd1;
       sym_count  <= 4'd1;
+      sym_layers <= set_info.active;
     end else if (slot_beat && sym_last) begin
-      beat_count <= 12'd1;
-      prb        <= 9'd0;
-      sub        <= 4'd0;
-      sym_count  <= sym_count + 4'd1;
-    end else if (slot_beat) begin
-      beat_count <= beat_count + 12'd1;
-      if (sub == 4'd11) begin
-        sub <= 4'd0;
-        prb <= prb + 9'd1;
-      end else begin
-        sub <= sub + 4'd1;
+      beat      <= 12'd0;
+      sym_count <= sym_count + 4'd1;
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        sym_layers[layer] <= slot_layers[layer] & (sym_count < slot_n_sym[layer]);
       end
+    end else if (slot_beat) begin
+      beat <= beat + 12'd1;
     end
   end
 
-  // RE index k of each layer, and whether the beat carries one
-  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_place
-    assign store[layer]       = sym_layers[layer]
-                              & (prb >= slot_start_prb[layer])
-                              & (re_index[layer] < slot_n_points[layer]);
-    assign first_store[layer] = set_info.active[layer] & (set_info.start_prb[layer] == 9'd0);
+  // RE index k of each layer, and whether the beat carries one. A layer
+  // stores the N beats from its offset on, so k is the beat less the offset.
+  logic [3:0][13:0] re_index;
+  logic [3:0]       store;
+  logic [3:0]       first_store;
 
-    always_ff @(posedge clk) begin
-      if (slot_start) begin
-        sym_layers[layer] <= set_info.active[layer];
-        re_index[layer]   <= {10'd0, first_store[layer]};
-      end else if (slot_beat && sym_last) begin
-        sym_layers[layer] <= slot_layers[layer] & (sym_count < slot_n_sym[layer]);
-        re_index[layer]   <= 11'd0;
-      end else if (slot_beat) begin
-        re_index[layer] <= re_index[layer] + {10'd0, store[layer]};
-      end
-    end
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_place
+    assign re_index[layer]    = {2'd0, beat} - {1'b0, slot_offset[layer]};
+    assign store[layer]       = sym_layers[layer]
+                              & (re_index[layer][13:11] == 3'd0)
+                              & (re_index[layer][10:0] < slot_n_points[layer]);
+    assign first_store[layer] = set_info.active[layer] & (set_info.start_prb[layer] == 9'd0);
   end
 
   // ---------------------------------------------------------------------------
@@ -231,13 +276,15 @@ module ldm_input_writer
   logic             sym_half;
   logic             w1_move;
 
+  // The stage loads whenever stage 1 is not reading, and a beat that waits
+  // in the input register leaves a bubble behind it.
   always_ff @(posedge clk) begin
     if (rst) begin
       w1_valid     <= 1'b0;
       w1_sym_first <= 1'b0;
       w1_sym_last  <= 1'b0;
       w1_slot_last <= 1'b0;
-    end else if (move) begin
+    end else if (!reading) begin
       w1_valid     <= slot_start | slot_beat;
       w1_sym_first <= sym_start;
       w1_sym_last  <= slot_beat & sym_last;
@@ -245,19 +292,28 @@ module ldm_input_writer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_start) begin
-      w1_store <= first_store;
-      w1_index <= '0;
-    end else if (slot_beat) begin
-      w1_store <= store;
-      w1_index <= re_index;
+  // The first beat of a slot is placed from set_info, the others from the
+  // counters, with a copy of in_slot for each layer. The copies clear a cycle
+  // after in_slot in reset.
+  logic [3:0] slot_held;
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_index
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slot_held[layer] <= slot_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reading && in_valid) begin
+        w1_store[layer] <= slot_held[layer] ? store[layer] : first_store[layer];
+        w1_index[layer] <= slot_held[layer] ? re_index[layer][10:0] : 11'd0;
+      end
     end
   end
 
   for (genvar layer = 0; layer < LAYERS; layer++) begin : g_encode
     always_ff @(posedge clk) begin
-      if (move && in_valid) begin
+      if (!reading && in_valid) begin
         w1_word[layer]  <= secded_encode(in_data[40 * layer +: 32]);
         w1_abs_i[layer] <= magnitude(in_data[40 * layer +: 16]);
         w1_abs_q[layer] <= magnitude(in_data[40 * layer + 16 +: 16]);
@@ -274,7 +330,7 @@ module ldm_input_writer
 
   // the last beats of a slot keep their image until they are written
   assign cfg_request = ~in_slot & ~w1_valid;
-  assign w1_move     = move & w1_valid;
+  assign w1_move     = ~reading & w1_valid;
 
   // ---------------------------------------------------------------------------
   // Symbol-buffer ports
@@ -320,28 +376,55 @@ module ldm_input_writer
   // ---------------------------------------------------------------------------
   // Symbol sums and maxima
   // ---------------------------------------------------------------------------
-  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_sum
-    logic        i_over_q;
-    logic        i_over_max;
-    logic        q_over_max;
-    logic [16:0] beat_max;
+  // The sums run one stage behind the writes. |I| and |Q| are compared on
+  // the way in, so that each stage holds a single compare.
+  logic             sum_last;
+  logic             sum_slot_last;
+  logic             restart;
+  logic [3:0]       sum_restart;
+  logic [3:0]       sum_store;
+  logic [3:0][7:0]  sum_err;
+  logic [3:0][16:0] sum_abs_i;
+  logic [3:0][16:0] sum_abs_q;
+  logic [3:0]       sum_i_larger;
+  logic [3:0][16:0] sum_max;
 
-    // three compares side by side instead of two in series
-    assign i_over_q   = w1_abs_i[layer] >= w1_abs_q[layer];
-    assign i_over_max = w1_abs_i[layer] > sym_in_max[layer];
-    assign q_over_max = w1_abs_q[layer] > sym_in_max[layer];
-    assign beat_max   = i_over_q ? w1_abs_i[layer] : w1_abs_q[layer];
+  // w1_valid is cleared from the first reset edge on, so the stage needs no
+  // reset of its own
+  always_ff @(posedge clk) begin
+    sum_last      <= w1_move & w1_sym_last;
+    sum_slot_last <= w1_move & w1_slot_last;
+    sum_store     <= {4{w1_move}} & w1_store;
+  end
+
+  assign restart = w1_move & w1_sym_first;
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_sum
+    // a copy of the restart for each layer's 36 sum and maximum bits
+    (* keep *)
+    always_ff @(posedge clk) begin
+      sum_restart[layer] <= restart;
+    end
 
     always_ff @(posedge clk) begin
-      if (w1_move && w1_sym_first) begin
-        sym_err_sum[layer] <= w1_store[layer] ? {11'd0, w1_err[layer]} : 19'd0;
-        sym_in_max[layer]  <= w1_store[layer] ? beat_max : 17'd0;
-      end else if (w1_move && w1_store[layer]) begin
-        sym_err_sum[layer] <= sym_err_sum[layer] + {11'd0, w1_err[layer]};
-        if (i_over_q && i_over_max) begin
-          sym_in_max[layer] <= w1_abs_i[layer];
-        end else if (!i_over_q && q_over_max) begin
-          sym_in_max[layer] <= w1_abs_q[layer];
+      if (w1_move) begin
+        sum_err[layer]      <= w1_err[layer];
+        sum_abs_i[layer]    <= w1_abs_i[layer];
+        sum_abs_q[layer]    <= w1_abs_q[layer];
+        sum_i_larger[layer] <= w1_abs_i[layer] >= w1_abs_q[layer];
+      end
+    end
+
+    assign sum_max[layer] = sum_i_larger[layer] ? sum_abs_i[layer] : sum_abs_q[layer];
+
+    always_ff @(posedge clk) begin
+      if (sum_restart[layer]) begin
+        sym_err_sum[layer] <= sum_store[layer] ? {11'd0, sum_err[layer]} : 19'd0;
+        sym_in_max[layer]  <= sum_store[layer] ? sum_max[layer] : 17'd0;
+      end else if (sum_store[layer]) begin
+        sym_err_sum[layer] <= sym_err_sum[layer] + {11'd0, sum_err[layer]};
+        if (sum_max[layer] > sym_in_max[layer]) begin
+          sym_in_max[layer] <= sum_max[layer];
         end
       end
     end
@@ -354,8 +437,8 @@ module ldm_input_writer
       ev_discard <= 1'b0;
       ev_framing <= 1'b0;
     end else begin
-      sym_done   <= w1_move & w1_sym_last;
-      slot_done  <= w1_move & w1_slot_last;
+      sym_done   <= sum_last;
+      slot_done  <= sum_slot_last;
       ev_discard <= discard;
       ev_framing <= slot_beat & in_first;
     end
@@ -364,15 +447,17 @@ module ldm_input_writer
   // ---------------------------------------------------------------------------
   // Stage-1 read port
   // ---------------------------------------------------------------------------
-  logic        read_sent;
-  logic [1:0]  read_sent_layer;
-  logic        read_out;
-  logic [1:0]  read_out_layer;
-  logic        read_held;
-  logic [38:0] read_word0;
-  logic [38:0] read_word1;
-  logic [33:0] decoded0;
-  logic [33:0] decoded1;
+  logic            read_sent;
+  logic [1:0]      read_sent_layer;
+  logic            read_out;
+  logic [1:0][3:0] read_select;
+  logic            read_held;
+  logic [38:0]     capture0;
+  logic [38:0]     capture1;
+  logic [38:0]     read_word0;
+  logic [38:0]     read_word1;
+  logic [33:0]     decoded0;
+  logic [33:0]     decoded1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -388,15 +473,31 @@ module ldm_input_writer
 
   always_ff @(posedge clk) begin
     read_sent_layer <= sb_rd_layer;
-    read_out_layer  <= read_sent_layer;
   end
 
   // An SRAM output is defined only in the cycle after a read. The layer is
-  // selected ahead of the capture, so that the decode cycle has no mux.
+  // decoded ahead of the capture, so that the decode cycle has no mux, and
+  // each captured word gets its own copy of the select.
+  for (genvar word = 0; word < 2; word++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      read_select[word] <= 4'b0001 << read_sent_layer;
+    end
+  end
+
+  always_comb begin
+    capture0 = '0;
+    capture1 = '0;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      capture0 |= sb_rdata[2 * layer] & {39{read_select[0][layer]}};
+      capture1 |= sb_rdata[2 * layer + 1] & {39{read_select[1][layer]}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (read_out) begin
-      read_word0 <= sb_rdata[{read_out_layer, 1'b0}];
-      read_word1 <= sb_rdata[{read_out_layer, 1'b1}];
+      read_word0 <= capture0;
+      read_word1 <= capture1;
     end
   end
 
@@ -408,13 +509,35 @@ module ldm_input_writer
   assign sb_rd_re0   = decoded0[31:0];
   assign sb_rd_re1   = decoded1[31:0];
 
+  // The events are counted a cycle later from registered syndromes, so that
+  // the flags do not follow the decode.
+  logic       read_checked;
+  logic [6:0] syndrome0;
+  logic [6:0] syndrome1;
+  logic [1:0] flags0;
+  logic [1:0] flags1;
+
+  always_ff @(posedge clk) begin
+    read_checked <= read_held;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_held) begin
+      syndrome0 <= secded_syndrome(read_word0);
+      syndrome1 <= secded_syndrome(read_word1);
+    end
+  end
+
+  assign flags0 = secded_flags(syndrome0);
+  assign flags1 = secded_flags(syndrome1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ev_ecc_corr   <= 2'd0;
       ev_ecc_uncorr <= 2'd0;
-    end else if (read_held) begin
-      ev_ecc_corr   <= {1'b0, decoded0[32]} + {1'b0, decoded1[32]};
-      ev_ecc_uncorr <= {1'b0, decoded0[33]} + {1'b0, decoded1[33]};
+    end else if (read_checked) begin
+      ev_ecc_corr   <= {1'b0, flags0[0]} + {1'b0, flags1[0]};
+      ev_ecc_uncorr <= {1'b0, flags0[1]} + {1'b0, flags1[1]};
     end else begin
       ev_ecc_corr   <= 2'd0;
       ev_ecc_uncorr <= 2'd0;
@@ -424,12 +547,18 @@ module ldm_input_writer
   // ---------------------------------------------------------------------------
   // Activity
   // ---------------------------------------------------------------------------
-  assign busy = in_valid
+  assign busy = ~ready
+              | in_valid
+              | reading
               | w1_valid
+              | sum_last
+              | (|sum_store)
+              | (|sum_restart)
               | (|sb_ce)
               | read_sent
               | read_out
               | read_held
+              | read_checked
               | sym_done
               | ev_discard
               | ev_framing

@@ -217,38 +217,37 @@ package ldm_pkg;
     return {^word, word};
   endfunction
 
-  // returns {uncorrectable, corrected, data}
+  // {parity, syndrome} of a stored word
+  function automatic logic [6:0] secded_syndrome(input logic [38:0] word);
+    return {^word, secded_check(word[31:0]) ^ word[37:32]};
+  endfunction
+
+  // Returns {uncorrectable, corrected}. The 32 data positions fill 3 to 38,
+  // so with odd parity a syndrome above 38 is the only uncorrectable case.
+  function automatic logic [1:0] secded_flags(input logic [6:0] syndrome);
+    logic uncorrectable;
+    uncorrectable = syndrome[6] ? syndrome[5:0] > 6'd38 : syndrome[5:0] != 6'd0;
+    return {uncorrectable, syndrome[6] & ~uncorrectable};
+  endfunction
+
+  // Returns {uncorrectable, corrected, data}. The syndrome is decoded in two
+  // 3-bit halves, which keeps the load on each syndrome bit low.
   function automatic logic [33:0] secded_decode(input logic [38:0] word);
-    logic [5:0]  syndrome;
-    logic        parity;
-    logic [31:0] data;
-    logic        corrected;
-    logic        uncorrectable;
-    syndrome      = secded_check(word[31:0]) ^ word[37:32];
-    parity        = ^word;
-    data          = word[31:0];
-    corrected     = 1'b0;
-    uncorrectable = 1'b0;
-    if (parity) begin
-      corrected = 1'b1;
-      if (syndrome != 6'd0 && (syndrome & (syndrome - 6'd1)) != 6'd0) begin
-        uncorrectable = 1'b1;
-        corrected     = 1'b0;
-        for (int i = 0; i < 32; i++) begin
-          if (secded_position(i) == syndrome) begin
-            data[i]       = ~data[i];
-            uncorrectable = 1'b0;
-            corrected     = 1'b1;
-          end
-        end
-      end
-    end else if (syndrome != 6'd0) begin
-      uncorrectable = 1'b1;
+    logic [6:0]  syndrome;
+    logic [1:0]  flags;
+    logic [7:0]  low;
+    logic [7:0]  high;
+    logic [5:0]  position;
+    logic [31:0] flip;
+    syndrome = secded_syndrome(word);
+    flags    = secded_flags(syndrome);
+    low      = 8'd1 << syndrome[2:0];
+    high     = 8'd1 << syndrome[5:3];
+    for (int i = 0; i < 32; i++) begin
+      position = secded_position(i);
+      flip[i]  = syndrome[6] & low[position[2:0]] & high[position[5:3]];
     end
-    if (uncorrectable) begin
-      data = '0;
-    end
-    return {uncorrectable, corrected, data};
+    return {flags, (word[31:0] ^ flip) & {32{~flags[1]}}};
   endfunction
 
 endpackage

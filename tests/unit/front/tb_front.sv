@@ -91,12 +91,16 @@ module tb_front;
   bit traffic_stop = 1'b0;
   int stall_cycles = 0;
   int half_waits   = 0;
+  bit pause_in_stage1 = 1'b0;
+  int stage1_cycles   = 0;
+  int pause_cycles    = 0;
 
   always @(posedge core_clk) begin
     if (core_rst_n == 1'b0 && (eq_ready || desc_ready)) begin
       fail("a ready output is high while core_rst_n is asserted");
     end
     core_cycle <= core_cycle + 1;
+    stage1_cycles <= dut.stage1_active ? stage1_cycles + 1 : 0;
     if (eq_valid && !eq_ready && !dut.stage1_active) begin
       stall_cycles <= stall_cycles + 1;
     end
@@ -357,6 +361,11 @@ module tb_front;
         while ($urandom_range(0, 99) < idle) begin
           @(negedge core_clk);
         end
+        // one beat is offered after stage 1 starts, then none until it ends
+        while (pause_in_stage1 && stage1_cycles >= 1) begin
+          pause_cycles++;
+          @(negedge core_clk);
+        end
         if (traffic_stop) begin
           return;
         end
@@ -564,6 +573,22 @@ module tb_front;
     check_counters();
   endtask
 
+  // The stream pauses while the writer holds a beat that it cannot store, so
+  // that the writer waits with its spill register empty.
+  task automatic test_pauses();
+    layer_t set_a[$];
+
+    $display("pauses in stage 1");
+    set_a = '{make(1, 6, 0, 3), make(2, 4, 2, 3)};
+    send_set(set_a);
+    pause_in_stage1 = 1'b1;
+    send_slot(set_a, 1'b1, 0);
+    pause_in_stage1 = 1'b0;
+    check(pause_cycles > 0, "the stream never paused in stage 1");
+    wait_jobs();
+    check_counters();
+  endtask
+
   // eight entries fill the queue, and a further set waits for a slot to finish
   task automatic test_full_queue();
     layer_t set_a[$];
@@ -756,6 +781,7 @@ module tb_front;
     logic [31:0] value;
     bit          slave_error;
     int          cycles;
+    int          release_cycle;
     layer_t      set_a[$];
     layer_t      set_b[$];
 
@@ -787,12 +813,15 @@ module tb_front;
     check(value == 32'd1, $sformatf("STATUS during core reset %h", value));
     apb_write(12'h010, 32'h0000_001F, 1'b1);
 
-    // release, then a beat in the first cycle after it
+    // Release, then a beat offered in the first cycle after it. eq_ready is
+    // a flop that the reset clears, so the beat transfers in the second cycle.
     clear_expectations();
     core_rst_n = 1'b1;
     wait_core_reset_release();
-    check(eq_ready, "eq_ready low in the first cycle after the core reset");
+    release_cycle = core_cycle;
+    check(!eq_ready, "eq_ready high in the first cycle after the core reset");
     send_beat(random_beat(), 1'b0);
+    check(core_cycle == release_cycle + 2, "beat offered after the core reset not taken in the second cycle");
     expect_discard++;
 
     // a core register read as the reset ends completes either way
@@ -883,6 +912,7 @@ module tb_front;
 
     test_registers();
     test_slots();
+    test_pauses();
     test_full_queue();
     test_rejects();
     test_late();

@@ -148,6 +148,47 @@ Inside the engine, the butterfly cores, the twiddle multipliers and the
 block-floating-point shift form one pipeline of ``BFLY_LATENCY`` cycles from
 the butterfly input registers to the stored result.
 
+4.1 Butterfly pipeline
+----------------------
+
+A core takes the inputs of one butterfly on consecutive cycles and returns
+one output slot per cycle. Table 2 gives the work of each cycle for a radix-5
+butterfly, counted from the cycle in which its last input (x0) is on
+``in_points``. Radix 3, 4 and 2 use the same slot cycles with fewer slots.
+
+=============  ================================================================
+Cycle          Work
+=============  ================================================================
+-4 to 0        Inputs latched in the order 1, 4, 2, 3, 0. x1 + x4 and x1 - x4
+               at cycle -3, the four input sums at cycle -1.
+-2, 0, 1, 2    Constant multiplies for Q2, Q1, P and Q3, each reduced to three
+               rows.
+-1 to 3        Each set of rows added into its product register one cycle
+               after its multiply.
+1              Common term 32768 x0 - 8192 S plus the rounding constant.
+2 and 4        Rotation V = Q1 + Q2, then V = Q1 - Q3.
+2 + i          Slot i summed from three terms, low 17 bits added.
+3 + i          High 17 bits added, shifted right by 15 + shift.
+4 + i          Rounded and saturated to 16 bits. Twiddle digits registered.
+5 + i          Twiddle multiply reduced to three rows.
+6 + i          Rows added, once with and once without the round-up.
+7 + i          Result clamped to +/-32767 and stored in the assembly buffer.
+=============  ================================================================
+
+Both multiplies of a core end their cycle with three carry-save rows and
+leave the carry-propagate add to the next cycle, so that no cycle holds both
+a full reduction tree and a wide adder. The twiddle generator takes six
+cycles: phase multiply to three rows, phase add, sine tables, coarse times
+fine to two rows, rounding add and quadrant.
+
+The stage settings (radix, last stage and shift) are registered once more
+in each core, several cycles before the first input of a stage, and copied
+so that no copy drives more than about 32 inputs. The operand, term, digit
+and subtract selects of the cores, and the read-data, input and word
+selects of the engine, are registered one-hot selects copied in the same
+way. Yosys merges equal registers, so every copy is written in its own block
+with the ``keep`` attribute.
+
 5 Back end
 ==========
 

@@ -421,12 +421,24 @@ module ldm_idft
     );
   end
 
-  // one read-data register serves the stages and the drain
+  // One read-data register serves the stages and the drain. Its buffer
+  // select is registered and copied for each point, so that no copy drives
+  // more than 32 multiplexer inputs. The source changes at least two cycles
+  // before the first read that depends on it.
   assign read_source = drain_busy ? drain_buffer : source_buffer;
 
-  always_ff @(posedge clk) begin
-    if ((request_valid[2] & ~symbol_stage) | head_load) begin
-      read_data <= buffer_data[read_source];
+  for (genvar point = 0; point < 8; point++) begin : g_read
+    logic select;
+
+    (* keep *) always_ff @(posedge clk) begin
+      select <= read_source;
+    end
+
+    always_ff @(posedge clk) begin
+      if ((request_valid[2] & ~symbol_stage) | head_load) begin
+        read_data[32*point+:32] <= select ? buffer_data[1][32*point+:32]
+                                          : buffer_data[0][32*point+:32];
+      end
     end
   end
 
@@ -459,10 +471,29 @@ module ldm_idft
       input_final     <= arriving.final_input;
       input_position  <= arriving.position;
       input_block_end <= arriving.block_end;
-      if (symbol_stage) begin
-        input_points <= {sb_rd_re1, sb_rd_re0};
-      end else begin
-        input_points <= read_data[64*arriving.pair+:64];
+    end
+  end
+
+  // The source of each input point is decoded one cycle ahead into a
+  // one-hot select, with the symbol buffers in bit 4 and the pairs of the
+  // read-data word below, and copied for each point.
+  for (genvar point = 0; point < 2; point++) begin : g_input
+    logic [4:0] select;
+
+    (* keep *) always_ff @(posedge clk) begin
+      select[4] <= symbol_stage;
+      for (int pair = 0; pair < 4; pair++) begin
+        select[pair] <= ~symbol_stage & (request[2].pair == 2'(pair));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (arrive) begin
+        input_points[32*point+:32] <= ({32{select[4]}} & (point == 0 ? sb_rd_re0 : sb_rd_re1))
+                                    | ({32{select[0]}} & read_data[32*point+:32])
+                                    | ({32{select[1]}} & read_data[64+32*point+:32])
+                                    | ({32{select[2]}} & read_data[128+32*point+:32])
+                                    | ({32{select[3]}} & read_data[192+32*point+:32]);
       end
     end
   end

@@ -51,11 +51,12 @@ module ldm_idft_drain
   logic [1:0]  settle;
   logic        word_ready;
   logic [3:0]  word_count;
+  logic        last_word;
 
   assign read_valid   = active & (words_left != '0);
   assign read_address = segment_base + word;
   assign word_ready   = read_valid & (settle == 2'd0);
-  assign word_count   = (word == words - 8'd1) ? last_count : 4'd8;
+  assign word_count   = last_word ? last_count : 4'd8;
 
   // ---------------------------------------------------------------------------
   // Point stream
@@ -90,13 +91,48 @@ module ldm_idft_drain
   assign send        = output_free & more
                      & (carry_valid ? (left != 4'd0) : (left >= 4'd2));
 
+  // The point selects are kept one-hot in registers of their own, set from
+  // the next position and carry flag, so that the word multiplexers hang off
+  // registers with 32 loads each instead of a decoder.
+  logic [2:0] next_position;
+  logic       next_carry_valid;
+  logic [2:0] next_last_position;
+  logic       select_carry;
+  logic [7:0] select0;
+  logic [7:0] select1;
+  logic [7:0] select_last;
+
   always_comb begin
-    if (carry_valid) begin
-      send0 = carry;
-      send1 = head_point[position];
+    next_position      = position;
+    next_last_position = last_position;
+    if (start) begin
+      next_position = position;
+    end else if (head_load) begin
+      next_position      = '0;
+      next_last_position = 3'(word_count - 4'd1);
     end else begin
-      send0 = head_point[position];
-      send1 = head_point[position + 3'd1];
+      next_position = position + 3'(used);
+    end
+  end
+
+  assign next_carry_valid = ~(rst | start) & (carry_kept | take_carry);
+
+  // keep stops Yosys from merging select_carry into carry_valid
+  (* keep *) always_ff @(posedge clk) begin
+    select_carry <= next_carry_valid;
+    for (int j = 0; j < 8; j++) begin
+      select0[j]     <= ~next_carry_valid & (next_position == 3'(j));
+      select1[j]     <= next_position + (next_carry_valid ? 3'd0 : 3'd1) == 3'(j);
+      select_last[j] <= (next_last_position == 3'(j));
+    end
+  end
+
+  always_comb begin
+    send0 = select_carry ? carry : '0;
+    send1 = '0;
+    for (int j = 0; j < 8; j++) begin
+      send0 = send0 | ({32{select0[j]}} & head_point[j]);
+      send1 = send1 | ({32{select1[j]}} & head_point[j]);
     end
   end
 
@@ -171,22 +207,27 @@ module ldm_idft_drain
     end
   end
 
+  // last_word flags the last word of a segment, so that the word count
+  // comes from registers
   always_ff @(posedge clk) begin
     if (start) begin
       words        <= segment_words;
       last_count   <= {1'b0, 3'(segment_points - 11'd1)} + 4'd1;
       word         <= '0;
+      last_word    <= (segment_words == 8'd1);
       segment_base <= '0;
       drain_job    <= start_job;
       drain_exp    <= start_exponent;
     end else if (head_load) begin
       position      <= '0;
       last_position <= 3'(word_count - 4'd1);
-      if (word == words - 8'd1) begin
+      if (last_word) begin
         word         <= '0;
+        last_word    <= (words == 8'd1);
         segment_base <= segment_base + words;
       end else begin
-        word <= word + 8'd1;
+        word      <= word + 8'd1;
+        last_word <= (word + 8'd2 == words);
       end
     end else begin
       position <= position + 3'(used);
@@ -195,7 +236,12 @@ module ldm_idft_drain
 
   always_ff @(posedge clk) begin
     if (take_carry) begin
-      carry <= head_point[last_position];
+      carry <= '0;
+      for (int j = 0; j < 8; j++) begin
+        if (select_last[j]) begin
+          carry <= head_point[j];
+        end
+      end
     end
   end
 

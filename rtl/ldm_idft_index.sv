@@ -48,6 +48,14 @@ module ldm_idft_index
   // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
+  // N is copied next to the adders that reduce by it. It is set with the
+  // job, several cycles before the first start.
+  logic [10:0] modulus;
+
+  always_ff @(posedge clk) begin
+    modulus <= points;
+  end
+
   // With d = k div r' times r', e = d l + t d L(q-1). The digit term d l and
   // the slot term d L(q-1) are kept modulo N and grow each time d steps.
   logic        active;
@@ -104,15 +112,15 @@ module ldm_idft_index
           slot_term        <= '0;
           slot_term3       <= '0;
           slot_term_minus2 <= '0;
-          digit_increment  <= modulo_add(digit_increment, digit_step, points);
+          digit_increment  <= modulo_add(digit_increment, digit_step, modulus);
         end else begin
           element <= element + 11'd2;
           if (digit_next) begin
             digit_count      <= '0;
-            digit_term       <= modulo_add(digit_term, digit_increment, points);
-            slot_term        <= modulo_add(slot_term, slot_step, points);
-            slot_term3       <= modulo_add(slot_term3, slot_step3, points);
-            slot_term_minus2 <= modulo_add(slot_term_minus2, slot_step_minus2, points);
+            digit_term       <= modulo_add(digit_term, digit_increment, modulus);
+            slot_term        <= modulo_add(slot_term, slot_step, modulus);
+            slot_term3       <= modulo_add(slot_term3, slot_step3, modulus);
+            slot_term_minus2 <= modulo_add(slot_term_minus2, slot_step_minus2, modulus);
           end else begin
             digit_count <= digit_count + 10'd1;
           end
@@ -145,7 +153,7 @@ module ldm_idft_index
       lower     <= digit_term;
       frequency <= column;
     end else begin
-      lower     <= modulo_add(lower, slot_delta, points);
+      lower     <= modulo_add(lower, slot_delta, modulus);
       frequency <= frequency + span;
     end
   end
@@ -153,7 +161,7 @@ module ldm_idft_index
   // in the second-to-last stage r' is 1, so butterfly m + 1 has d + 1
   always_ff @(posedge clk) begin
     index_lower <= lower;
-    index_upper <= twiddle_odd ? modulo_add(lower, frequency, points) : lower;
+    index_upper <= twiddle_odd ? modulo_add(lower, frequency, modulus) : lower;
   end
 
 endmodule

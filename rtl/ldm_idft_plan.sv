@@ -99,8 +99,45 @@ module ldm_idft_plan
   logic [10:0] next_points;
   logic [10:0] next_slots;
 
-  assign walk_code = plan[2*walk+:2];
-  assign ready     = ~walking;
+  assign ready = ~walking;
+
+  // The radix code of the walk and its comparisons with the target are
+  // registered from the next walk, so that each product register is fed by
+  // one multiple and a multiplexer.
+  logic [2:0]  walk_next;
+  logic [2:0]  target_next;
+  logic [13:0] plan_next;
+  logic        grow_stride;
+  logic        grow_following;
+  logic        grow_span;
+  logic        grow_points;
+  logic        grow_slots;
+
+  always_comb begin
+    walk_next   = walk;
+    target_next = target;
+    plan_next   = plan;
+    if (setup) begin
+      target_next = '0;
+      plan_next   = {2'd0, size.plan};
+    end else if (load) begin
+      target_next = target + 3'd1;
+    end
+    if (setup | load) begin
+      walk_next = '0;
+    end else if (walking) begin
+      walk_next = walk + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_code      <= plan_next[2*walk_next+:2];
+    grow_stride    <= (walk_next > target_next);
+    grow_following <= (walk_next > target_next + 3'd1);
+    grow_span      <= (walk_next < target_next);
+    grow_points    <= (walk_next != target_next);
+    grow_slots     <= (walk_next != target_next) && (walk_next != target_next + 3'd1);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -121,20 +158,20 @@ module ldm_idft_plan
       next_points    <= 11'd1;
       next_slots     <= 11'd1;
     end else if (walking) begin
-      walk <= walk + 3'd1;
-      if (walk > target) begin
+      walk <= walk_next;
+      if (grow_stride) begin
         next_stride <= times(next_stride, walk_code);
       end
-      if (walk > target + 3'd1) begin
+      if (grow_following) begin
         next_following <= times(next_following, walk_code);
       end
-      if (walk < target) begin
+      if (grow_span) begin
         next_span <= times(next_span, walk_code);
       end
-      if (walk != target) begin
+      if (grow_points) begin
         next_points <= times(next_points, walk_code);
       end
-      if ((walk != target) && (walk != target + 3'd1)) begin
+      if (grow_slots) begin
         next_slots <= times(next_slots, walk_code);
       end
     end

@@ -47,6 +47,7 @@ module ldm_idft_writer (
   // A word is copied out in the cycle after its last point arrives. The next
   // block reaches the same word at least one cycle later.
   logic       capture_valid;
+  logic [2:0] next_word;
   logic [2:0] capture_word;
   logic       capture_final;
   logic [7:0] block;
@@ -61,12 +62,13 @@ module ldm_idft_writer (
     end
   end
 
+  assign next_word = (result_valid[0] & result_block_end[0]) ? result_word[0] : result_word[1];
+
   always_ff @(posedge clk) begin
+    capture_word <= next_word;
     if (result_valid[0] & result_block_end[0]) begin
-      capture_word  <= result_word[0];
       capture_final <= result_final[0];
     end else begin
-      capture_word  <= result_word[1];
       capture_final <= result_final[1];
     end
   end
@@ -79,22 +81,52 @@ module ldm_idft_writer (
     segment_base[4] <= segment_words << 2;
   end
 
+  // The last block is flagged from the next block number a cycle ahead, so
+  // that write_done, which starts the drain, comes straight from registers.
+  // segment_words is valid from the cycle after start, long before the first
+  // block is done.
+  logic [7:0] next_block;
+  logic       last_block;
+
   assign block_done    = capture_valid & capture_final;
   assign write_valid   = capture_valid;
   assign write_address = segment_base[capture_word] + block;
-  assign write_done    = block_done & (block == segment_words - 8'd1);
+  assign write_done    = block_done & last_block;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    next_block = block;
     if (start) begin
-      block <= '0;
+      next_block = '0;
     end else if (block_done) begin
-      block <= block + 8'd1;
+      next_block = block + 8'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      write_data <= assembly[capture_word];
+    block      <= next_block;
+    last_block <= (next_block == segment_words - 8'd1);
+  end
+
+  // Each point of the word has its own one-hot copy of the word select, so
+  // that no select drives more than 32 multiplexer inputs. The copies carry
+  // keep, because Yosys merges equal registers otherwise.
+  for (genvar point = 0; point < 8; point++) begin : g_capture
+    logic [4:0] select;
+
+    (* keep *) always_ff @(posedge clk) begin
+      for (int w = 0; w < 5; w++) begin
+        select[w] <= (next_word == 3'(w));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (capture_valid) begin
+        write_data[32*point+:32] <= ({32{select[0]}} & assembly[0][point])
+                                  | ({32{select[1]}} & assembly[1][point])
+                                  | ({32{select[2]}} & assembly[2][point])
+                                  | ({32{select[3]}} & assembly[3][point])
+                                  | ({32{select[4]}} & assembly[4][point]);
+      end
     end
   end
 
@@ -120,8 +152,12 @@ module ldm_idft_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    sample <= result_point;
+  for (genvar lane = 0; lane < 2; lane++) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (result_valid[lane]) begin
+        sample[lane] <= result_point[lane];
+      end
+    end
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_sample

@@ -19,14 +19,16 @@ module ldm_twiddle #(
   // ---------------------------------------------------------------------------
   // Phase
   // ---------------------------------------------------------------------------
-  logic [5:0]        index_negative;
-  logic [5:0]        index_single;
-  logic [5:0]        index_double;
-  logic [6:0][31:0]  phase_rows;
-  logic [1:0][31:0]  phase_terms;
-  logic [31:0]       phase_sum;
-  logic [31:0]       phase_carry;
-  logic [15:0]       turn;
+  // The multiply cycle reduces the rows to three and the next cycle adds
+  // them, so that both hold about the same depth. Half an index step in the
+  // constant row rounds the phase to the nearest index.
+  logic [5:0]       index_negative;
+  logic [5:0]       index_single;
+  logic [5:0]       index_double;
+  logic [2:0][31:0] phase_terms;
+  logic [2:0][31:0] phase_rows;
+  logic [1:0][31:0] phase_pair;
+  logic [15:0]      turn;
 
   ldm_idft_booth #(
     .DIGITS (6)
@@ -40,31 +42,32 @@ module ldm_twiddle #(
   ldm_idft_partial #(
     .DIGITS   (6),
     .IN_WIDTH (32),
-    .WIDTH    (32)
+    .WIDTH    (32),
+    .OUTPUTS  (3),
+    .CONSTANT (32'h0000_8000)
   ) u_phase_partial (
     .multiplicand (step),
     .negative     (index_negative),
     .single       (index_single),
     .double       (index_double),
-    .rows         (phase_rows)
-  );
-
-  // half an index step rounds the phase to the nearest index
-  ldm_idft_compressor #(
-    .ROWS  (8),
-    .WIDTH (32)
-  ) u_phase_compressor (
-    .rows   ({phase_rows, 32'h0000_8000}),
-    .result (phase_terms)
+    .addends      ('0),
+    .result       (phase_terms)
   );
 
   always_ff @(posedge clk) begin
-    phase_sum   <= phase_terms[0];
-    phase_carry <= phase_terms[1];
+    phase_rows <= phase_terms;
   end
 
+  ldm_idft_compressor #(
+    .ROWS  (3),
+    .WIDTH (32)
+  ) u_phase_compressor (
+    .rows   (phase_rows),
+    .result (phase_pair)
+  );
+
   always_ff @(posedge clk) begin
-    turn <= 16'((phase_sum + phase_carry) >> 16);
+    turn <= 16'((phase_pair[0] + phase_pair[1]) >> 16);
   end
 
   // ---------------------------------------------------------------------------
@@ -375,14 +378,13 @@ module ldm_twiddle #(
   // Coarse times fine
   // ---------------------------------------------------------------------------
   // The fine cosine is 32767 less a deficit of 0 to 2, so its products are
-  // a shift, a complement and a small multiple. The constant row carries the
-  // rounding half and the +1 of the two complemented rows.
-  localparam logic [31:0] PRODUCT_CONSTANT = 32'd16386;
+  // a shift, a complement and a small multiple. The shift and the complement
+  // do not overlap and share one row. The constant row carries the rounding
+  // half, the +1 of the two complemented rows and their upper ones.
+  localparam logic [31:0] PRODUCT_CONSTANT = 32'd16386 + (32'h1_FFFF << 15) + (32'hFFFF << 16);
 
-  logic [31:0]       deficit_re;
-  logic [31:0]       deficit_im;
-  logic [5:0][31:0]  cross_re_rows;
-  logic [5:0][31:0]  cross_im_rows;
+  logic [15:0]       deficit_re;
+  logic [15:0]       deficit_im;
   logic [1:0][31:0]  product_re_terms;
   logic [1:0][31:0]  product_im_terms;
   logic [31:0]       product_re_sum;
@@ -395,12 +397,12 @@ module ldm_twiddle #(
     deficit_re = '0;
     deficit_im = '0;
     if (fine_deficit[0]) begin
-      deficit_re = 32'(coarse_re);
-      deficit_im = 32'(coarse_im);
+      deficit_re = 16'(coarse_re);
+      deficit_im = 16'(coarse_im);
     end
     if (fine_deficit[1]) begin
-      deficit_re = 32'(coarse_re) << 1;
-      deficit_im = 32'(coarse_im) << 1;
+      deficit_re = 16'(coarse_re) << 1;
+      deficit_im = 16'(coarse_im) << 1;
     end
   end
 
@@ -408,47 +410,31 @@ module ldm_twiddle #(
   ldm_idft_partial #(
     .DIGITS   (5),
     .IN_WIDTH (16),
-    .WIDTH    (32)
+    .ADDENDS  (2),
+    .WIDTH    (32),
+    .CONSTANT (PRODUCT_CONSTANT)
   ) u_cross_re_partial (
     .multiplicand ({1'b0, coarse_im}),
     .negative     (~sine_negative),
     .single       (sine_single),
     .double       (sine_double),
-    .rows         (cross_re_rows)
+    .addends      ({{16'd0, ~deficit_re}, {2'b0, coarse_re, ~coarse_re}}),
+    .result       (product_re_terms)
   );
 
   ldm_idft_partial #(
     .DIGITS   (5),
     .IN_WIDTH (16),
-    .WIDTH    (32)
+    .ADDENDS  (2),
+    .WIDTH    (32),
+    .CONSTANT (PRODUCT_CONSTANT)
   ) u_cross_im_partial (
     .multiplicand ({1'b0, coarse_re}),
     .negative     (sine_negative),
     .single       (sine_single),
     .double       (sine_double),
-    .rows         (cross_im_rows)
-  );
-
-  ldm_idft_compressor #(
-    .ROWS  (9),
-    .WIDTH (32)
-  ) u_product_re_compressor (
-    .rows   ({cross_re_rows,
-              ({2'b0, coarse_re, 15'd0} | PRODUCT_CONSTANT),
-              ~{17'd0, coarse_re},
-              ~deficit_re}),
-    .result (product_re_terms)
-  );
-
-  ldm_idft_compressor #(
-    .ROWS  (9),
-    .WIDTH (32)
-  ) u_product_im_compressor (
-    .rows   ({cross_im_rows,
-              ({2'b0, coarse_im, 15'd0} | PRODUCT_CONSTANT),
-              ~{17'd0, coarse_im},
-              ~deficit_im}),
-    .result (product_im_terms)
+    .addends      ({{16'd0, ~deficit_im}, {2'b0, coarse_im, ~coarse_im}}),
+    .result       (product_im_terms)
   );
 
   always_ff @(posedge clk) begin

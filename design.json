@@ -10,7 +10,6 @@
   "rtl/ldm_gold.sv",
   "rtl/ldm_idft.sv",
   "rtl/ldm_idft_booth.sv",
-  "rtl/ldm_idft_compressor.sv",
   "rtl/ldm_idft_drain.sv",
   "rtl/ldm_idft_index.sv",
   "rtl/ldm_idft_partial.sv",

@@ -181,13 +181,18 @@ a full reduction tree and a wide adder. The twiddle generator takes six
 cycles: phase multiply to three rows, phase add, sine tables, coarse times
 fine to two rows, rounding add and quadrant.
 
+The constant 50425 of Q3 is the only one that needs more than 16 bits. The
+multiplier forms -15111 B2 instead, and the rotation adds the remaining
+-65536 B2 through its third input, so that every constant has eight Booth
+digits.
+
 The stage settings (radix, last stage and shift) are registered once more
 in each core, several cycles before the first input of a stage, and copied
 so that no copy drives more than about 32 inputs. The operand, term, digit
-and subtract selects of the cores, and the read-data, input and word
-selects of the engine, are registered one-hot selects copied in the same
-way. Yosys merges equal registers, so every copy is written in its own block
-with the ``keep`` attribute.
+and subtract selects of the cores, and the setup and load strobes and the
+read-data, input and word selects of the engine, are registers copied in
+the same way. Yosys merges equal registers, so every copy is written in its
+own block with the ``keep`` attribute.
 
 5 Back end
 ==========

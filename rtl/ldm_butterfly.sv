@@ -306,6 +306,10 @@ module ldm_butterfly
   // where P = 18318 D, Q1 = 19261 (B1+B2), Q2 = 11903 B1 and Q3 = 50425 B2.
   // It gives the same integers as the sum over the rounded constants.
   //
+  // 50425 is the only constant above 16 bits. The multiplier forms
+  // -15111 B2 instead, and the rotation adds the missing -65536 B2, so
+  // that every constant has eight Booth digits.
+  //
   // The multiply cycle reduces the rows to three, and the next cycle adds
   // them, so that both cycles hold about the same depth.
   localparam logic [1:0] TO_P   = 2'd0;
@@ -318,13 +322,13 @@ module ldm_butterfly
   localparam int FROM_SUM2 = 2;
   localparam int FROM_SUM3 = 3;
 
-  logic [17:0]            constant;
+  logic [15:0]            constant;
   logic [1:0]             destination;
   logic                   next_multiply;
   logic [3:0]             next_operand;
-  logic [8:0]             next_constant_negative;
-  logic [8:0]             next_constant_single;
-  logic [8:0]             next_constant_double;
+  logic [7:0]             next_constant_negative;
+  logic [7:0]             next_constant_single;
+  logic [7:0]             next_constant_double;
   logic                   multiply;
   logic [1:0]             multiply_destination;
   logic                   product_valid;
@@ -341,34 +345,34 @@ module ldm_butterfly
   always_comb begin
     next_multiply = 1'b0;
     next_operand  = 4'b0100;
-    constant      = 18'd19261;
+    constant      = 16'd19261;
     destination   = TO_Q1;
     if (is_radix5 & arrive1) begin
       next_multiply = 1'b1;
       next_operand  = 4'b0001;
-      constant      = 18'd11903;
+      constant      = 16'd11903;
       destination   = TO_Q23;
     end else if (is_radix5 & arrive3) begin
       next_multiply = 1'b1;
     end else if (is_radix5 & in_valid & in_final) begin
       next_multiply = 1'b1;
       next_operand  = 4'b0010;
-      constant      = 18'd18318;
+      constant      = 16'd18318;
       destination   = TO_P;
     end else if (is_radix5 & start[1]) begin
       next_multiply = 1'b1;
       next_operand  = 4'b1000;
-      constant      = 18'd50425;
+      constant      = -16'sd15111;
       destination   = TO_Q23;
     end else if (is_radix3 & arrive1) begin
       next_multiply = 1'b1;
       next_operand  = 4'b1000;
-      constant      = 18'd28378;
+      constant      = 16'd28378;
     end
   end
 
   ldm_idft_booth #(
-    .DIGITS (9)
+    .DIGITS (8)
   ) u_constant_booth (
     .value    (constant),
     .negative (next_constant_negative),
@@ -395,9 +399,9 @@ module ldm_butterfly
 
   for (genvar h = 0; h < 2; h++) begin : g_constant
     logic [3:0]        operand_select;
-    logic [8:0]        constant_negative;
-    logic [8:0]        constant_single;
-    logic [8:0]        constant_double;
+    logic [7:0]        constant_negative;
+    logic [7:0]        constant_single;
+    logic [7:0]        constant_double;
     logic [17:0]       operand;
     logic [2:0][33:0]  terms;
     logic [33:0]       terms_sum;
@@ -427,7 +431,7 @@ module ldm_butterfly
     end
 
     ldm_idft_partial #(
-      .DIGITS   (9),
+      .DIGITS   (8),
       .IN_WIDTH (18),
       .WIDTH    (34),
       .OUTPUTS  (3)
@@ -488,6 +492,7 @@ module ldm_butterfly
     logic [33:0] rotation_term;
     logic [1:0]  rotation_subtract;
     logic [33:0] rotation_addend;
+    logic [33:0] rotation_correction;
 
     // 32768 x0 - 8192 S for radix 5, 32768 x0 - 16384 (x1+x2) for radix 3
     assign sum_scaled = radix5_copy[h][FOR_BASE] ? (34'($signed(sum0[h])) <<< 13)
@@ -507,12 +512,17 @@ module ldm_butterfly
       end
     end
 
-    assign rotation_term   = radix5_copy[h][FOR_ROTATION] ? product_q23[h] : '0;
-    assign rotation_addend = rotation_term ^ {{17{rotation_subtract[1]}}, {17{rotation_subtract[0]}}};
+    // B2 still sits in sum3 at cycle 4, because the next butterfly's sums
+    // are loaded at the end of that cycle
+    assign rotation_term       = radix5_copy[h][FOR_ROTATION] ? product_q23[h] : '0;
+    assign rotation_addend     = rotation_term
+                               ^ {{17{rotation_subtract[1]}}, {17{rotation_subtract[0]}}};
+    assign rotation_correction = {34{rotation_subtract[1]}} & ~(34'($signed(sum3[h])) << 16);
 
     always_ff @(posedge clk) begin
       if (rotation_load) begin
-        rotation[h] <= add3(product_q1[h], rotation_addend, '0, 1'b0, rotation_subtract[0]);
+        rotation[h] <= add3(product_q1[h], rotation_addend, rotation_correction,
+                            rotation_subtract[0], rotation_subtract[0]);
       end
     end
   end
@@ -710,13 +720,13 @@ module ldm_butterfly
     end
   end
 
+  // The tags move every cycle, so that an idle core shows the tag of an
+  // empty slot rather than that of its last result.
   always_ff @(posedge clk) begin
-    if (slot_valid) begin
-      total_tag.word       <= slot_word;
-      total_tag.position   <= slot_position;
-      total_tag.block_end  <= slot_block_end;
-      total_tag.final_slot <= slot_final;
-    end
+    total_tag.word       <= slot_word;
+    total_tag.position   <= slot_position;
+    total_tag.block_end  <= slot_block_end;
+    total_tag.final_slot <= slot_final;
   end
 
   always_ff @(posedge clk) begin
@@ -774,12 +784,8 @@ module ldm_butterfly
   end
 
   always_ff @(posedge clk) begin
-    if (total_valid) begin
-      shifted_tag <= total_tag;
-    end
-    if (shifted_valid) begin
-      rounded_tag <= shifted_tag;
-    end
+    shifted_tag <= total_tag;
+    rounded_tag <= shifted_tag;
   end
 
   always_ff @(posedge clk) begin
@@ -922,13 +928,9 @@ module ldm_butterfly
       end
     end
 
-    ldm_idft_compressor #(
-      .ROWS  (3),
-      .WIDTH (33)
-    ) u_final_compressor (
-      .rows   (partial),
-      .result (final_pair)
-    );
+    assign final_pair[0] = partial[0] ^ partial[1] ^ partial[2];
+    assign final_pair[1] = ((partial[0] & partial[1]) | (partial[0] & partial[2])
+                          | (partial[1] & partial[2])) << 1;
 
     // The round-up of a result that is not negative is the +1 of a second
     // sum, which keeps the increment off the path into the assembly buffer.
@@ -943,12 +945,8 @@ module ldm_butterfly
   end
 
   always_ff @(posedge clk) begin
-    if (rounded_valid) begin
-      partial_tag <= rounded_tag;
-    end
-    if (partial_valid) begin
-      twiddled_tag <= partial_tag;
-    end
+    partial_tag  <= rounded_tag;
+    twiddled_tag <= partial_tag;
   end
 
   always_ff @(posedge clk) begin

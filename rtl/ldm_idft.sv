@@ -97,9 +97,39 @@ module ldm_idft
   logic [10:0] slot_step3;
   logic [10:0] slot_step_minus2;
 
-  assign load        = (state == LOAD);
   assign job_ready   = (state == IDLE) & ~rst;
   assign drain_start = stage_done & last_stage;
+
+  // The setup and load strobes are registered from the next state and
+  // copied for the plan, the reader, the writer and the engine itself,
+  // because each reaches several hundred register inputs.
+  localparam int FOR_ENGINE = 0;
+  localparam int FOR_PLAN   = 1;
+  localparam int FOR_READER = 2;
+  localparam int FOR_WRITER = 3;
+
+  logic       setup_next;
+  logic       load_next;
+  logic [1:0] setup_copy;
+  logic [3:0] load_copy;
+
+  assign setup_next = ~rst & (state == IDLE) & job_valid;
+  assign load_next  = ~rst & (state == WAIT)
+                    & plan_ready & (first_load | ~first_stage | ~drain_busy);
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_load
+    (* keep *) always_ff @(posedge clk) begin
+      load_copy[copy] <= load_next;
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_setup
+    (* keep *) always_ff @(posedge clk) begin
+      setup_copy[copy] <= setup_next;
+    end
+  end
+
+  assign load = load_copy[FOR_ENGINE];
 
   // Stage 2 waits for the drain of the job before, and every stage for its
   // settings.
@@ -166,7 +196,7 @@ module ldm_idft
   always_ff @(posedge clk) begin
     if (rst) begin
       first_load <= 1'b0;
-    end else if (state == SETUP) begin
+    end else if (setup_copy[FOR_ENGINE]) begin
       first_load <= 1'b1;
     end else if (load) begin
       first_load <= 1'b0;
@@ -176,9 +206,9 @@ module ldm_idft
   ldm_idft_plan u_plan (
     .clk              (clk),
     .rst              (rst),
-    .setup            (state == SETUP),
+    .setup            (setup_copy[FOR_PLAN]),
     .size             (size),
-    .load             (load),
+    .load             (load_copy[FOR_PLAN]),
     .ready            (plan_ready),
     .radix            (radix),
     .radix_count      (radix_count),
@@ -245,10 +275,12 @@ module ldm_idft
   end
 
   always_ff @(posedge clk) begin
-    if (state == SETUP) begin
-      exponent <= '0;
-    end else if (shift_update) begin
-      exponent <= exponent + ((shift_sum > 6'd15) ? 5'(shift_sum - 6'd15) : 5'd0);
+    if (setup_copy[FOR_ENGINE] | shift_update) begin
+      if (setup_copy[FOR_ENGINE]) begin
+        exponent <= '0;
+      end else begin
+        exponent <= exponent + ((shift_sum > 6'd15) ? 5'(shift_sum - 6'd15) : 5'd0);
+      end
     end
   end
 
@@ -280,7 +312,7 @@ module ldm_idft
   ldm_idft_reader u_reader (
     .clk            (clk),
     .rst            (rst),
-    .start          (load),
+    .start          (load_copy[FOR_READER]),
     .radix          (radix),
     .radix_count    (radix_count),
     .first_stage    (first_stage),
@@ -612,7 +644,7 @@ module ldm_idft
   ldm_idft_writer u_writer (
     .clk              (clk),
     .rst              (rst),
-    .start            (load),
+    .start            (load_copy[FOR_WRITER]),
     .segment_words    (segment_words),
     .result_valid     (result_valid),
     .result_point     (result_point),

@@ -208,20 +208,19 @@ module ldm_idft_drain
   end
 
   // last_word flags the last word of a segment, so that the word count
-  // comes from registers
+  // comes from registers. start is folded into the enable, so that synthesis
+  // can gate these registers.
   always_ff @(posedge clk) begin
-    if (start) begin
-      words        <= segment_words;
-      last_count   <= {1'b0, 3'(segment_points - 11'd1)} + 4'd1;
-      word         <= '0;
-      last_word    <= (segment_words == 8'd1);
-      segment_base <= '0;
-      drain_job    <= start_job;
-      drain_exp    <= start_exponent;
-    end else if (head_load) begin
-      position      <= '0;
-      last_position <= 3'(word_count - 4'd1);
-      if (last_word) begin
+    if (start | head_load) begin
+      if (start) begin
+        words        <= segment_words;
+        last_count   <= {1'b0, 3'(segment_points - 11'd1)} + 4'd1;
+        word         <= '0;
+        last_word    <= (segment_words == 8'd1);
+        segment_base <= '0;
+        drain_job    <= start_job;
+        drain_exp    <= start_exponent;
+      end else if (last_word) begin
         word         <= '0;
         last_word    <= (words == 8'd1);
         segment_base <= segment_base + words;
@@ -229,8 +228,17 @@ module ldm_idft_drain
         word      <= word + 8'd1;
         last_word <= (word + 8'd2 == words);
       end
-    end else begin
-      position <= position + 3'(used);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!start) begin
+      if (head_load) begin
+        position      <= '0;
+        last_position <= 3'(word_count - 4'd1);
+      end else begin
+        position <= position + 3'(used);
+      end
     end
   end
 

@@ -71,11 +71,54 @@ module ldm_idft_index
   logic [10:0] slot_term_minus2;
   logic        slot_last;
   logic        digit_next;
-  logic        column_next;
+  logic [2:0]  column_next;
+  logic [2:0]  slot_next;
+  logic [10:0] element_next;
+  logic [9:0]  digit_count_next;
 
-  assign slot_last   = (slot == radix_count - 3'd1);
-  assign digit_next  = (digit_count == digit_period - 10'd1);
-  assign column_next = (element + 11'd2 == stride);
+  // The three conditions are registered from the next counter values. The
+  // column flag selects between a reset and a sum in about 70 registers,
+  // so it has three copies (counters, digit term and slot terms).
+  localparam int FOR_COUNTERS = 0;
+  localparam int FOR_DIGIT    = 1;
+  localparam int FOR_SLOTS    = 2;
+
+  always_comb begin
+    slot_next        = slot;
+    element_next     = element;
+    digit_count_next = digit_count;
+    if (start) begin
+      slot_next        = '0;
+      element_next     = '0;
+      digit_count_next = '0;
+    end else if (active) begin
+      slot_next = slot_last ? 3'd0 : slot + 3'd1;
+      if (slot_last) begin
+        if (column_next[FOR_COUNTERS]) begin
+          element_next     = '0;
+          digit_count_next = '0;
+        end else begin
+          element_next = element + 11'd2;
+          if (digit_next) begin
+            digit_count_next = '0;
+          end else begin
+            digit_count_next = digit_count + 10'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_last  <= (slot_next == radix_count - 3'd1);
+    digit_next <= (digit_count_next == digit_period - 10'd1);
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_column
+    (* keep *) always_ff @(posedge clk) begin
+      column_next[copy] <= (element_next + 11'd2 == stride);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -87,42 +130,47 @@ module ldm_idft_index
     end
   end
 
+  // start is folded into the enable, so that synthesis can gate these
+  // registers
   always_ff @(posedge clk) begin
-    if (start) begin
-      count            <= '0;
-      slot             <= '0;
-      element          <= '0;
-      digit_count      <= '0;
-      column           <= '0;
-      digit_term       <= '0;
-      digit_increment  <= '0;
-      slot_term        <= '0;
-      slot_term3       <= '0;
-      slot_term_minus2 <= '0;
-    end else if (active) begin
-      count <= count + 10'd1;
-      slot  <= slot_last ? 3'd0 : slot + 3'd1;
+    if (start | active) begin
+      if (start) begin
+        count            <= '0;
+        slot             <= '0;
+        element          <= '0;
+        digit_count      <= '0;
+        column           <= '0;
+        digit_term       <= '0;
+        digit_increment  <= '0;
+        slot_term        <= '0;
+        slot_term3       <= '0;
+        slot_term_minus2 <= '0;
+      end else begin
+        count       <= count + 10'd1;
+        slot        <= slot_next;
+        element     <= element_next;
+        digit_count <= digit_count_next;
 
-      if (slot_last) begin
-        if (column_next) begin
-          element          <= '0;
-          column           <= column + 11'd1;
-          digit_count      <= '0;
-          digit_term       <= '0;
-          slot_term        <= '0;
-          slot_term3       <= '0;
-          slot_term_minus2 <= '0;
-          digit_increment  <= modulo_add(digit_increment, digit_step, modulus);
-        end else begin
-          element <= element + 11'd2;
-          if (digit_next) begin
-            digit_count      <= '0;
-            digit_term       <= modulo_add(digit_term, digit_increment, modulus);
+        if (slot_last) begin
+          if (column_next[FOR_COUNTERS]) begin
+            column          <= column + 11'd1;
+            digit_increment <= modulo_add(digit_increment, digit_step, modulus);
+          end
+
+          if (column_next[FOR_DIGIT]) begin
+            digit_term <= '0;
+          end else if (digit_next) begin
+            digit_term <= modulo_add(digit_term, digit_increment, modulus);
+          end
+
+          if (column_next[FOR_SLOTS]) begin
+            slot_term        <= '0;
+            slot_term3       <= '0;
+            slot_term_minus2 <= '0;
+          end else if (digit_next) begin
             slot_term        <= modulo_add(slot_term, slot_step, modulus);
             slot_term3       <= modulo_add(slot_term3, slot_step3, modulus);
             slot_term_minus2 <= modulo_add(slot_term_minus2, slot_step_minus2, modulus);
-          end else begin
-            digit_count <= digit_count + 10'd1;
           end
         end
       end

@@ -149,31 +149,32 @@ module ldm_idft_plan
     end
   end
 
+  // Every product starts again from 1 on the first step of a walk. The
+  // flag of that step is copied for each product, because setup and load
+  // reach every register of the plan.
+  logic [4:0] first_step;
+
+  for (genvar copy = 0; copy < 5; copy++) begin : g_first_step
+    (* keep *) always_ff @(posedge clk) begin
+      first_step[copy] <= setup | load;
+    end
+  end
+
+  function automatic logic [10:0] grow(input logic first, input logic enable,
+                                       input logic [10:0] value, input logic [1:0] code);
+    logic [10:0] start;
+    start = first ? 11'd1 : value;
+    return enable ? times(start, code) : start;
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (setup | load) begin
-      walk           <= '0;
-      next_stride    <= 11'd1;
-      next_following <= 11'd1;
-      next_span      <= 11'd1;
-      next_points    <= 11'd1;
-      next_slots     <= 11'd1;
-    end else if (walking) begin
-      walk <= walk_next;
-      if (grow_stride) begin
-        next_stride <= times(next_stride, walk_code);
-      end
-      if (grow_following) begin
-        next_following <= times(next_following, walk_code);
-      end
-      if (grow_span) begin
-        next_span <= times(next_span, walk_code);
-      end
-      if (grow_points) begin
-        next_points <= times(next_points, walk_code);
-      end
-      if (grow_slots) begin
-        next_slots <= times(next_slots, walk_code);
-      end
+    walk <= walk_next;
+    if (walking) begin
+      next_stride    <= grow(first_step[0], grow_stride, next_stride, walk_code);
+      next_following <= grow(first_step[1], grow_following, next_following, walk_code);
+      next_span      <= grow(first_step[2], grow_span, next_span, walk_code);
+      next_points    <= grow(first_step[3], grow_points, next_points, walk_code);
+      next_slots     <= grow(first_step[4], grow_slots, next_slots, walk_code);
     end
   end
 

@@ -102,38 +102,42 @@ module ldm_idft_reader
     end
   end
 
+  // start is folded into the enable, so that synthesis can gate these
+  // registers
   always_ff @(posedge clk) begin
-    if (start) begin
-      index          <= '0;
-      element        <= '0;
-      base           <= '0;
-      group_point    <= '0;
-      segment_base   <= '0;
-      column         <= '0;
-      group_in_block <= '0;
-      group          <= '0;
-    end else if (active & ~pause) begin
-      if (!read_final) begin
-        index <= index + 3'd1;
-      end else begin
+    if (start | (active & ~pause)) begin
+      if (start) begin
         index          <= '0;
-        group          <= group + 11'd1;
-        group_in_block <= block_full ? 3'd0 : group_in_block + 3'd1;
+        element        <= '0;
+        base           <= '0;
+        group_point    <= '0;
+        segment_base   <= '0;
+        column         <= '0;
+        group_in_block <= '0;
+        group          <= '0;
+      end else begin
+        if (!read_final) begin
+          index <= index + 3'd1;
+        end else begin
+          index          <= '0;
+          group          <= group + 11'd1;
+          group_in_block <= block_full ? 3'd0 : group_in_block + 3'd1;
 
-        if (!last_stage && (element + 11'd2 != stride)) begin
-          element     <= element + 11'd2;
-          group_point <= group_point + 11'd2;
-        end else if (!first_stage) begin
-          element <= '0;
-          if (column == in_span - 11'd1) begin
-            column       <= '0;
-            segment_base <= segment_base + in_segment;
-            base         <= segment_base + in_segment;
-            group_point  <= segment_base + in_segment;
-          end else begin
-            column      <= column + 11'd1;
-            base        <= base + in_stride;
-            group_point <= base + in_stride;
+          if (!last_stage && (element + 11'd2 != stride)) begin
+            element     <= element + 11'd2;
+            group_point <= group_point + 11'd2;
+          end else if (!first_stage) begin
+            element <= '0;
+            if (column == in_span - 11'd1) begin
+              column       <= '0;
+              segment_base <= segment_base + in_segment;
+              base         <= segment_base + in_segment;
+              group_point  <= segment_base + in_segment;
+            end else begin
+              column      <= column + 11'd1;
+              base        <= base + in_stride;
+              group_point <= base + in_stride;
+            end
           end
         end
       end

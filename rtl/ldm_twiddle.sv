@@ -58,13 +58,9 @@ module ldm_twiddle #(
     phase_rows <= phase_terms;
   end
 
-  ldm_idft_compressor #(
-    .ROWS  (3),
-    .WIDTH (32)
-  ) u_phase_compressor (
-    .rows   (phase_rows),
-    .result (phase_pair)
-  );
+  assign phase_pair[0] = phase_rows[0] ^ phase_rows[1] ^ phase_rows[2];
+  assign phase_pair[1] = ((phase_rows[0] & phase_rows[1]) | (phase_rows[0] & phase_rows[2])
+                        | (phase_rows[1] & phase_rows[2])) << 1;
 
   always_ff @(posedge clk) begin
     turn <= 16'((phase_pair[0] + phase_pair[1]) >> 16);
@@ -81,9 +77,9 @@ module ldm_twiddle #(
   logic [14:0] coarse_re;
   logic [14:0] coarse_im;
   logic [1:0]  fine_deficit;
-  logic [4:0]  sine_negative;
-  logic [4:0]  sine_single;
-  logic [4:0]  sine_double;
+  logic [1:0][4:0] sine_negative;
+  logic [1:0][4:0] sine_single;
+  logic [1:0][4:0] sine_double;
   logic [1:0]  quadrant;
 
   // tables written by tests/unit/idft/twiddle_tables.py
@@ -368,10 +364,16 @@ module ldm_twiddle #(
     coarse_re     <= coarse[29:15];
     coarse_im     <= coarse[14:0];
     fine_deficit  <= fine[10:9];
-    sine_negative <= fine_negative;
-    sine_single   <= fine_single;
-    sine_double   <= fine_double;
     quadrant      <= turn[15:14];
+  end
+
+  // each product has its own copy of the sine digits
+  for (genvar part = 0; part < 2; part++) begin : g_sine
+    (* keep *) always_ff @(posedge clk) begin
+      sine_negative[part] <= fine_negative;
+      sine_single[part]   <= fine_single;
+      sine_double[part]   <= fine_double;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -415,9 +417,9 @@ module ldm_twiddle #(
     .CONSTANT (PRODUCT_CONSTANT)
   ) u_cross_re_partial (
     .multiplicand ({1'b0, coarse_im}),
-    .negative     (~sine_negative),
-    .single       (sine_single),
-    .double       (sine_double),
+    .negative     (~sine_negative[0]),
+    .single       (sine_single[0]),
+    .double       (sine_double[0]),
     .addends      ({{16'd0, ~deficit_re}, {2'b0, coarse_re, ~coarse_re}}),
     .result       (product_re_terms)
   );
@@ -430,9 +432,9 @@ module ldm_twiddle #(
     .CONSTANT (PRODUCT_CONSTANT)
   ) u_cross_im_partial (
     .multiplicand ({1'b0, coarse_re}),
-    .negative     (sine_negative),
-    .single       (sine_single),
-    .double       (sine_double),
+    .negative     (sine_negative[1]),
+    .single       (sine_single[1]),
+    .double       (sine_double[1]),
     .addends      ({{16'd0, ~deficit_im}, {2'b0, coarse_im, ~coarse_im}}),
     .result       (product_im_terms)
   );

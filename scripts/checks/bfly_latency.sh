@@ -19,7 +19,7 @@ fail() {
 command -v verilator > /dev/null || fail "verilator is not installed"
 
 sources=()
-for module in ldm_pkg ldm_idft_booth ldm_idft_partial ldm_idft_compressor ldm_butterfly; do
+for module in ldm_pkg ldm_idft_booth ldm_idft_partial ldm_butterfly; do
   [ -f "$rtl/$module.sv" ] || fail "$rtl/$module.sv is missing"
   sources+=("$rtl/$module.sv")
 done

@@ -19,7 +19,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import ldm_model  # noqa: E402
 
-ARITHMETIC = ["ldm_idft_booth.sv", "ldm_idft_partial.sv", "ldm_idft_compressor.sv"]
+ARITHMETIC = ["ldm_idft_booth.sv", "ldm_idft_partial.sv"]
 
 
 # ---------------------------------------------------------------------------

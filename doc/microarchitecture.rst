@@ -161,7 +161,7 @@ Cycle          Work
 =============  ================================================================
 -4 to 0        Inputs latched in the order 1, 4, 2, 3, 0. x1 + x4 and x1 - x4
                at cycle -3, the four input sums at cycle -1.
--2, 0, 1, 2    Constant multiplies for Q2, Q1, P and Q3, each reduced to three
+-2, 0, 1, 2    Constant multiplies for Q2, Q1, P and Q3, each reduced to two
                rows.
 -1 to 3        Each set of rows added into its product register one cycle
                after its multiply.
@@ -175,11 +175,12 @@ Cycle          Work
 7 + i          Result clamped to +/-32767 and stored in the assembly buffer.
 =============  ================================================================
 
-Both multiplies of a core end their cycle with three carry-save rows and
-leave the carry-propagate add to the next cycle, so that no cycle holds both
-a full reduction tree and a wide adder. The twiddle generator takes six
-cycles: phase multiply to three rows, phase add, sine tables, coarse times
-fine to two rows, rounding add and quadrant.
+Both multiplies of a core end their cycle with carry-save rows and leave the
+carry-propagate add to the next cycle, so that no cycle holds both a full
+reduction tree and a wide adder. The twiddle multiply keeps three rows,
+because its tree has sixteen rows. The twiddle generator takes six cycles:
+phase multiply to three rows, phase add, sine tables, coarse times fine to
+two rows, rounding add and quadrant.
 
 The constant 50425 of Q3 is the only one that needs more than 16 bits. The
 multiplier forms -15111 B2 instead, and the rotation adds the remaining

@@ -87,11 +87,14 @@ module ldm_butterfly
   // input, so they are registered here once more and copied for each group
   // of about 32 loads. Every copy sits in its own block with keep, because
   // Yosys merges equal registers otherwise.
-  localparam int FOR_FIRST    = 0;
-  localparam int FOR_SECOND   = 1;
-  localparam int FOR_OTHER    = 2;
-  localparam int FOR_BASE     = 3;
-  localparam int FOR_ROTATION = 4;
+  localparam int FOR_SUM_FIRST         = 0;
+  localparam int FOR_DIFFERENCE_FIRST  = 1;
+  localparam int FOR_SUM_SECOND        = 2;
+  localparam int FOR_DIFFERENCE_SECOND = 3;
+  localparam int FOR_OTHER             = 4;
+  localparam int FOR_PORT              = 5;
+  localparam int FOR_BASE              = 6;
+  localparam int FOR_ROTATION          = 7;
 
   logic            is_radix2;
   logic            is_radix3;
@@ -99,10 +102,9 @@ module ldm_butterfly
   logic            is_radix5;
   logic            last;
   logic [2:0]      slot_count;
-  logic [1:0][4:0] radix5_copy;
+  logic [1:0][7:0] radix5_copy;
   logic [1:0]      radix3_copy;
   logic [1:0]      radix4_copy;
-  logic [1:0]      latch_last;
   logic [1:0][2:0] shift_copy;
 
   (* keep *) always_ff @(posedge clk) begin
@@ -120,7 +122,7 @@ module ldm_butterfly
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_settings
-    for (genvar use_index = 0; use_index < 5; use_index++) begin : g_radix5
+    for (genvar use_index = 0; use_index < 8; use_index++) begin : g_radix5
       (* keep *) always_ff @(posedge clk) begin
         radix5_copy[h][use_index] <= (radix == RADIX5);
       end
@@ -132,10 +134,6 @@ module ldm_butterfly
 
     (* keep *) always_ff @(posedge clk) begin
       radix4_copy[h] <= (radix == RADIX4);
-    end
-
-    (* keep *) always_ff @(posedge clk) begin
-      latch_last[h] <= last_stage;
     end
 
     (* keep *) always_ff @(posedge clk) begin
@@ -162,7 +160,10 @@ module ldm_butterfly
   logic   arrive2;
   logic   arrive3;
   logic   arrive4;
-  logic   latch2_first;
+  logic   latch0_load;
+  logic   latch1_load;
+  logic   latch2_load;
+  logic   latch3_load;
 
   assign lane    = in_points[32*LANE+:32];
   assign first   = in_points[31:0];
@@ -173,25 +174,40 @@ module ldm_butterfly
   assign arrive3 = in_valid & (in_index == 3'd3);
   assign arrive4 = in_valid & (in_index == 3'd4);
 
-  // lane 0 sees the first point of a pair as its own, lane 1 the second
-  assign latch2_first = latch_last[1] ? (arrive1 & is_radix4) : (LANE == 0);
+  assign latch0_load = arrive0;
+  assign latch1_load = last ? (arrive0 & is_radix4) : ((arrive2 & is_radix5) | (arrive1 & is_radix4));
+  assign latch2_load = last ? ((arrive1 & is_radix4) | (arrive0 & is_radix2))
+                            : ((arrive4 & is_radix5) | (arrive2 & (is_radix3 | is_radix4)));
+  assign latch3_load = last ? (arrive1 & is_radix4) : (arrive3 & is_radix4);
 
-  always_ff @(posedge clk) begin
-    if (arrive0) begin
-      latch0 <= (LANE == 0 || latch_last[0]) ? first : second;
+  // Lane 0 sees the first point of a pair as its own and lane 1 the second,
+  // so each lane selects in two latches only. The last-stage flag has a copy
+  // for each of them and each half word.
+  for (genvar h = 0; h < 2; h++) begin : g_latch
+    logic [1:0] last_copy;
+    logic       latch2_first;
+
+    for (genvar copy = 0; copy < 2; copy++) begin : g_last
+      (* keep *) always_ff @(posedge clk) begin
+        last_copy[copy] <= last_stage;
+      end
     end
 
-    if (last ? (arrive0 & is_radix4) : ((arrive2 & is_radix5) | (arrive1 & is_radix4))) begin
-      latch1 <= (LANE == 1 || latch_last[0]) ? second : first;
-    end
+    assign latch2_first = last_copy[1] ? (arrive1 & is_radix4) : (LANE == 0);
 
-    if (last ? ((arrive1 & is_radix4) | (arrive0 & is_radix2))
-             : ((arrive4 & is_radix5) | (arrive2 & (is_radix3 | is_radix4)))) begin
-      latch2 <= latch2_first ? first : second;
-    end
-
-    if (last ? (arrive1 & is_radix4) : (arrive3 & is_radix4)) begin
-      latch3 <= (LANE == 1 || latch_last[1]) ? second : first;
+    always_ff @(posedge clk) begin
+      if (latch0_load) begin
+        latch0[h] <= (LANE == 0 || last_copy[0]) ? first[h] : second[h];
+      end
+      if (latch1_load) begin
+        latch1[h] <= (LANE == 1 || last_copy[0]) ? second[h] : first[h];
+      end
+      if (latch2_load) begin
+        latch2[h] <= latch2_first ? first[h] : second[h];
+      end
+      if (latch3_load) begin
+        latch3[h] <= (LANE == 1 || last_copy[1]) ? second[h] : first[h];
+      end
     end
   end
 
@@ -273,14 +289,16 @@ module ldm_butterfly
       end
     end
 
-    assign sum_first         = radix5_copy[h][FOR_FIRST] ? pair_sum[h] : 17'($signed(latch0[h]));
-    assign difference_first  = radix5_copy[h][FOR_FIRST] ? pair_difference[h]
-                                                         : 17'($signed(latch1[h]));
-    assign sum_second        = radix5_copy[h][FOR_SECOND] ? latch1[h]
-                                                          : (radix3_copy[h] ? lane[h] : latch2[h]);
-    assign difference_second = radix5_copy[h][FOR_SECOND] ? latch1[h] : latch2[h];
+    assign sum_first         = radix5_copy[h][FOR_SUM_FIRST] ? pair_sum[h]
+                                                             : 17'($signed(latch0[h]));
+    assign difference_first  = radix5_copy[h][FOR_DIFFERENCE_FIRST] ? pair_difference[h]
+                                                                    : 17'($signed(latch1[h]));
+    assign sum_second        = radix5_copy[h][FOR_SUM_SECOND] ? latch1[h]
+                                                              : (radix3_copy[h] ? lane[h]
+                                                                                : latch2[h]);
+    assign difference_second = radix5_copy[h][FOR_DIFFERENCE_SECOND] ? latch1[h] : latch2[h];
     assign other_second      = radix5_copy[h][FOR_OTHER] ? latch1[h] : latch3[h];
-    assign port_term         = radix5_copy[h][FOR_OTHER] ? lane[h] : '0;
+    assign port_term         = radix5_copy[h][FOR_PORT] ? lane[h] : '0;
     assign last_first        = radix3_copy[h] ? latch0[h] : latch1[h];
     assign last_second       = radix4_copy[h] ? latch3[h] : lane[h];
 
@@ -310,8 +328,8 @@ module ldm_butterfly
   // -15111 B2 instead, and the rotation adds the missing -65536 B2, so
   // that every constant has eight Booth digits.
   //
-  // The multiply cycle reduces the rows to three, and the next cycle adds
-  // them, so that both cycles hold about the same depth.
+  // The multiply cycle reduces the rows to two, and the next cycle adds
+  // them.
   localparam logic [1:0] TO_P   = 2'd0;
   localparam logic [1:0] TO_Q1  = 2'd1;
   localparam logic [1:0] TO_Q23 = 2'd2;
@@ -333,7 +351,7 @@ module ldm_butterfly
   logic [1:0]             multiply_destination;
   logic                   product_valid;
   logic [1:0]             product_destination;
-  logic [1:0][2:0][33:0]  product_terms;
+  logic [1:0][1:0][33:0]  product_terms;
   logic [1:0][33:0]       product;
   logic [1:0][33:0]       product_p;
   logic [1:0][33:0]       product_q1;
@@ -403,9 +421,7 @@ module ldm_butterfly
     logic [7:0]        constant_single;
     logic [7:0]        constant_double;
     logic [17:0]       operand;
-    logic [2:0][33:0]  terms;
-    logic [33:0]       terms_sum;
-    logic [33:0]       terms_carry;
+    logic [1:0][33:0]  terms;
 
     (* keep *) always_ff @(posedge clk) begin
       operand_select    <= next_operand;
@@ -434,7 +450,7 @@ module ldm_butterfly
       .DIGITS   (8),
       .IN_WIDTH (18),
       .WIDTH    (34),
-      .OUTPUTS  (3)
+      .OUTPUTS  (2)
     ) u_partial (
       .multiplicand (operand),
       .negative     (constant_negative),
@@ -450,11 +466,7 @@ module ldm_butterfly
       end
     end
 
-    assign terms_sum   = product_terms[h][0] ^ product_terms[h][1] ^ product_terms[h][2];
-    assign terms_carry = ((product_terms[h][0] & product_terms[h][1])
-                        | (product_terms[h][0] & product_terms[h][2])
-                        | (product_terms[h][1] & product_terms[h][2])) << 1;
-    assign product[h]  = terms_sum + terms_carry;
+    assign product[h] = product_terms[h][0] + product_terms[h][1];
 
     // Q2 is last used two cycles before Q3 arrives, so they share a register
     always_ff @(posedge clk) begin
@@ -490,7 +502,7 @@ module ldm_butterfly
   for (genvar h = 0; h < 2; h++) begin : g_common
     logic [33:0] sum_scaled;
     logic [33:0] rotation_term;
-    logic [1:0]  rotation_subtract;
+    logic [3:0]  rotation_subtract;
     logic [33:0] rotation_addend;
     logic [33:0] rotation_correction;
 
@@ -505,8 +517,8 @@ module ldm_butterfly
     end
 
     // V = Q1 + Q2, then Q1 - Q3 for radix 5, and V = Q1 for radix 3. The
-    // subtract flag has a copy for each half word.
-    for (genvar part = 0; part < 2; part++) begin : g_subtract
+    // subtract flag has a copy for each half word of Q3 and of B2.
+    for (genvar part = 0; part < 4; part++) begin : g_subtract
       (* keep *) always_ff @(posedge clk) begin
         rotation_subtract[part] <= start[3];
       end
@@ -517,7 +529,8 @@ module ldm_butterfly
     assign rotation_term       = radix5_copy[h][FOR_ROTATION] ? product_q23[h] : '0;
     assign rotation_addend     = rotation_term
                                ^ {{17{rotation_subtract[1]}}, {17{rotation_subtract[0]}}};
-    assign rotation_correction = {34{rotation_subtract[1]}} & ~(34'($signed(sum3[h])) << 16);
+    assign rotation_correction = {{17{rotation_subtract[3]}}, {17{rotation_subtract[2]}}}
+                               & ~(34'($signed(sum3[h])) << 16);
 
     always_ff @(posedge clk) begin
       if (rotation_load) begin
@@ -648,7 +661,7 @@ module ldm_butterfly
     logic [3:0]  first_select;
     logic [3:0]  second_select;
     logic        second_negate;
-    logic        rotation_used;
+    logic [1:0]  rotation_used;
     logic        third_negate;
     logic [33:0] first_term;
     logic [33:0] second_value;
@@ -658,11 +671,16 @@ module ldm_butterfly
     logic [33:0] slot_carry;
     logic [17:0] slot_low;
 
+    for (genvar part = 0; part < 2; part++) begin : g_rotation_used
+      (* keep *) always_ff @(posedge clk) begin
+        rotation_used[part] <= next_rotation_used;
+      end
+    end
+
     (* keep *) always_ff @(posedge clk) begin
       first_select  <= next_first;
       second_select <= next_second;
       second_negate <= next_second_negate_half[h];
-      rotation_used <= next_rotation_used;
       third_negate  <= next_third_negate_half[h];
     end
 
@@ -700,7 +718,9 @@ module ldm_butterfly
     end
 
     assign second_term = second_value ^ {34{second_negate}};
-    assign third_term  = (rotation_used ? rotation[1-h] : rounding) ^ {34{third_negate}};
+    assign third_term  = {rotation_used[1] ? rotation[1-h][33:17] : rounding[33:17],
+                          rotation_used[0] ? rotation[1-h][16:0] : rounding[16:0]}
+                       ^ {34{third_negate}};
 
     // The +1 of each negated term enters as the free carry bit and carry-in.
     // The low 17 bits are added here and the high 17 bits in the next stage.
@@ -977,8 +997,8 @@ module ldm_butterfly
   assign out_point[31:16] = clamp(twiddled[IM]);
   assign out_word         = twiddled_tag.word;
   assign out_position     = twiddled_tag.position;
-  assign out_block_end    = twiddled_tag.block_end;
-  assign out_final        = twiddled_tag.final_slot;
+  assign out_block_end    = twiddled_valid & twiddled_tag.block_end;
+  assign out_final        = twiddled_valid & twiddled_tag.final_slot;
 
   // The last slot is stored FIRST_STORE + slots - 1 cycles after the last
   // input, which is BFLY_LATENCY for radix 5.

@@ -58,19 +58,17 @@ module ldm_idft_writer (
     if (rst) begin
       capture_valid <= 1'b0;
     end else begin
-      capture_valid <= |(result_valid & result_block_end);
+      capture_valid <= |result_block_end;
     end
   end
 
-  assign next_word = (result_valid[0] & result_block_end[0]) ? result_word[0] : result_word[1];
+  // a core holds result_block_end and result_final low unless its result is
+  // valid
+  assign next_word = result_block_end[0] ? result_word[0] : result_word[1];
 
   always_ff @(posedge clk) begin
-    capture_word <= next_word;
-    if (result_valid[0] & result_block_end[0]) begin
-      capture_final <= result_final[0];
-    end else begin
-      capture_final <= result_final[1];
-    end
+    capture_word  <= next_word;
+    capture_final <= result_block_end[0] ? result_final[0] : result_final[1];
   end
 
   always_ff @(posedge clk) begin

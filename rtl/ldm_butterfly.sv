@@ -103,7 +103,7 @@ module ldm_butterfly
   logic            last;
   logic [2:0]      slot_count;
   logic [1:0][7:0] radix5_copy;
-  logic [1:0]      radix3_copy;
+  logic [1:0][1:0] radix3_copy;
   logic [1:0]      radix4_copy;
   logic [1:0][2:0] shift_copy;
 
@@ -128,8 +128,10 @@ module ldm_butterfly
       end
     end
 
-    (* keep *) always_ff @(posedge clk) begin
-      radix3_copy[h] <= (radix == RADIX3);
+    for (genvar use_index = 0; use_index < 2; use_index++) begin : g_radix3
+      (* keep *) always_ff @(posedge clk) begin
+        radix3_copy[h][use_index] <= (radix == RADIX3);
+      end
     end
 
     (* keep *) always_ff @(posedge clk) begin
@@ -294,12 +296,12 @@ module ldm_butterfly
     assign difference_first  = radix5_copy[h][FOR_DIFFERENCE_FIRST] ? pair_difference[h]
                                                                     : 17'($signed(latch1[h]));
     assign sum_second        = radix5_copy[h][FOR_SUM_SECOND] ? latch1[h]
-                                                              : (radix3_copy[h] ? lane[h]
-                                                                                : latch2[h]);
+                                                              : (radix3_copy[h][0] ? lane[h]
+                                                                                   : latch2[h]);
     assign difference_second = radix5_copy[h][FOR_DIFFERENCE_SECOND] ? latch1[h] : latch2[h];
     assign other_second      = radix5_copy[h][FOR_OTHER] ? latch1[h] : latch3[h];
     assign port_term         = radix5_copy[h][FOR_PORT] ? lane[h] : '0;
-    assign last_first        = radix3_copy[h] ? latch0[h] : latch1[h];
+    assign last_first        = radix3_copy[h][1] ? latch0[h] : latch1[h];
     assign last_second       = radix4_copy[h] ? latch3[h] : lane[h];
 
     always_ff @(posedge clk) begin
@@ -859,7 +861,7 @@ module ldm_butterfly
   tag_t             twiddled_tag;
 
   // Each half has its own copy of the digits of both twiddle parts. The real
-  // half multiplies yi by -wi, so its wi digits are negated.
+  // half multiplies yi by -wi, so its copy holds the wi sign digits inverted.
   for (genvar h = 0; h < 2; h++) begin : g_twiddle
     logic [7:0]         weight_re_negative;
     logic [7:0]         weight_re_single;
@@ -902,11 +904,11 @@ module ldm_butterfly
     (* keep *) always_ff @(posedge clk) begin
       if (shifted_valid) begin
         if (weight_last[IM]) begin
-          weight_im_negative <= '0;
+          weight_im_negative <= (h == RE) ? '1 : '0;
           weight_im_single   <= '0;
           weight_im_double   <= '0;
         end else begin
-          weight_im_negative <= twiddle_im_negative;
+          weight_im_negative <= (h == RE) ? ~twiddle_im_negative : twiddle_im_negative;
           weight_im_single   <= twiddle_im_single;
           weight_im_double   <= twiddle_im_double;
         end
@@ -917,7 +919,7 @@ module ldm_butterfly
     assign multiplicand = rounded;
 
     if (h == RE) begin : g_real
-      assign negative = {~weight_im_negative, weight_re_negative};
+      assign negative = {weight_im_negative, weight_re_negative};
       assign single   = {weight_im_single, weight_re_single};
       assign double   = {weight_im_double, weight_re_double};
     end else begin : g_imaginary

@@ -367,10 +367,11 @@ module ldm_twiddle #(
     quadrant      <= turn[15:14];
   end
 
-  // each product has its own copy of the sine digits
+  // Each product has its own copy of the sine digits. The real product
+  // subtracts, so its copy holds the sign digits inverted.
   for (genvar part = 0; part < 2; part++) begin : g_sine
     (* keep *) always_ff @(posedge clk) begin
-      sine_negative[part] <= fine_negative;
+      sine_negative[part] <= (part == 0) ? ~fine_negative : fine_negative;
       sine_single[part]   <= fine_single;
       sine_double[part]   <= fine_double;
     end
@@ -417,7 +418,7 @@ module ldm_twiddle #(
     .CONSTANT (PRODUCT_CONSTANT)
   ) u_cross_re_partial (
     .multiplicand ({1'b0, coarse_im}),
-    .negative     (~sine_negative[0]),
+    .negative     (sine_negative[0]),
     .single       (sine_single[0]),
     .double       (sine_double[0]),
     .addends      ({{16'd0, ~deficit_re}, {2'b0, coarse_re, ~coarse_re}}),

@@ -16,7 +16,7 @@ SETUP   = flow/ldm/setup.tcl
 LIBRARY = $(wildcard flow/lib/*.tcl)
 RTL     = $(wildcard rtl/*.sv)
 
-.PHONY: synth floorplan scan place cts route final signoff ci-flow check-floorplan check-floorplan-fault check-reset-x check-vt check-utilization check-latency model cases ci clean
+.PHONY: synth floorplan scan place cts route final signoff ci-flow check-floorplan check-floorplan-fault check-reset-x check-vt check-utilization check-latency check-scan check-clock model cases ci clean
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -42,8 +42,11 @@ $(BUILD)/3_2_place_gp.odb: $(BUILD)/3_1_scan.odb flow/scripts/global_place.tcl $
 $(BUILD)/3_3_scan_chains.odb: $(BUILD)/3_2_place_gp.odb flow/scripts/scan_chains.tcl $(SETUP) $(LIBRARY)
 	$(OPENROAD) flow/scripts/scan_chains.tcl |& tee $(LOGS)/3_3_scan_chains.log
 
-$(BUILD)/3_place.odb: $(BUILD)/3_3_scan_chains.odb flow/scripts/place.tcl $(SETUP) $(LIBRARY)
-	$(OPENROAD) flow/scripts/place.tcl |& tee $(LOGS)/3_4_place.log
+$(BUILD)/3_4_resize.odb: $(BUILD)/3_3_scan_chains.odb flow/scripts/resize.tcl $(SETUP) $(LIBRARY)
+	$(OPENROAD) flow/scripts/resize.tcl |& tee $(LOGS)/3_4_resize.log
+
+$(BUILD)/3_place.odb: $(BUILD)/3_4_resize.odb flow/scripts/place.tcl $(SETUP) $(LIBRARY)
+	$(OPENROAD) flow/scripts/place.tcl |& tee $(LOGS)/3_5_place.log
 
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/scripts/cts.tcl flow/ldm/clock.tcl $(SETUP) $(LIBRARY)
 	$(OPENROAD) flow/scripts/cts.tcl |& tee $(LOGS)/4_cts.log
@@ -106,6 +109,19 @@ check-utilization: $(BUILD)/6_final.odb
 
 check-latency:
 	scripts/checks/bfly_latency.sh
+
+# DAMAGE=1 swaps the load and idle windows, which must fail
+.PHONY: check-idle
+check-idle: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	NETLIST=$(BUILD)/6_final.v DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef WORK=$(BUILD)/idle_ratio \
+	  scripts/checks/idle_ratio.sh |& tee $(LOGS)/check_idle.log
+
+check-scan: $(BUILD)/6_final.odb
+	scripts/checks/scan_shift.sh |& tee $(LOGS)/check_scan.log
+
+check-clock: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	SPEF=$(BUILD)/6_final.spef $(OPENROAD) -db $< scripts/checks/clock_tree.tcl |& tee $(LOGS)/check_clock_slow.log
+	SPEF=$(BUILD)/6_final.spef CORNER=fast $(OPENROAD) -db $< scripts/checks/clock_tree.tcl |& tee $(LOGS)/check_clock_fast.log
 
 model:
 	python3 model/ldm_model.py

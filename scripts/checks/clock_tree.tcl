@@ -1,0 +1,311 @@
+# ============================================================================
+# clock_tree.tcl : insertion delay, skew and SRAM clock lead
+# ============================================================================
+# usage: openroad -no_init -no_splash -exit -db DATABASE scripts/checks/clock_tree.tcl
+# SPEF names the parasitics, else they are estimated from placement.
+# CORNER is slow (default) or fast.
+
+source flow/ldm/setup.tcl
+source flow/lib/load.tcl
+source flow/ldm/clock.tcl
+
+set insertion_limit(core_clk) 300.0
+set sram_lead_target          40.0
+
+proc fail {message} {
+  puts "clock_tree: FAIL: $message"
+  exit 1
+}
+
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  fail "no database loaded, give it with -db"
+}
+
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+if {$corner ni {slow fast}} {
+  fail "CORNER is $corner, use slow or fast"
+}
+
+# ---------------------------------------------------------------------------
+# Tree structure
+# ---------------------------------------------------------------------------
+# driving buffers and inverters below a net, through clock gates
+proc tree_buffers {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match *INV* $master] && ![string match ICG* $master]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        if {![string match ICG* $master]} {
+          incr count
+        }
+        incr count [tree_buffers [$output getNet]]
+      }
+    }
+  }
+  return $count
+}
+
+foreach clock {core_clk apb_clk} {
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "$clock has no port or net in [$block getName]"
+  }
+  set buffers($clock) [tree_buffers [$port getNet]]
+  if {$buffers($clock) == 0} {
+    fail "$clock has no clock buffers, the tree is not built"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Timing
+# ---------------------------------------------------------------------------
+read_timing_libraries [list $corner]
+set ::clock_tree_built 1
+read_constraints sdc/ldm_func.sdc
+set_propagated_clock [all_clocks]
+
+if {[info exists ::env(SPEF)]} {
+  if {![file exists $::env(SPEF)]} {
+    fail "$::env(SPEF) does not exist"
+  }
+  read_spef $::env(SPEF)
+  set parasitics $::env(SPEF)
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# arrivals for the path iterators
+sta::worst_slack_cmd max
+
+# Clock gates pass their enable's data arrival on to the tree, so only the
+# paths tagged as clock propagation count. Late rising arrival, in ps.
+proc arrival {pin clock} {
+  set paths  [[lindex [$pin vertices] 0] path_iterator rise max]
+  set latest ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "\\m$clock \\^ \\(clock prop\\)" [$path tag]]} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc is_buffer {cell} {
+  set type [get_property $cell ref_name]
+  expr {[string match BUF* $type] || [string match *INV* $type]}
+}
+
+proc is_flop {cell} {
+  set type [get_property $cell ref_name]
+  expr {[string match SDF* $type] || [string match DFF* $type]}
+}
+
+# registers that drive a pin through buffers
+proc launching_registers {pin} {
+  set found {}
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[is_flop $cell]} {
+      lappend found $cell
+    } elseif {[is_buffer $cell]} {
+      lappend found {*}[launching_registers [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+  }
+  return $found
+}
+
+# Registers whose data pin a pin reaches through gates. SRAM read data
+# passes a mux or a decoder before its capture register, so the search goes
+# at most six gates deep.
+proc capturing_registers {pin {levels 6}} {
+  global macros
+  set found {}
+  set net [$pin net]
+  if {$net eq "NULL" || $levels == 0} {
+    return {}
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set type [get_property $cell ref_name]
+    if {[is_flop $cell]} {
+      if {[get_property $load lib_pin_name] eq "D"} {
+        lappend found $cell
+      }
+    } elseif {![string match ICG* $type] && $type ni $macros} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend found {*}[capturing_registers $output [expr {$levels - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set faults {}
+
+# ---------------------------------------------------------------------------
+# Insertion delay and skew
+# ---------------------------------------------------------------------------
+puts "clock_tree: corner $corner, parasitics from $parasitics, late rising arrivals in ps"
+puts ""
+puts [format "%-10s %7s %8s %8s %8s %8s %8s" clock sinks buffers min mean max skew]
+
+foreach clock {core_clk apb_clk} {
+  set times {}
+  set missing {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
+      continue
+    }
+    set time [arrival $pin $clock]
+    if {$time eq ""} {
+      lappend missing [get_full_name $pin]
+    } else {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    fail "$clock reaches no register"
+  }
+  if {[llength $missing]} {
+    lappend faults "$clock has no propagated arrival at [llength $missing] registers, such as [lindex $missing 0]"
+  }
+
+  set minimum($clock) [tcl::mathfunc::min {*}$times]
+  set maximum($clock) [tcl::mathfunc::max {*}$times]
+  set mean($clock)    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set skew($clock)    [expr {$maximum($clock) - $minimum($clock)}]
+  puts [format "%-10s %7d %8d %8.1f %8.1f %8.1f %8.1f" $clock [llength $times] $buffers($clock) \
+    $minimum($clock) $mean($clock) $maximum($clock) $skew($clock)]
+}
+
+# ---------------------------------------------------------------------------
+# SRAM clock lead
+# ---------------------------------------------------------------------------
+# The lead is the mean arrival at the registers that launch into the SRAM's
+# address, data and enable pins through buffers or capture its read data,
+# less the arrival at its clock pin.
+puts ""
+puts [format "%-34s %8s %8s %9s %8s" sram clock facing registers lead]
+
+set srams {}
+foreach macro $macros {
+  lappend srams {*}[get_cells -quiet -filter "ref_name == $macro"]
+}
+if {[llength $srams] == 0} {
+  fail "no SRAMs in [$block getName]"
+}
+
+foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $srams] {
+  set name [get_full_name $sram]
+  set registers [dict create]
+  set clock_pin ""
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+      set clock_pin $pin
+      continue
+    }
+    foreach cell [launching_registers $pin] {
+      dict set registers [get_full_name $cell] $cell
+    }
+  }
+
+  foreach pin [get_pins -of_objects $sram -filter "direction == output"] {
+    foreach cell [capturing_registers $pin] {
+      dict set registers [get_full_name $cell] $cell
+    }
+  }
+
+  if {$clock_pin eq "" || [$clock_pin net] eq "NULL"} {
+    lappend faults "$name has its clock pin unconnected"
+    set lead($name) ""
+    continue
+  }
+  set sram_arrival [arrival $clock_pin core_clk]
+  if {$sram_arrival eq ""} {
+    lappend faults "$name has no core_clk arrival at its clock pin"
+    set lead($name) ""
+    continue
+  }
+
+  set times {}
+  dict for {register cell} $registers {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        set time [arrival $pin core_clk]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      }
+    }
+  }
+  if {[llength $times] == 0} {
+    lappend faults "$name has no facing registers on core_clk"
+    set lead($name) ""
+    continue
+  }
+
+  set facing      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set lead($name) [expr {$facing - $sram_arrival}]
+  puts [format "%-34s %8.1f %8.1f %9d %8.1f" $name $sram_arrival $facing [llength $times] $lead($name)]
+}
+
+# ---------------------------------------------------------------------------
+# Summary
+# ---------------------------------------------------------------------------
+puts ""
+foreach clock {core_clk apb_clk} {
+  set line [format "%s insertion min %.1f mean %.1f max %.1f ps" $clock $minimum($clock) $mean($clock) $maximum($clock)]
+  if {[info exists insertion_limit($clock)]} {
+    set pass [expr {$maximum($clock) <= $insertion_limit($clock)}]
+    append line [format ", limit %.0f ps: %s" $insertion_limit($clock) [expr {$pass ? "pass" : "FAIL"}]]
+    if {!$pass} {
+      lappend faults [format "%s insertion delay %.1f ps is above %.0f ps" $clock $maximum($clock) $insertion_limit($clock)]
+    }
+  }
+  puts "clock_tree: $line"
+  puts [format "clock_tree: %s skew %.1f ps" $clock $skew($clock)]
+}
+
+foreach name [lsort [array names lead]] {
+  if {$lead($name) eq ""} {
+    puts "clock_tree: $name lead unknown: FAIL"
+    continue
+  }
+  set pass [expr {$lead($name) >= 0.0}]
+  puts [format "clock_tree: %s lead %.1f ps, target %.0f ps: %s" $name $lead($name) $sram_lead_target [expr {$pass ? "pass" : "FAIL"}]]
+  if {!$pass} {
+    lappend faults [format "%s clock arrives %.1f ps after its facing registers" $name [expr {-$lead($name)}]]
+  }
+}
+
+if {[llength $faults]} {
+  foreach fault $faults {
+    puts "clock_tree: FAIL: $fault"
+  }
+  exit 1
+}
+puts "clock_tree: pass"

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import bisect
+import cmath
 import math
 import os
 import random
@@ -11,8 +12,8 @@ from dataclasses import replace
 
 import numpy
 
-from ldm_model import (Descriptor, SIZES, SlotInput, code_blocks, equalized_res, gold_bits,
-                       pack_eq_beat, pack_llr_beat, run_slots, transmit)
+from ldm_model import (Descriptor, SIZES, SlotInput, code_blocks, equalized_res, gain_shift, gold_bits,
+                       pack_eq_beat, pack_llr_beat, run_slots, transmit, weight)
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -35,11 +36,14 @@ def junk(generator):
     return (generator.randint(-32768, 32767), generator.randint(-32768, 32767), generator.randint(0, 255))
 
 
-def build_slot(generator, descriptors, snr_db, err_choices, inject=0, late=False, res=None):
+def build_slot(generator, descriptors, snr_db, err_choices, inject=0, late=False, res=None,
+               levels=None, errs=None):
     """Codewords, REs and eq_ beats of one slot. descriptors are in send
     order, err_choices gives the MMSE error values of each data symbol, drawn
     at random for every RE, and res can replace the REs of a layer
-    ({layer: [symbol][k] -> (I, Q)})."""
+    ({layer: [symbol][k] -> (I, Q)}). levels scales the signal and noise of
+    a layer in each symbol ({layer: [symbol] -> amplitude}), and errs
+    replaces err_choices for a layer ({layer: [symbol] -> choices})."""
     descriptors = list(descriptors)
     descriptors[-1] = replace(descriptors[-1], last=1)
     noise_power = 10 ** (-snr_db / 10)
@@ -53,6 +57,10 @@ def build_slot(generator, descriptors, snr_db, err_choices, inject=0, late=False
             symbols[d.layer] = res[d.layer]
             continue
         points = transmit(codewords[d.layer], d.c_init, d.m, n_points, d.n_sym, d.n_cb)
+        if levels and d.layer in levels:
+            symbols[d.layer] = [equalized_res([z * level for z in p], noise_power * level**2, generator)
+                                for p, level in zip(points, levels[d.layer])]
+            continue
         symbols[d.layer] = [equalized_res(p, noise_power, generator) for p in points]
 
     length = max(12 * (d.start_prb + d.n_prb) for d in descriptors)
@@ -64,11 +72,22 @@ def build_slot(generator, descriptors, snr_db, err_choices, inject=0, late=False
             for d in descriptors:
                 k = b - 12 * d.start_prb
                 if sym < d.n_sym and 0 <= k < 12 * d.n_prb:
-                    lanes[d.layer] = symbols[d.layer][sym][k] + (generator.choice(err_choices[sym]),)
+                    choices = errs[d.layer][sym] if errs and d.layer in errs else err_choices[sym]
+                    lanes[d.layer] = symbols[d.layer][sym][k] + (generator.choice(choices),)
             beats.append(lanes)
 
     slot = SlotInput([d.encode() for d in descriptors], beats, inject, late)
     return slot, codewords, symbols, (length, n_sym_slot)
+
+
+def tones(n_points, amplitude, bins):
+    """REs of a sum of tones, each (bin, phase). Tone b comes out of the
+    inverse DFT at point N - b."""
+    res = []
+    for k in range(n_points):
+        z = sum(amplitude * cmath.exp(1j * (2 * math.pi * k * b / n_points + phase)) for b, phase in bins)
+        res.append((max(-32768, min(32767, round(z.real))), max(-32768, min(32767, round(z.imag)))))
+    return res
 
 
 def boundaries_inside_groups(d):
@@ -205,6 +224,43 @@ def case_overflow(generator):
     return [build_slot(generator, layers, 30, [range(1, 7)], res={0: [comb], 1: [floor]})], 0
 
 
+def case_gains(generator):
+    sixteenth = [0] * 15 + [1]
+    quarter = [0, 0, 0, 1]
+
+    # noise-like layers at levels from 1/256 to 3.5 of unit power
+    noisy = [layer(0, 160, 0, 6, 0, 1, c_init_of(0x8000, 20)),
+             layer(1, 160, 0, 6, 1, 3, c_init_of(0x8001, 20)),
+             layer(2, 160, 0, 6, 2, 5, c_init_of(0x8002, 20)),
+             layer(3, 160, 0, 6, 3, 9, c_init_of(0x8003, 20))]
+    amplitudes = {0: [3.5, 1, 0.25, 0.5, 0.125, 1 / 256],
+                  1: [3.5, 3.5, 1, 1 / 32, 0.25, 2],
+                  2: [3.5, 2, 3.5, 0.125, 0.125, 1],
+                  3: [2, 1, 0.5, 0.25, 3.5, 1]}
+    errors = {0: [[0], [0], [4], [255], [255], [1]],
+              1: [[0], sixteenth, [255], [64], [4], [64]],
+              2: [[0], [0], sixteenth, [4], [64], quarter],
+              3: [[0], [0], [0], [0], sixteenth, quarter]}
+
+    # tones, for the smallest and largest shifts with LLRs that are not 0
+    quadrant = -math.pi / 4
+    extremes = [layer(0, 160, 0, 3, 0, 4, c_init_of(0x8100, 21)),
+                layer(1, 1, 159, 3, 3, 2, c_init_of(0x8101, 21)),
+                layer(2, 3, 100, 3, 1, 3, c_init_of(0x8102, 21)),
+                layer(3, 96, 20, 3, 3, 5, c_init_of(0x8103, 21))]
+    res = {0: [tones(1920, 32767, [(0, 0)]), tones(1920, 20000, [(3, quadrant)]),
+               tones(1920, 20000, [(3, quadrant)])],
+           1: [tones(12, 2000, [(1, quadrant), (5, -2.0)])] * 3,
+           2: [tones(36, 1200, [(1, quadrant), (7, -1.0)])] * 3}
+    extreme_errors = {0: [[0], [0], [4]],
+                      1: [[46], [91], [182]],
+                      2: [[27], [108], [216]],
+                      3: [[255], [0], [0]]}
+    return [build_slot(generator, noisy, 3, [[0]] * 6, levels=amplitudes, errs=errors),
+            build_slot(generator, extremes, 10, [[0]] * 3, res=res, levels={3: [1 / 256, 3.5, 2]},
+                       errs=extreme_errors)], 0
+
+
 CASES_BY_NAME = {
     "workload":   (case_workload, 101),
     "sizes":      (case_sizes, 102),
@@ -217,6 +273,7 @@ CASES_BY_NAME = {
     "ecc_single": (case_ecc_single, 105),
     "ecc_double": (case_ecc_double, 105),
     "overflow":   (case_overflow, 109),
+    "gains":      (case_gains, 110),
 }
 
 
@@ -247,13 +304,18 @@ def float_decisions(res, m, c_init, sym):
     return [bit ^ scrambling for bit, scrambling in zip(decisions, gold)]
 
 
+def descriptor_of(slots, entry):
+    slot = slots[entry.slot][0]
+    return next(Descriptor.decode(word) for word in slot.descriptors if word & 3 == entry.layer)
+
+
 def bit_errors(block, slots):
     """Hard-decision errors of the LLR beats and of float max-log decisions
     against the transmitted codewords, and zero LLRs."""
     fixed = floating = zeros = total = 0
     for entry in block.layer_symbols:
-        slot, codewords, symbols, _ = slots[entry.slot]
-        d = next(Descriptor.decode(word) for word in slot.descriptors if word & 3 == entry.layer)
+        _, codewords, symbols, _ = slots[entry.slot]
+        d = descriptor_of(slots, entry)
         reference = float_decisions(symbols[entry.layer][entry.sym], d.m, d.c_init, entry.sym)
         starts, sizes = code_blocks(d.n_sym * entry.n_points, d.n_cb)
         codeword = codewords[entry.layer]
@@ -299,6 +361,8 @@ def write_case(name):
     write_lines(os.path.join(directory, "meta.hex"), 8, meta)
 
     exponents = sorted({entry.exponent for entry in block.layer_symbols})
+    shifts = sorted({gain_shift(weight(entry.err_sum, entry.n_points, descriptor_of(slots, entry).m)[1],
+                                entry.exponent) for entry in block.layer_symbols})
     lanes = [beat.lanes[lane] for beat in block.output for lane in range(16) if (beat.mask >> lane) & 1]
     saturated = sum(abs(value) == 127 for value in lanes) / max(1, len(lanes))
     fixed, floating, zeros, total = bit_errors(block, slots)
@@ -306,7 +370,7 @@ def write_case(name):
     print(f"{name:<11} slots {len(inputs)} processed {processed} desc {len(descriptors)} "
           f"eq {len(beats)} llr {len(llrs)} corr {counters['corr']} uncorr {counters['uncorr']} "
           f"discard {counters['discard']} reject {counters['reject']} done {counters['slots']} "
-          f"exponents {exponents} saturated {saturated:.3f} "
+          f"exponents {exponents} gain shifts {shifts} saturated {saturated:.3f} "
           f"bit errors {fixed} float {floating} zero {zeros} of {total}")
 
 

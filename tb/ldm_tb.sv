@@ -1057,7 +1057,10 @@ module ldm_tb;
     // runs
     case (test_name)
       "workload":        run_workload();
-      "sizes":           run_case("sizes", 1'b0, 1'b0);
+      "sizes":           begin
+        run_case("sizes", 1'b0, 1'b0);
+        run_case("gains", 1'b0, 1'b0);
+      end
       "codeblocks":      run_case("codeblocks", 1'b0, 1'b0);
       "slots":           run_case("slots", 1'b0, 1'b1);
       "backpressure":    begin

@@ -35,7 +35,9 @@ Run                     Content
 ``workload``            four 1,920-point 256QAM layers, three symbols, different MMSE errors in
                         every symbol (R4); prints ``layer_cycles``, ``symbol_cycles``,
                         ``points_per_cycle`` and the load and idle windows
-``sizes``               all 42 sizes with Qm 2, 4, 6 and 8
+``sizes``               all 42 sizes with Qm 2, 4, 6 and 8, then gain shifts from 2 to 34 (case
+                        ``gains``): signal levels from 1/256 to 3.5, MMSE errors from 0 to 255,
+                        and tones on 12, 36 and 1,920 points
 ``codeblocks``          boundaries inside 16-RE groups at 64QAM and 256QAM (R1); overlapping
                         allocations with different ``start_prb`` (C4)
 ``slots``               three back-to-back slots with 3, 1 and 5 symbols and different
@@ -57,7 +59,7 @@ Run                     Content
 =========
 
 The figures below come from ``signoff run signoff/ldm.toml --only
-lock,design,bench`` and ``--only mutants,coverage`` on commit 46aa927.
+lock,design,bench,mutants`` and ``--only coverage`` on commit 1e605ab.
 
 Table 2 gives the results.
 
@@ -65,12 +67,30 @@ Table 2 gives the results.
 Check                      Result
 =========================  ===================================================================
 lock, design               pass
-bench                      pass, all 12 runs, 3.7 s of simulation in all
+bench                      pass, all 12 runs, 9.6 s of simulation in all
 layer_cycles               5,875 (bound 6,000)
-symbol_cycles              23,500 (bound 40,000)
-coverage                   pass (lines and branches at least 90%)
+symbol_cycles              23,516 (bound 40,000)
+coverage                   pass, lines 99.7% and branches 99.4% (at least 90%)
 mutants                    pass, 28 of 30 caught over all modules, 19 of 20 in control logic
 =========================  ===================================================================
+
+The gains case was added because every other case gives gain shifts of 15
+to 22 only. The workload figures did not change. Table 3 shows the mutants
+check before and after it.
+
+=======  ============  =============  ===========================================================
+Commit   All modules   Control logic  Survivors
+=======  ============  =============  ===========================================================
+403cfe3  27 of 30      19 of 20       the three below, and bit 3 of lane 3's coarse shift select
+                                      inverted for bit 27 of the shifter (``ldm_demapper.sv``,
+                                      line 415)
+1e605ab  28 of 30      19 of 20       the three below
+=======  ============  =============  ===========================================================
+
+The demapper mutant acts only on a negative result at gain shifts of 24 and
+above, which it turns into a large negative value, and on a negative
+product of 2\ :sup:`27` or more at shifts below 8. The gains case reaches
+both, and the sizes run now fails on it.
 
 4 Surviving mutants
 ===================
@@ -78,28 +98,50 @@ mutants                    pass, 28 of 30 caught over all modules, 19 of 20 in c
 Three mutants survive. Each was traced through the RTL, and none can change
 an output for any input that the block accepts, so no test can catch it.
 
-``g_sb[7].u_sram.we`` stuck at 1
-  The mutant adds a write only in cycles where stage 1 reads that SRAM. The
-  write goes to the word being read, the SRAM returns the old content in that
-  cycle, and stage 1 reads each RE pair of a symbol exactly once. The word is
-  written again by the writer before the half is next read, because the half
-  stays busy until stage 1 of its last layer has finished.
+``g_sb[7].u_sram.we`` stuck at 1 (``ldm_sram_sb.sv``, line 14)
+  The writer raises ``ce`` only for its own writes, which already have
+  ``we`` high, and for stage-1 reads. The mutant therefore adds a write only
+  in a stage-1 read cycle, to the word being read, and the SRAM model
+  returns the old content in that cycle. Stage 1 reads each RE pair of a
+  layer symbol exactly once, and only after the writer has stored all N REs
+  of that symbol, so every word that it reads was written after any earlier
+  write of the mutant to it.
 
-``u_idft.u_writer.result_valid[0]`` stuck at 1 in the final-capture select
-  The select differs only when core 1 ends a block while core 0 has no valid
-  result. In every stage but the last both cores are valid in the same
-  cycles, and in the last stage core 0 carries the block end only on the
-  stage's final group, after which core 1 has no butterfly. A probe for that
-  condition in a copy of the RTL never fired in the twelve bench runs.
+``result_valid[0]`` stuck at 1 in the final-capture select (``ldm_idft_writer.sv``, line 65)
+  The select then follows core 0 whenever core 0's block-end tag is high.
+  A core's tags are not qualified by its valid. Between results they hold
+  the last butterfly's values, and they take the next butterfly's a few
+  cycles before its first result. The select can differ only when core 1
+  writes a block-end result while core 0 has no result but a block-end tag.
+  The cores run in step in every stage but the last. In the last stage they
+  take alternate groups, group 7 of each block goes to core 1, and core 0
+  carries a block end only on the final group. Core 0's final group follows
+  a block end of core 1 only when N / p\ :sub:`n` is 1 mod 8 (N = 36, 324
+  and 900), and there the reader's one-group pause keeps core 0's tag low
+  until core 1's last result has passed. Neither the reader nor the cores
+  stall inside a stage, so this timing depends on N alone. A probe in a copy
+  of the RTL for a block-end tag on core 0 without a result while core 1 has
+  one never fired in the twelve runs, which cover all 42 sizes.
 
-Bit 4 of ``u_idft.u_reader.group`` inverted at a stage start
-  The mutant changes ``read_block_end`` only on reads that are not the last
-  input of a butterfly, and the butterfly samples the block end only on its
-  last input. A comparison of the original and the mutated reader over every
-  stage of all 42 sizes found 157 differing cycles, all of that kind.
+Bit 4 of the next ``u_idft.u_reader.group`` inverted outside the load (``ldm_idft_reader.sv``, line 106)
+  The counter then runs with bit 4 inverted in every other cycle. Only its
+  value on the final read of a group matters: there it feeds the last-group
+  compare, which ends the stage and sets the block end that the butterfly
+  samples with its last input, and the pause compare of a last stage. With an even number of
+  reads per group (radix 4), every final read sees the true count. With an
+  odd number (radix 3 and 5, and a last radix-2 stage), the final reads of
+  even groups see the count with bit 4 inverted, which is still even. Those
+  stages have an even number of groups (N / 2p for radix 3 and 5, N / 2 for
+  the last radix 2), so their last group is odd and the compare gives the
+  same result. The pause compare is made at group 7 of a block, an odd
+  group. A radix-4 pause lasts two cycles, which keeps the phase, and a
+  last radix-2 stage never pauses, because its group count is even. A probe
+  that followed the mutated counter beside the real one in a copy of the
+  RTL found it different on 90,641 reads of the sizes run, none of them
+  final.
 
 5 Four-state reset simulation
-============================
+=============================
 
 ``scripts/checks/reset_x.sh`` holds both resets for eight cycles of their
 clocks with no traffic and checks every control output for 200 cycles after

@@ -59,7 +59,8 @@ Run                     Content
 =========
 
 The figures below come from ``signoff run signoff/ldm.toml --only
-lock,design,bench,mutants`` and ``--only coverage`` on commit 1e605ab.
+lock,design,bench,mutants,coverage`` on commit cfca3a2, which holds the
+RTL changes of run 005 and the gains case.
 
 Table 2 gives the results.
 
@@ -70,8 +71,8 @@ lock, design               pass
 bench                      pass, all 12 runs, 9.6 s of simulation in all
 layer_cycles               5,875 (bound 6,000)
 symbol_cycles              23,516 (bound 40,000)
-coverage                   pass, lines 99.7% and branches 99.4% (at least 90%)
-mutants                    pass, 28 of 30 caught over all modules, 19 of 20 in control logic
+coverage                   pass (lines and branches at least 90%; 99.7% and 99.4% on 1e605ab)
+mutants                    pass, 28 of 30 caught over all modules, 20 of 20 in control logic
 =========================  ===================================================================
 
 The gains case was added because every other case gives gain shifts of 15
@@ -84,8 +85,13 @@ Commit   All modules   Control logic  Survivors
 403cfe3  27 of 30      19 of 20       the three below, and bit 3 of lane 3's coarse shift select
                                       inverted for bit 27 of the shifter (``ldm_demapper.sv``,
                                       line 415)
-1e605ab  28 of 30      19 of 20       the three below
+1e605ab  28 of 30      19 of 20       the SRAM, writer and reader mutants below
+cfca3a2  28 of 30      20 of 20       the SRAM mutant below, and a constant bit of a twiddle
+                                      partial-product row (``ldm_idft_partial.sv``, line 78)
 =======  ============  =============  ===========================================================
+
+The tool draws its mutants from the RTL, so the draw changed with the RTL
+changes of run 005.
 
 The demapper mutant acts only on a negative result at gain shifts of 24 and
 above, which it turns into a large negative value, and on a negative
@@ -95,8 +101,10 @@ both, and the sizes run now fails on it.
 4 Surviving mutants
 ===================
 
-Three mutants survive. Each was traced through the RTL, and none can change
-an output for any input that the block accepts, so no test can catch it.
+The mutants below survived one of the draws in Table 3. The first three
+were traced through the RTL, and none can change an output for any input
+that the block accepts, so no test can catch them. The last one can, and
+is an open weakness of the bench.
 
 ``g_sb[7].u_sram.we`` stuck at 1 (``ldm_sram_sb.sv``, line 14)
   The writer raises ``ce`` only for its own writes, which already have
@@ -139,6 +147,15 @@ Bit 4 of the next ``u_idft.u_reader.group`` inverted outside the load (``ldm_idf
   that followed the mutated counter beside the real one in a copy of the
   RTL found it different on 90,641 reads of the sizes run, none of them
   final.
+
+Bit 0 of a twiddle partial-product row set (``ldm_idft_partial.sv``, line 78)
+  The carry-in of a negated row above the second is a constant zero at bit
+  0, and the mutant sets it, so one twiddle product of core 0 is one unit
+  too large before rounding. The rounded result changes only when the
+  dropped low bits of that product sit exactly one below the rounding
+  point, about one product in 2\ :sup:`15`. No case reaches that condition,
+  so this survivor is a weakness of the bench, and a case that steers a
+  butterfly onto it is open.
 
 5 Four-state reset simulation
 =============================

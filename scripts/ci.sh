@@ -30,7 +30,7 @@ verdict() {
 }
 
 function_checks() {
-  signoff run signoff/ldm.toml --only lock,design,bench,mutants \
+  signoff run signoff/ldm.toml --only lock,design,bench,mutants,coverage \
     --out build/signoff-ci/function > build/signoff-ci/function.log 2>&1
   verdict build/signoff-ci/function.log
 }

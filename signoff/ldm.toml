@@ -6,10 +6,14 @@ include  = "signoff/ldm.limits.toml"
 design   = "design.json"
 patience = 4
 
+# a run on another build folder: -D build=build/NAME
+[vars]
+build = "build/ldm"
+
 [files]
-synth = "build/ldm/1_synth.v"
-odb   = "build/ldm/6_final.odb"
-gds   = "build/ldm/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -47,7 +47,7 @@ Port                Dir    Width   Clock        Function
 ``apb_pslverr``     out    1       apb_clk      transfer failed
 ``test_mode``       in     1       static       test mode: reset bypass, gates open
 ``scan_en``         in     1       both         scan shift enable
-``scan_in``         in     17      both         chain inputs, 16 to 0 on core_clk, 16 on apb_clk
+``scan_in``         in     17      both         chain inputs, 0 to 15 on core_clk, 16 on apb_clk
 ``scan_out``        out    17      both         chain outputs, low until scan is inserted
 ==================  =====  ======  ===========  =================================================
 

@@ -492,3 +492,11 @@ only the sequencer, the descriptor queue and the register file are clocked.
 ``test_mode`` bypasses the reset synchronizers and opens every clock gate.
 ``scan_en`` selects shift. Scan chains are inserted by the flow: 16 chains on
 ``core_clk`` and one on ``apb_clk``. Until then ``scan_out`` is driven low.
+The flow stitches them after placement, in placement order, with lengths
+that differ by at most one flop. The first stage of each synchronizer stays
+out of the chains. The scan flops have only an inverted output, so a chain
+of odd length returns its input inverted.
+
+Each unit takes its own registered copy of the synchronized core reset, so
+every unit enters and leaves reset one cycle after the synchronizer's
+output, all in the same cycle.

@@ -119,6 +119,11 @@ final adder of the core's low sum:
                             858.3   data arrival time
                             -24.6   slack (VIOLATED)
 
+The scan shift simulation (``scripts/checks/scan_shift.sh``) ran on the
+netlist written from this placement: all 17 chains pass, 16 ``core_clk``
+chains of 1,157 or 1,158 flops and the ``apb_clk`` chain of 87, with the
+odd-length chains returning the pattern inverted.
+
 What was not run
 ================
 

@@ -42,9 +42,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
+# Hold is repaired after the tree and again in the ECO on extracted
+# parasitics. In run 004 the hold repair here showed no progress on 1,150
+# failing endpoints for over 45 minutes.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations -skip_last_gasp
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 global_route -start_incremental
 detailed_placement

@@ -124,6 +124,13 @@ netlist written from this placement: all 17 chains pass, 16 ``core_clk``
 chains of 1,157 or 1,158 flops and the ``apb_clk`` chain of 87, with the
 odd-length chains returning the pattern inverted.
 
+The idle-power check (``scripts/checks/idle_ratio.sh``) ran the
+workload on the same netlist and compared standard-cell power at TT with
+placement parasitics: 52.07 mW over the load window, 1.00 mW over the idle
+window with ``core_clk`` running, a ratio of 1.92% against the limit of
+15%. The figure is an estimate until it runs on the routed netlist with
+extracted parasitics.
+
 What was not run
 ================
 

@@ -18,4 +18,11 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 002    6e95e10     global pl.   -22,802    -31,074     -          -         -      17,210 + 32,682
 003    0e89ce0     repair, dpl  -1,066     -1,204      -          -         -      20,660 + 32,682
 003    0e89ce0     setup rep.   -118       -262        -          -         -      not written
+004    706459c     placement    -234       -158        -          -         -      52,595 incl. macros
+004    706459c     clock tree   -190       -119        -110       -         -      54,909 incl. macros
+004    706459c     global rt.   -220       -325        -          0         -      54,909 incl. macros
+005    7cbe6de     placement    -25        -0.79       -          -         -      49,852 incl. macros
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
+
+Runs 001 to 004 are of the trial netlist (25c1aed and earlier); run 005 is
+of the RTL proposed for freeze.

@@ -89,7 +89,10 @@ Global routing's own repair took 4,115 failing endpoints through setup
 repair, and its hold repair then found 1,150 failing hold endpoints (worst
 -122.5 ps). That hold repair showed no progress for over 45 minutes and was
 stopped, and the stage was run again without it (hold is left to the clock
-tree stage and the ECO). GRT_RERUN
+tree stage and the ECO). The second run routed again without overflow
+and started its setup repair at -223.6 ps (TNS -255.5 ns, 4,115 failing
+endpoints); it had not finished when this record was written, so the
+stage has no database in this run and detailed routing did not start.
 
 Findings and next steps
 =======================

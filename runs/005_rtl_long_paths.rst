@@ -131,11 +131,22 @@ window with ``core_clk`` running, a ratio of 1.92% against the limit of
 15%. The figure is an estimate until it runs on the routed netlist with
 extracted parasitics.
 
+Clock tree
+==========
+
+The clock tree stage (``flow/scripts/cts.tcl``, four threads) then ran on
+this placement. After its setup repair only the root gates' enables fail:
+the worst slack is -192.1 ps at ``u_writer_gate``'s enable, launched at
+575.1 ps of clock latency and captured at the gate's 131.5 ps, and the
+total negative slack is -0.24 ns. Hold repair at the fast corner inserted
+10,838 hold buffers (15,716 on the trial netlist) and left -94.3 ps; the
+design grew to 52,361 um2 (53%). Both misses come from the clock tree and
+are the subject of run 004's findings.
+
 What was not run
 ================
 
-The clock tree, routing and sign-off were not run on this netlist; run 004
-took the trial netlist through them. The remaining failing paths are in
+Routing and sign-off were not run on this netlist. The remaining failing paths are in
 the butterfly cores' sum and twiddle registers and are a few gates long
 beyond the period, so the select copies can be split further or the
 repair allowed a stronger flop. Four-state reset simulation of this

@@ -22,6 +22,7 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 004    706459c     clock tree   -190       -119        -110       -         -      54,909 incl. macros
 004    706459c     global rt.   -220       -325        -          0         -      54,909 incl. macros
 005    7cbe6de     placement    -25        -0.79       -          -         -      49,852 incl. macros
+005    7cbe6de     clock tree   -192       -0.24       -94        -         -      52,361 incl. macros
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); run 005 is

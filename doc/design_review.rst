@@ -2,9 +2,9 @@
 .. design_review.rst : review findings and their fixes
 .. ===========================================================================
 
-=========================
+==========================
 Glenboro-LDM design review
-=========================
+==========================
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and later cases were added by a second reading of
@@ -28,8 +28,8 @@ R2     Power-up with the clock running and reset asserted: units             The
        ``llr_valid`` can start at 1.
 R3     A core reset after beat 700: the equalizer resumes at beat  high      ``eq_first`` marks RE 0 of a slot; the writer discards and   ``core_reset_even``,
        701, which is taken as RE 0 of the next slot for ever.                counts beats until a slot starts by the framing rules.       ``core_reset_odd``, ``reject``
-R4     Layer 3's MMSE sum is overwritten by the next symbol in the medium    The sum and the input maximum are copied into the layer job  ``workload``
-       same half before its gain is formed.                                  when its stage 1 starts.
+R4     Layer 3's MMSE sum is overwritten by the next symbol in     medium    The sum and the input maximum are copied into the layer job  ``workload``
+       the same half before its gain is formed.                                 when its stage 1 starts.
 R5     Two writes return the toggle to 0, a core reset then        medium    The configuration crosses as a whole image that the core     ``core_reset_even``,
        leaves the core disabled while APB reads enabled.                     requests after its reset and at every slot boundary.         ``apb_reset_odd`` and the
                                                                                                                                           other reset runs
@@ -61,8 +61,8 @@ the plan.
 Id     Failing case                                                Severity  Fix                                                          Covered by
 =====  ==========================================================  ========  ===========================================================  ==============================
 C1     After a core reset, ``eq_first`` of slot 1 arrives one      high      The owed-set rule: a slot without a complete set is          ``reject`` (case ``late``)
-       cycle before its descriptors; slot 1 is discarded and every           discarded and the next set to complete is dropped. A
-       later slot is paired with the previous slot's set.                    rejected set keeps its queue place, so its slot is dropped.
+       cycle before its descriptors; slot 1 is discarded and                 discarded and the next set to complete is dropped. A
+       every later slot is paired with the previous slot's set.              rejected set keeps its queue place, so its slot is dropped.
                                                                              No port is added.
 C2     The asynchronous assertion of the reset reaches the         high      ``ldm_reset_sync`` passes the cleared reset through two      reset runs; the timed paths
        synchronous resets and gate enables at different times                further plain flip-flops, so assertion is synchronous and    of the reset tree

@@ -118,7 +118,7 @@ Work buffer, stage and drain         A buffer is read by one stage or the drain 
 Work buffer, stage and next stage    The next stage starts after the last word of the previous
                                      stage is written, because its shift needs the stage maximum.
 Descriptor queue, full               ``desc_ready`` is low. No descriptor is dropped.
-Descriptor and ``eq_first`` together The descriptor set is complete only after its last beat.
+``eq_first`` and its descriptors     The descriptor set is complete only after its last beat.
                                      A slot whose ``eq_first`` comes earlier is discarded and the
                                      set that completes next is dropped (specification, 2.2).
 APB write and image request          The image is captured whole in one ``apb_clk`` cycle. A

@@ -62,7 +62,7 @@ Signal             From    Meaning
 The writer takes a beat from its input register only when it can store it:
 in a slot, for the first beat of a symbol, ``half_free[half_next]`` must be
 high, and no beat is taken while ``stage1_active`` is high. While discarding
-it takes every beat. It sums ``err`` and takes the largest of |I| and |Q| (17
+it takes every beat. It sums ``err`` and takes the largest magnitude of I and Q (17
 bits, so that -32,768 gives 32,768) over the stored REs of each active layer
 of the symbol.
 
@@ -83,10 +83,10 @@ Port           ``ready``, spill register                  holds a beat while the
                                                           is full
 Input          input register, framing counters           takes the beat or holds it, slot and
                                                           symbol position, RE index per layer
-Placement      ``w1_`` registers                          SECDED encode, |I| and |Q|
+Placement      ``w1_`` registers                          SECDED encode, magnitudes of I and Q
 Write          ``sb_ce``, ``sb_we``, ``sb_addr``,         symbol-buffer port, error injection
                ``sb_wdata``
-Sums           ``sum_`` registers                         |I| against |Q|
+Sums           ``sum_`` registers                         I against Q magnitudes
 Symbol         ``sym_err_sum``, ``sym_in_max``            sums and maximum, then ``sym_done``
 =============  =========================================  =======================================
 

@@ -297,7 +297,7 @@ The result is x[f] = X\ :sub:`n`\ (0, f).
 ------------------------
 
 Each stage has a right shift sh\ :sub:`q` that is chosen before the stage
-starts from B, the largest |I| or |Q| of its input points:
+starts from B, the largest magnitude of I or Q among its input points:
 
 ``sh_q = max(0, bits(B) + h_q - 15)``
 
@@ -305,7 +305,7 @@ where bits(B) is the number of bits of B (0 for B = 0) and the headroom
 h\ :sub:`q` is 3 for every stage followed by a twiddle, 1 for a last radix-2
 stage and 2 for a last radix-4 stage. For stage 1, B is the input maximum
 that the writer recorded for the layer symbol. For later stages, B is the
-largest |I| or |Q| of all N points that the previous stage stored. The block
+largest magnitude of I or Q of all N points that the previous stage stored. The block
 exponent is E = sh\ :sub:`1` + ... + sh\ :sub:`n`.
 
 The headroom covers the growth of each radix (at most p sqrt(2) in magnitude)

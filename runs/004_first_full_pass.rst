@@ -36,7 +36,7 @@ Electrical repair      -1,136.7    -1,174.1    -           -         52,573 (51%
 Setup repair           -233.6      -157.7      -           -         52,595 (50.7%)
 Clock tree, repaired   -189.6      -118.6      -109.8      -         54,909 (53%)
 Global route, before   -219.9      -325.2      -           0         54,909 (53%)
-repair
+Global route, after    -152.4      -100.2      -122.5      0         54,973 (53%)
 =====================  ==========  ==========  ==========  ========  ==========================
 
 Global routing on M2 to M7 left no overflow, with 1.04 m of wire and
@@ -89,10 +89,12 @@ Global routing's own repair took 4,115 failing endpoints through setup
 repair, and its hold repair then found 1,150 failing hold endpoints (worst
 -122.5 ps). That hold repair showed no progress for over 45 minutes and was
 stopped, and the stage was run again without it (hold is left to the clock
-tree stage and the ECO). The second run routed again without overflow
-and started its setup repair at -223.6 ps (TNS -255.5 ns, 4,115 failing
-endpoints); it had not finished when this record was written, so the
-stage has no database in this run and detailed routing did not start.
+tree stage and the ECO). The second run routed again without overflow,
+and its setup repair took the worst slack from -223.6 ps (TNS -255.5 ns,
+4,115 failing endpoints) to -152.4 ps (TNS -100.2 ns), with hold at
+-122.5 ps left to the ECO, in 54,973 um2 (53%). Detailed routing started
+from that database on ten threads and had not finished when this record
+was written.
 
 Findings and next steps
 =======================

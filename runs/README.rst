@@ -20,7 +20,7 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 003    0e89ce0     setup rep.   -118       -262        -          -         -      not written
 004    706459c     placement    -234       -158        -          -         -      52,595 incl. macros
 004    706459c     clock tree   -190       -119        -110       -         -      54,909 incl. macros
-004    706459c     global rt.   -220       -325        -          0         -      54,909 incl. macros
+004    706459c     global rt.   -152       -100        -122       0         -      54,973 incl. macros
 005    7cbe6de     placement    -25        -0.79       -          -         -      49,852 incl. macros
 005    7cbe6de     clock tree   -192       -0.24       -94        -         -      52,361 incl. macros
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================

@@ -66,8 +66,7 @@ dict for {name net} $touched {
 utl::info FLW 50 "[dict size $touched] nets rerouted by the ECO"
 
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 
 write_db $build/5_3_eco.odb

@@ -92,9 +92,11 @@ stopped, and the stage was run again without it (hold is left to the clock
 tree stage and the ECO). The second run routed again without overflow,
 and its setup repair took the worst slack from -223.6 ps (TNS -255.5 ns,
 4,115 failing endpoints) to -152.4 ps (TNS -100.2 ns), with hold at
--122.5 ps left to the ECO, in 54,973 um2 (53%). Detailed routing started
-from that database on ten threads and had not finished when this record
-was written.
+-122.5 ps left to the ECO, in 54,973 um2 (53%). Detailed routing from that
+database first stopped at once on layer flags that this OpenROAD no
+longer takes (DRT-0509, fixed in a81bd91), and then started again on ten
+threads. It was in its first iteration (60% done, 5,933 markers, as usual
+before the repair iterations) when this record was written.
 
 Findings and next steps
 =======================

@@ -100,6 +100,19 @@ stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = [
+  "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[14]", "apb_pwdata[15]",
+  "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+  "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+  "apb_pwdata[30]", "apb_pwdata[31]",
+]
+reason = "registers are word-aligned, and no register field uses these write-data bits"
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 [[crossing]]
@@ -115,3 +128,22 @@ reason = "outside reset pins, released through ldm_reset_sync"
 workload = "test=workload"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
+
+# Feed points of the IR analysis: each rail's M9 straps under a 50 um bump
+# grid. The lists below are printed by scripts/power_sources.tcl from the
+# floorplan database.
+sources.VDD = [
+  ["M9", 9.36, 25], ["M9", 9.36, 75], ["M9", 9.36, 125], ["M9", 9.36, 175], ["M9", 9.36, 225], ["M9", 9.36, 275], ["M9", 9.36, 325],
+  ["M9", 59.36, 25], ["M9", 59.36, 75], ["M9", 59.36, 125], ["M9", 59.36, 175], ["M9", 59.36, 225], ["M9", 59.36, 275], ["M9", 59.36, 325],
+  ["M9", 109.36, 25], ["M9", 109.36, 75], ["M9", 109.36, 125], ["M9", 109.36, 175], ["M9", 109.36, 225], ["M9", 109.36, 275], ["M9", 109.36, 325],
+  ["M9", 159.36, 25], ["M9", 159.36, 75], ["M9", 159.36, 125], ["M9", 159.36, 175], ["M9", 159.36, 225], ["M9", 159.36, 275], ["M9", 159.36, 325],
+  ["M9", 209.36, 25], ["M9", 209.36, 75], ["M9", 209.36, 125], ["M9", 209.36, 175], ["M9", 209.36, 225], ["M9", 209.36, 275], ["M9", 209.36, 325],
+  ["M9", 259.36, 25], ["M9", 259.36, 75], ["M9", 259.36, 125], ["M9", 259.36, 175], ["M9", 259.36, 225], ["M9", 259.36, 275], ["M9", 259.36, 325],
+]
+sources.VSS = [
+  ["M9", 31.16, 50], ["M9", 31.16, 100], ["M9", 31.16, 150], ["M9", 31.16, 200], ["M9", 31.16, 250], ["M9", 31.16, 300], ["M9", 31.16, 350],
+  ["M9", 81.16, 50], ["M9", 81.16, 100], ["M9", 81.16, 150], ["M9", 81.16, 200], ["M9", 81.16, 250], ["M9", 81.16, 300], ["M9", 81.16, 350],
+  ["M9", 131.16, 50], ["M9", 131.16, 100], ["M9", 131.16, 150], ["M9", 131.16, 200], ["M9", 131.16, 250], ["M9", 131.16, 300], ["M9", 131.16, 350],
+  ["M9", 181.16, 50], ["M9", 181.16, 100], ["M9", 181.16, 150], ["M9", 181.16, 200], ["M9", 181.16, 250], ["M9", 181.16, 300], ["M9", 181.16, 350],
+  ["M9", 231.16, 50], ["M9", 231.16, 100], ["M9", 231.16, 150], ["M9", 231.16, 200], ["M9", 231.16, 250], ["M9", 231.16, 300], ["M9", 231.16, 350],
+]

@@ -121,6 +121,34 @@ from   = ["core_rst_n", "apb_rst_n"]
 modes  = ["func"]
 reason = "outside reset pins, released through ldm_reset_sync"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.cfg_req", "u_regs.cfg_ack", "u_regs.snap_req", "u_regs.snap_ack"]
+reason = "four-phase request and acknowledge of the configuration image and the status snapshot"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["regs_core_rst"]
+reason = "the core's reset state, read by the APB side as a status level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.image"]
+to     = ["u_regs.cfg"]
+reason = "the image is held from the request until the acknowledge falls, and the core takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.snapshot"]
+to     = ["u_regs.apb_prdata"]
+reason = "the snapshot is held while the acknowledge is up, and the APB side reads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.clear_request"]
+to     = ["u_regs.errors"]
+reason = "the error clear is held with the snapshot request, and the core applies it on the synchronized request"
+
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------

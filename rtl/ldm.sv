@@ -99,7 +99,33 @@ module ldm
   logic back_busy;
   logic regs_busy;
   logic job_valid;
+  logic job_issue;
   logic stage1_active;
+  logic weight_start;
+  logic writer_enable_next;
+  logic engine_enable_next;
+  logic back_enable_next;
+  logic writer_enable;
+  logic engine_enable;
+  logic back_enable;
+  logic eq_enable;
+
+  // Each root gate takes ENA straight from a flop on core_clk, because the
+  // gate sits at the root of the tree and an enable from the leaf registers
+  // arrives there too late. The flop loads what the unit needs in the next
+  // cycle, so a job about to issue and a stage 1 about to start open their
+  // gates a cycle ahead. core_rst keeps a gate open in every cycle of the
+  // unit's reset copy, which follows it by one cycle.
+  assign writer_enable_next = core_rst | eq_valid | writer_busy | stage1_active | weight_start;
+  assign engine_enable_next = core_rst | job_issue | job_valid | engine_busy;
+  assign back_enable_next   = core_rst | engine_busy | back_busy;
+
+  (* keep *) always_ff @(posedge core_clk) writer_enable <= writer_enable_next;
+  (* keep *) always_ff @(posedge core_clk) engine_enable <= engine_enable_next;
+  (* keep *) always_ff @(posedge core_clk) back_enable   <= back_enable_next;
+
+  // copy of the writer enable for eq_ready, at the west port
+  (* keep *) always_ff @(posedge core_clk) eq_enable <= writer_enable_next;
 
   ldm_clock_gate u_seq_gate (
     .clk       (core_clk),
@@ -110,21 +136,21 @@ module ldm
 
   ldm_clock_gate u_writer_gate (
     .clk       (core_clk),
-    .enable    (core_rst | eq_valid | writer_busy | stage1_active),
+    .enable    (writer_enable),
     .test_mode (test_mode),
     .gclk      (writer_clk)
   );
 
   ldm_clock_gate u_engine_gate (
     .clk       (core_clk),
-    .enable    (core_rst | job_valid | engine_busy),
+    .enable    (engine_enable),
     .test_mode (test_mode),
     .gclk      (engine_clk)
   );
 
   ldm_clock_gate u_back_gate (
     .clk       (core_clk),
-    .enable    (core_rst | engine_busy | back_busy),
+    .enable    (back_enable),
     .test_mode (test_mode),
     .gclk      (back_clk)
   );
@@ -217,6 +243,7 @@ module ldm
     .sym_in_max   (sym_in_max),
     .slot_done    (slot_done),
     .job_valid    (job_valid),
+    .job_issue    (job_issue),
     .job_ready    (job_ready),
     .job          (job),
     .stage1_done  (stage1_done),
@@ -248,6 +275,7 @@ module ldm
     .cfg           (cfg),
     .eq_valid      (eq_valid),
     .eq_ready      (writer_eq_ready),
+    .eq_enable     (eq_enable),
     .eq_first      (eq_first),
     .eq_data       (eq_data),
     .set_valid     (set_valid),
@@ -304,7 +332,6 @@ module ldm
   // ---------------------------------------------------------------------------
   // Inverse DFT engine
   // ---------------------------------------------------------------------------
-  logic        weight_start;
   job_t        weight_job;
   logic        drain_valid;
   logic        drain_ready;

@@ -11,6 +11,7 @@ module ldm_input_writer
 
   input  logic             eq_valid,
   output logic             eq_ready,
+  input  logic             eq_enable,
   input  logic             eq_first,
   input  logic [159:0]     eq_data,
 
@@ -74,9 +75,11 @@ module ldm_input_writer
   logic [159:0]      in_data;
 
   // eq_ready comes from a flop. The beat that arrives in the cycle after the
-  // input register stops is held in the spill register.
-  assign eq_ready   = ready;
-  assign accept     = eq_valid & ready;
+  // input register stops is held in the spill register. eq_enable is a copy
+  // of the registered gate enable, so that no beat is taken in a cycle
+  // without a writer clock edge.
+  assign eq_ready   = ready & eq_enable;
+  assign accept     = eq_valid & eq_ready;
   assign in_free    = ~in_valid | take;
   assign spill_next = ~in_free & (spill_valid | accept);
 

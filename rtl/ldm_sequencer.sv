@@ -27,6 +27,7 @@ module ldm_sequencer
   input  logic             slot_done,
 
   output logic             job_valid,
+  output logic             job_issue,
   input  logic             job_ready,
   output job_t             job,
   input  logic             stage1_done,
@@ -366,6 +367,7 @@ module ldm_sequencer
   assign job_set   = pick_set_select;
   assign job_layer = pick_layer;
   assign job_pick  = pick_valid;
+  assign job_issue = issue_valid;
 
   // layer sums
   logic [18:0] issue_err_sum;

@@ -453,6 +453,24 @@ module ldm
   assign llr_valid = deint_llr_valid & core_rst_n;
 
   // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  // No unit may need a clock edge while its gate is closed. The checks start
+  // once core_rst_n is released, because the enable flops have no reset.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && !test_mode) begin
+      assert (writer_enable || !(eq_valid && eq_ready))
+        else $error("eq_ beat accepted with the writer gate closed");
+      assert (writer_enable || !(writer_rst || writer_busy || stage1_active))
+        else $error("writer active with its gate closed");
+      assert (engine_enable || !(engine_rst || engine_busy || job_valid))
+        else $error("engine active with its gate closed");
+      assert (back_enable || !(weight_rst || demap_rst || deint_rst || back_busy || weight_start || drain_valid))
+        else $error("back end active with its gate closed");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Scan
   // ---------------------------------------------------------------------------
   // chains are stitched by the flow, which rewires these outputs

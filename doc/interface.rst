@@ -12,7 +12,7 @@ Glenboro-LDM interface
 All streaming ports use valid and ready. A beat transfers on a rising edge of
 ``core_clk`` where both are high. A source holds valid and data until the
 beat transfers. Ready may change in any cycle, and no ready depends on the
-valid of the same port.
+valid of the same port in the same cycle.
 
 Table 1 lists the ports.
 
@@ -51,16 +51,19 @@ Port                Dir    Width   Clock        Function
 ``scan_out``        out    17      both         chain outputs, low until scan is inserted
 ==================  =====  ======  ===========  =================================================
 
-``eq_ready`` is driven by a flop. It is low while the core is in reset and in
-the first cycle after the synchronized reset ends, so a beat offered in that
-cycle transfers in the next one. The writer holds up to two beats ahead of
-its write pipeline, in its input and spill registers, and ``eq_ready`` is low
-while both are full. They fill while stage 1 of any layer reads the symbol
-buffers and while the half for the next symbol is busy, because the writer
-then takes no beat from its input register. It is high while the writer
-discards beats. ``desc_ready`` is low while the core is in reset, while the
-block is disabled and while the queue holds eight entries. ``llr_valid`` is
-low while the core is in reset.
+``eq_ready`` is driven by two flops through an AND gate. It is low while the
+core is in reset and in the first cycle after the synchronized reset ends, so
+a beat offered in that cycle transfers in the next one. It is also low in a
+cycle that follows one in which the writer was idle and ``eq_valid`` was low,
+because the writer's clock is then stopped. A beat offered in such a cycle
+transfers in the next one at the earliest. The writer holds up to two beats
+ahead of its write pipeline, in its input and spill registers, and
+``eq_ready`` is low while both are full. They fill while stage 1 of any layer
+reads the symbol buffers and while the half for the next symbol is busy,
+because the writer then takes no beat from its input register. It is high
+while the writer discards beats. ``desc_ready`` is low while the core is in
+reset, while the block is disabled and while the queue holds eight entries.
+``llr_valid`` is low while the core is in reset.
 
 2 Registers
 ===========

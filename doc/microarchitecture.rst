@@ -22,9 +22,38 @@ released on clock edges. With ``test_mode`` high the output is the inverted
 input, so that the tester controls reset directly.
 
 ``ldm_clock_gate`` instantiates ``ICGx1_ASAP7_75t_R`` with ``ENA = enable``
-and ``SE = test_mode``. The enable of each gate is computed in the same cycle
-as the edge it lets through. A unit raises ``busy`` in every cycle in which it
-holds state that still has to move, so that it gets the next edge.
+and ``SE = test_mode``. The root gates of the writer, the engine and the back
+end take ``enable`` straight from a kept flop on ``core_clk`` in ``ldm``
+(``writer_enable``, ``engine_enable`` and ``back_enable``). The gates sit at
+the root of the clock tree, and an enable formed from leaf registers would
+reach them about 440 ps late. Each flop therefore loads, one cycle ahead,
+what its unit needs in the next cycle. A unit raises ``busy`` in every cycle
+in which it holds state that still has to move, so its gate stays open for
+one cycle after its last activity.
+
+Table 1 lists the inputs of the enable flops. Each flop also loads
+``core_rst``, which opens its gate in every cycle of the unit's reset copy,
+one cycle after ``core_rst``.
+
+=========  ==========================================  ==============================================
+Gate       Enable flop input                           Term that is a cycle ahead
+=========  ==========================================  ==============================================
+writer     ``eq_valid``, ``writer_busy``,              ``weight_start``, high in the cycle before
+           ``stage1_active``, ``weight_start``         ``stage1_active`` rises
+engine     ``job_issue``, ``job_valid``,               ``job_issue``, high in the cycle before
+           ``engine_busy``                             ``job_valid`` rises
+back       ``engine_busy``, ``back_busy``              ``engine_busy``, high in the cycle before every
+                                                       ``weight_start`` and ``drain_valid``
+=========  ==========================================  ==============================================
+
+The writer takes an ``eq_`` beat only in a cycle with a writer edge.
+``eq_ready`` and the writer's accept are gated by ``eq_enable``, a kept copy
+of ``writer_enable`` for the west port. While the writer is
+idle its gate is closed and ``eq_ready`` is low. A beat offered then opens
+the gate, and ``eq_ready`` rises in the next cycle. In steady traffic
+``eq_valid`` and ``writer_busy`` hold the gate open, so the stream is not
+slowed. ``ldm`` asserts in simulation that no unit needs an edge while its
+enable flop is low.
 
 ``ldm_sync`` is a two-flip-flop synchronizer for one bit, with synchronous
 reset.
@@ -32,7 +61,7 @@ reset.
 2 Sequencer and input writer
 ============================
 
-Table 1 lists the signals between the sequencer and the writer.
+Table 2 lists the signals between the sequencer and the writer.
 
 =================  ======  ==================================================================
 Signal             From    Meaning
@@ -66,9 +95,9 @@ it takes every beat. It sums ``err`` and takes the largest magnitude of I and Q 
 bits, so that -32,768 gives 32,768) over the stored REs of each active layer
 of the symbol.
 
-Table 2 lists the stages of the writer. A beat that is taken moves one stage
+Table 3 lists the stages of the writer. A beat that is taken moves one stage
 per cycle. ``eq_ready`` is a flop, low while both the input and the spill
-register hold a beat. The decision to take a beat uses registered terms only,
+register hold a beat, and gated by ``eq_enable`` (section 1). The decision to take a beat uses registered terms only,
 and ``stage1_active`` and ``half_free[half_next]`` are registered one cycle
 late for it. The late copy of ``stage1_active`` still stops the writes in
 time, because the engine raises it a cycle before its first read, and it also
@@ -111,7 +140,9 @@ A job is issued over three cycles, so that the wide multiplexers in front of
 the job register are selected straight from registers. The first cycle picks
 the record and the layer and registers them, with one-hot copies of the sum
 select. The second registers the one-hot select of the layer's queue entry,
-and the third loads the job register and raises ``job_valid``. The next job
+and the third loads the job register and raises ``job_valid``. The third
+cycle is flagged by ``job_issue``, which opens the engine's gate in time for
+the hand-over. The next job
 is picked in the cycle after the engine takes one, so the issue is hidden
 behind stage 1 and adds two cycles only where the engine waits for a symbol.
 
@@ -152,7 +183,7 @@ the butterfly input registers to the stored result.
 ----------------------
 
 A core takes the inputs of one butterfly on consecutive cycles and returns
-one output slot per cycle. Table 2 gives the work of each cycle for a radix-5
+one output slot per cycle. Table 4 gives the work of each cycle for a radix-5
 butterfly, counted from the cycle in which its last input (x0) is on
 ``in_points``. Radix 3, 4 and 2 use the same slot cycles with fewer slots.
 

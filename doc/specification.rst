@@ -469,8 +469,9 @@ reports ``STATUS.core_reset`` and completes an access to a core register
 After the release the core requests the image and discards ``eq_`` beats until
 a slot starts by the framing rules. The release reaches the core registers
 through two further plain flip-flops, so that it is synchronous and timed.
-``eq_ready`` is a flop that the reset clears, so it stays low for one more
-cycle after the release reaches the writer.
+``eq_ready`` is the AND of a flop that the reset clears and the writer's
+registered clock enable, so it stays low for one more cycle after the release
+reaches the writer.
 
 7.3 APB reset alone
 -------------------
@@ -485,9 +486,12 @@ the block until software enables it again.
 
 Each domain has its own asynchronously asserted reset, released through
 ``ldm_reset_sync``. All other registers have a synchronous reset or none.
-Every unit's root clock gate is an ``ldm_clock_gate`` whose enable is the
-unit's activity ORed with its synchronized reset. With no symbols in flight
-only the sequencer, the descriptor queue and the register file are clocked.
+Every unit has a root clock gate, an ``ldm_clock_gate``. The gates of the
+writer, the engine and the back end take their enable from a flop, which
+loads the synchronized reset ORed with the unit's activity in the next cycle.
+A gate therefore stays open for one cycle after its unit goes idle. With no
+symbols in flight only the sequencer, the descriptor queue and the register
+file are clocked.
 
 ``test_mode`` bypasses the reset synchronizers and opens every clock gate.
 ``scan_en`` selects shift. Scan chains are inserted by the flow: 16 chains on

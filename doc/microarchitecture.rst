@@ -24,12 +24,13 @@ input, so that the tester controls reset directly.
 ``ldm_clock_gate`` instantiates ``ICGx1_ASAP7_75t_R`` with ``ENA = enable``
 and ``SE = test_mode``. The root gates of the writer, the engine and the back
 end take ``enable`` straight from a kept flop on ``core_clk`` in ``ldm``
-(``writer_enable``, ``engine_enable`` and ``back_enable``). The gates sit at
-the root of the clock tree, and an enable formed from leaf registers would
-reach them about 440 ps late. Each flop therefore loads, one cycle ahead,
-what its unit needs in the next cycle. A unit raises ``busy`` in every cycle
-in which it holds state that still has to move, so its gate stays open for
-one cycle after its last activity.
+(``writer_closed``, ``engine_closed`` and ``back_closed``). The flops hold the
+inverted enable, so that the QN output of the ASAP7 flop drives ``ENA`` with
+no inverter. The gates sit at the root of the clock tree, and an enable formed
+from leaf registers would reach them about 440 ps late. Each flop therefore
+loads, one cycle ahead, what its unit needs in the next cycle. A unit raises
+``busy`` in every cycle in which it holds state that still has to move, so its
+gate stays open for one cycle after its last activity.
 
 Table 1 lists the inputs of the enable flops. Each flop also loads
 ``core_rst``, which opens its gate in every cycle of the unit's reset copy,
@@ -48,12 +49,11 @@ back       ``engine_busy``, ``back_busy``              ``engine_busy``, high in 
 
 The writer takes an ``eq_`` beat only in a cycle with a writer edge.
 ``eq_ready`` and the writer's accept are gated by ``eq_enable``, a kept copy
-of ``writer_enable`` for the west port. While the writer is
-idle its gate is closed and ``eq_ready`` is low. A beat offered then opens
-the gate, and ``eq_ready`` rises in the next cycle. In steady traffic
-``eq_valid`` and ``writer_busy`` hold the gate open, so the stream is not
-slowed. ``ldm`` asserts in simulation that no unit needs an edge while its
-enable flop is low.
+of the writer enable for the west port. While the writer is idle its gate is
+closed and ``eq_ready`` is low. A beat offered then opens the gate, and
+``eq_ready`` rises in the next cycle. In steady traffic ``eq_valid`` and
+``writer_busy`` hold the gate open, so the stream is not slowed. ``ldm``
+asserts in simulation that no unit needs an edge while its gate is closed.
 
 ``ldm_sync`` is a two-flip-flop synchronizer for one bit, with synchronous
 reset.

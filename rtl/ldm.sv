@@ -105,6 +105,9 @@ module ldm
   logic writer_enable_next;
   logic engine_enable_next;
   logic back_enable_next;
+  logic writer_closed;
+  logic engine_closed;
+  logic back_closed;
   logic writer_enable;
   logic engine_enable;
   logic back_enable;
@@ -120,9 +123,15 @@ module ldm
   assign engine_enable_next = core_rst | job_issue | job_valid | engine_busy;
   assign back_enable_next   = core_rst | engine_busy | back_busy;
 
-  (* keep *) always_ff @(posedge core_clk) writer_enable <= writer_enable_next;
-  (* keep *) always_ff @(posedge core_clk) engine_enable <= engine_enable_next;
-  (* keep *) always_ff @(posedge core_clk) back_enable   <= back_enable_next;
+  // The flops hold the inverted enables, because ASAP7 flops have only a QN
+  // output. QN then drives ENA with no inverter between them.
+  (* keep *) always_ff @(posedge core_clk) writer_closed <= ~writer_enable_next;
+  (* keep *) always_ff @(posedge core_clk) engine_closed <= ~engine_enable_next;
+  (* keep *) always_ff @(posedge core_clk) back_closed   <= ~back_enable_next;
+
+  assign writer_enable = ~writer_closed;
+  assign engine_enable = ~engine_closed;
+  assign back_enable   = ~back_closed;
 
   // copy of the writer enable for eq_ready, at the west port
   (* keep *) always_ff @(posedge core_clk) eq_enable <= writer_enable_next;

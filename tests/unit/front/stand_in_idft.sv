@@ -34,7 +34,7 @@ module ldm_idft
   output logic        busy
 );
 
-  typedef enum logic [2:0] {IDLE, WARN, READ, RETURN, GAP} state_t;
+  typedef enum logic [2:0] {IDLE, SETUP, START, WARN, READ, RETURN, GAP} state_t;
 
   state_t      state;
   job_t        current;
@@ -63,8 +63,14 @@ module ldm_idft
         IDLE: begin
           if (job_valid) begin
             current <= job;
-            state   <= WARN;
+            state   <= SETUP;
           end
+        end
+        SETUP: begin
+          state <= START;
+        end
+        START: begin
+          state <= WARN;
         end
         WARN: begin
           sb_rd_pair <= '0;
@@ -115,7 +121,9 @@ module ldm_idft
     end
   end
 
-  assign weight_start = 1'b0;
+  // As in the engine, weight_start comes while busy and a cycle ahead of
+  // stage1_active, which the registered gate enables rely on.
+  assign weight_start = state == START;
   assign weight_job   = '0;
   assign drain_valid  = 1'b0;
   assign drain_re0    = '0;

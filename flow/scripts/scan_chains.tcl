@@ -68,29 +68,62 @@ utl::info FLW 31 "[llength $skipped] synchronizer first stages left out of the c
 # Placement order
 # ---------------------------------------------------------------------------
 # Flops are ordered in bands of 10 um, west to east in even bands and east
-# to west in odd ones, and the order is cut into chains of equal length, so
-# each chain covers a few neighbouring bands.
+# to west in odd ones. Flops on one clock net (behind one clock gate) stay
+# together, with the groups in that order by their centre, because a shift
+# path between two gated branches meets their skew at the fast corner and
+# would need hold buffers. The order is then cut into chains of equal length.
 set band [expr {10 * [$block getDbUnitsPerMicron]}]
 
-proc serpentine {insts band} {
+proc serpentine {items band} {
   set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
+  foreach item $items {
+    lassign $item x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key $inst]
+    lappend keyed [list $row $key $item]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
   }
+  return $ordered
+}
+
+proc group_order {insts band} {
+  array set groups {}
+  foreach inst $insts {
+    lappend groups([[[$inst findITerm CLK] getNet] getName]) $inst
+  }
+
+  set centres {}
+  foreach net [lsort [array names groups]] {
+    set members {}
+    set x_sum 0
+    set y_sum 0
+    foreach inst $groups($net) {
+      lassign [$inst getLocation] x y
+      lappend members [list $x $y $inst]
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$x_sum / $count}] [expr {$y_sum / $count}] $members]
+  }
+
+  set ordered {}
+  foreach centre [serpentine $centres $band] {
+    foreach member [serpentine [lindex $centre 2] $band] {
+      lappend ordered [lindex $member 2]
+    }
+  }
+  utl::info FLW 35 "[llength $centres] clock nets in [llength $insts] flops"
   return $ordered
 }
 
 set chain_clock {}
 set chain_flops {}
 foreach {clock count first} {core_clk 16 0 apb_clk 1 16} {
-  set ordered [serpentine $flops($clock) $band]
+  set ordered [group_order $flops($clock) $band]
   set total   [llength $ordered]
   set start   0
   for {set chain 0} {$chain < $count} {incr chain} {

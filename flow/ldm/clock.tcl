@@ -20,9 +20,11 @@ set sram_clock_lead 40e-12
 # Unit root gates
 # ---------------------------------------------------------------------------
 # The root gate of each unit is placed in a row just inside the north edge,
-# next to its clock pin, so that a gated branch starts at the root. The RTL
-# instantiates the smallest gate, whose output slew at the slow corner is
-# about 120 ps into the first tree buffers, so each is sized up here.
+# next to its clock pin, so that a gated branch starts at the root. The
+# flop that drives its enable, with any repair buffers behind it, is placed
+# beside it. The RTL instantiates the smallest gate, whose output slew at
+# the slow corner is about 120 ps into the first tree buffers, so each is
+# sized up here.
 set root_gate_cell ICGx4_ASAP7_75t_$flop_tag
 proc place_root_gates {} {
   global root_gate_cell
@@ -47,9 +49,33 @@ proc place_root_gates {} {
         continue
       }
       replace_cell [$inst getName] $root_gate_cell
-      $inst setLocation [expr {$x + ($count % 4 - 2) * 4 * $pitch}] [expr {$y - ($count / 4) * $pitch}]
+      set gate_x [expr {$x + ($count % 4 - 2) * 4 * $pitch}]
+      set gate_y [expr {$y - ($count / 4) * $pitch}]
+      $inst setLocation $gate_x $gate_y
       $inst setPlacementStatus PLACED
       incr count
+
+      # enable flop and its buffers
+      set net [[$inst findITerm ENA] getNet]
+      set step 1
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match {[BS][UD]*} [[$driver getMaster] getName]]} {
+          break
+        }
+        $driver setLocation [expr {$gate_x + $step * $pitch}] [expr {$gate_y - $row_height}]
+        $driver setPlacementStatus PLACED
+        incr step
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
     }
   }
   utl::info FLW 40 "$count unit root gates placed at their clock pins"

@@ -175,7 +175,32 @@ the core reset is released after 7 ns while the APB reset takes two
 63 cycles after its reset, and both runs pass on the netlist of the current
 RTL.
 
-6 Not yet run
+6 Unit benches
+==============
+
+Table 4 gives the last results of the unit benches. The back-end and
+inverse DFT benches ran on the RTL of 7cbe6de, whose modules under them the
+registered gate enables leave unchanged. The front bench ran on the RTL with
+the registered enables, and gives the same error on 7cbe6de.
+
+======================================  ===========  ===================================================
+Bench                                   Result       Note
+======================================  ===========  ===================================================
+``tests/unit/back/run.sh``              pass         weight, demapper, Gold, deinterleave, back end
+``tests/unit/idft/idft_unit.py``        4 of 4 pass  engine at 1,920 points: 5,875 cycles per layer
+``tests/unit/front`` (``make``)         1 error      a beat after the core reset is taken a cycle later
+                                                     than the bench expects
+======================================  ===========  ===================================================
+
+The front bench's error is a miss of the bench, not of the specification.
+It expects the first beat after a core reset to be taken in the second cycle
+after the release reaches the core, which was true before each unit took a
+registered copy of the core reset. The specification states only that
+``eq_ready`` stays low for a cycle after the release reaches the writer, and
+the top-level runs ``core_reset_even`` and ``core_reset_odd`` pass. The
+bench's expectation has not been changed, and the failure stays listed.
+
+7 Not yet run
 =============
 
 Gate-level simulation and equivalence need the layout of the first full pass

@@ -100,6 +100,13 @@ stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 # ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+[[retimed]]
+registers = ["u_idft.size[50]"]
+reason    = "bit 0 of the plan field is set in every entry of the size table, so synthesis ties the flop to 1"
+
+# ---------------------------------------------------------------------------
 # Structure
 # ---------------------------------------------------------------------------
 [[allow]]

@@ -26,14 +26,48 @@ hierarchy -check -top $design
 # counted by module. The generic ABC pass and the stock adder map are left
 # out, because the delay mapping below gives faster carry chains on ASAP7.
 # Buffering is left to placement repair, which sees the wires.
-synth -top $design -noabc
+#
+# The coarse steps of synth are run one by one, so that every flop keeps
+# the name and width of its RTL register and the RTL comparison pairs them
+# by name. fsm, opt_mem and memory_dff are left out: they recode state
+# registers, drop constant bit lanes of register arrays (which renumbers
+# the bits above), and move address and data registers into table read
+# ports. The keep stops opt_merge from joining flops with equal inputs. It
+# is set again on the flops of the mapped arrays, and taken off after the
+# rename, when no later pass merges flops.
+setattr -set keep 1 {t:$*ff*}
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+opt_clean
+memory_share
+opt_mem_widen
+opt_clean
+memory_collect
+memory_map
+setattr -set keep 1 {t:$*ff*}
+
+synth -top $design -noabc -run fine:
 
 # flops keep the names of their registers
 chformal -remove
 delete t:\$print
 splitnets
 yosys rename -wire t:*DFF*
-opt -purge
+setattr -unset keep t:*DFF*
+opt_clean -purge
 
 # ---------------------------------------------------------------------------
 # Mapping

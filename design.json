@@ -69,7 +69,7 @@
    "+test=slots",
    "+test=backpressure",
    "+test=core_reset_even",
-   "+test=core_reset_odd",
+   "+test=core_reset_odd +eq_gap=8",
    "+test=apb_reset_even",
    "+test=apb_reset_odd",
    "+test=reject",

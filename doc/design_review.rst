@@ -101,3 +101,33 @@ S5     Layers of one slot can have different numbers of data       low       The
        symbols, and the plan did not say which symbols a layer               layer is active in its first ``n_sym`` symbols.
        uses.
 =====  ==========================================================  ========  ===========================================================  ==============================
+
+4 Findings on the registered gate enables
+=========================================
+
+The root gates' enables were moved into flops, because after the clock tree
+the combinational enables arrived at the gates about 190 ps late. The change
+was read against the requirements and the plan, and its cases were
+simulated with random gaps in ``eq_valid`` (960 to 1,490 gate closures in
+each run). Table 4 lists what that found. Power-up with the clock running,
+a core reset in mid-traffic, a job issued as the engine's gate closes,
+stage-1 reads under the writer's gate, back-to-back slots, the APB reset,
+scan and the layer bound held.
+
+=====  ==========================================================  ========  ===========================================================  ==============================
+Id     Failing case                                                Severity  Fix                                                          Covered by
+=====  ==========================================================  ========  ===========================================================  ==============================
+G1     An equalizer that raises ``eq_valid`` only after it sees    medium    The interface and integration documents require a source     ``eq_valid`` gaps in every
+       ``eq_ready`` never sends, because an idle writer now                  to raise valid without waiting for ready.                    run (the bench's source never
+       keeps ``eq_ready`` low until a beat is offered.                                                                                    waits for ready)
+G2     The interface document put the first beat after a core      low       The document gives the figure at the port: the seventh       ``core_reset_even``,
+       reset one cycle early.                                                rising edge after ``core_rst_n`` rises.                      ``core_reset_odd``
+G3     The interface document said ``eq_ready`` is high while      low       Both documents now state the idle case.                      ``core_reset_even``,
+       the writer discards beats, and the specification gave                                                                              ``reject``
+       two held beats as its only cause of a low.
+=====  ==========================================================  ========  ===========================================================  ==============================
+
+``writer_closed`` and ``eq_enable`` capture ``eq_valid``, so they are port
+registers and must sit within 30 ps of the mean clock arrival, although the
+first is placed beside its gate at the root. The clock check of the first
+routed run with the change covers this.

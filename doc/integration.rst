@@ -37,6 +37,9 @@ clock. After the APB reset the block is disabled. Software enables it by
 writing 1 to ``CTRL.enable``, and the core takes the setting at the next slot
 boundary (``STATUS.image_taken``).
 
+The equalizer must raise ``eq_valid`` without waiting for ``eq_ready``,
+which stays low while the input writer is idle and no beat is offered.
+
 The uplink controller sends each slot's descriptor set before the slot's
 first equalizer beat. A slot whose ``eq_first`` comes before its set is
 complete is discarded, and the late set is dropped, so later slots stay

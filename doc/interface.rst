@@ -10,9 +10,10 @@ Glenboro-LDM interface
 =======
 
 All streaming ports use valid and ready. A beat transfers on a rising edge of
-``core_clk`` where both are high. A source holds valid and data until the
-beat transfers. Ready may change in any cycle, and no ready depends on the
-valid of the same port in the same cycle.
+``core_clk`` where both are high. A source raises valid without waiting for
+ready and holds valid and data until the beat transfers. Ready may change in
+any cycle, and no ready depends on the valid of the same port in the same
+cycle.
 
 Table 1 lists the ports.
 
@@ -52,16 +53,18 @@ Port                Dir    Width   Clock        Function
 ==================  =====  ======  ===========  =================================================
 
 ``eq_ready`` is driven by two flops through an AND gate. It is low while the
-core is in reset and in the first cycle after the synchronized reset ends, so
-a beat offered in that cycle transfers in the next one. It is also low in a
+core is in reset and for two cycles after the synchronized reset ends, so the
+first beat after a core reset transfers on the seventh rising edge of
+``core_clk`` after ``core_rst_n`` rises at the earliest. It is also low in a
 cycle that follows one in which the writer was idle and ``eq_valid`` was low,
 because the writer's clock is then stopped. A beat offered in such a cycle
-transfers in the next one at the earliest. The writer holds up to two beats
+transfers in the next one at the earliest, so an equalizer that waited for
+``eq_ready`` before raising ``eq_valid`` would never send. The writer holds up to two beats
 ahead of its write pipeline, in its input and spill registers, and
 ``eq_ready`` is low while both are full. They fill while stage 1 of any layer
 reads the symbol buffers and while the half for the next symbol is busy,
-because the writer then takes no beat from its input register. It is high
-while the writer discards beats. ``desc_ready`` is low while the core is in
+because the writer then takes no beat from its input register. While the
+writer discards beats, only the idle case above takes it low. ``desc_ready`` is low while the core is in
 reset, while the block is disabled and while the queue holds eight entries.
 ``llr_valid`` is low while the core is in reset.
 

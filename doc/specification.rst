@@ -124,7 +124,9 @@ becomes busy when the writer starts a symbol in it and becomes free when stage
 1 of the last active layer of that symbol has finished reading. While stage 1
 of any layer is reading the symbol buffers, the writer writes no beat, because
 the symbol-buffer SRAMs have a single port. It holds at most two beats in that
-time, and ``eq_ready`` is low while it holds two.
+time, and ``eq_ready`` is low while it holds two. ``eq_ready`` is also low in
+a cycle after one in which the writer was idle and no beat was offered,
+because its clock gate is then closed (section 8).
 
 The MMSE sum and input maximum of a layer symbol are copied into the layer
 job when its stage 1 starts, so a later symbol in the same half cannot

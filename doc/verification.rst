@@ -45,7 +45,10 @@ Run                     Content
 ``backpressure``        the slots case with ``llr_ready`` low about 30% of cycles (R11)
 ``core_reset_even``     a core reset alone in mid-traffic after an even and an odd number of
 ``core_reset_odd``      configuration writes, APB accesses during the reset, accesses in the
-                        first cycle after it, then a checked slot (R3, R5)
+                        first cycle after it, then a checked slot (R3, R5); the odd run
+                        leaves random gaps of up to seven cycles after about 30% of the
+                        equalizer beats (``+eq_gap=8``), so the writer's gate closes and opens
+                        within slots (1,618 closures against 4 without gaps; G1 to G3)
 ``apb_reset_even``      the same for an APB reset alone; the slot in flight completes (R5)
 ``apb_reset_odd``
 ``reject``              a rejected set, sets rejected for each set-level reason, an accepted

@@ -285,10 +285,27 @@ module ldm_tb;
     return desc_next >= set_end[slot];
   endfunction
 
+  // Idle gaps after some beats (+eq_gap=N, up to N - 1 cycles) let the
+  // writer's clock gate close and open again within a slot.
+  int          eq_gap      = 0;
+  int          eq_gap_left = 0;
+  logic        eq_holding  = 1'b0;
+  logic [31:0] eq_gap_seed = 32'h2468_ACE1;
+
+  initial begin
+    void'($value$plusargs("eq_gap=%d", eq_gap));
+  end
+
   always begin
     @(negedge core_clk);
     presenting_rest = streams_on && rest_next < rest_total;
-    if (presenting_rest) begin
+    if (eq_gap_left > 0 && !eq_holding) begin
+      eq_gap_left     = eq_gap_left - 1;
+      presenting_rest = 1'b0;
+      eq_valid        = 1'b0;
+      eq_first        = 1'b0;
+      eq_data         = '0;
+    end else if (presenting_rest) begin
       eq_valid = 1'b1;
       eq_first = rest_mem[rest_next][160];
       eq_data  = rest_mem[rest_next][159:0];
@@ -302,9 +319,17 @@ module ldm_tb;
       eq_data  = '0;
     end
 
+    eq_holding = eq_valid;
     #(core_sample);
     if (eq_valid && eq_ready) begin
       last_transfer = cycle_count;
+      eq_holding    = 1'b0;
+      if (eq_gap > 0) begin
+        eq_gap_seed = eq_gap_seed ^ (eq_gap_seed << 13);
+        eq_gap_seed = eq_gap_seed ^ (eq_gap_seed >> 17);
+        eq_gap_seed = eq_gap_seed ^ (eq_gap_seed << 5);
+        eq_gap_left = (eq_gap_seed % 100 < 30) ? int'((eq_gap_seed >> 8) % eq_gap) : 0;
+      end
     end
     if (eq_valid && eq_ready && presenting_rest) begin
       rest_next = rest_next + 1;

@@ -19,10 +19,10 @@ Its report read:
         u_sequencer.u_queue.entry_n_points[7][9], ... and 240 more
    note: 41 registers of the final netlist have no partner: _132982_, ...
 
-This run synthesizes commit 4a19a54 with ``make floorplan`` into a
-separate build folder (three threads) and runs ``signoff run --only
-size,equiv,rtl,structure`` on its netlist, with the floorplan database in
-place of the final one.
+This run synthesizes the RTL of 7cbe6de with the script of commit 4b4ee54
+(``make floorplan`` into a separate build folder, three threads) and runs
+``signoff run --only size,equiv,rtl,structure`` on its netlist, with the
+floorplan database in place of the final one.
 
 Cause
 =====

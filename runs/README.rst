@@ -23,7 +23,7 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 004    706459c     global rt.   -152       -100        -122       0         -      54,973 incl. macros
 005    7cbe6de     placement    -25        -0.79       -          -         -      49,852 incl. macros
 005    7cbe6de     clock tree   -192       -0.24       -94        -         -      52,361 incl. macros
-006    4a19a54     floorplan    -          -           -          -         -      14,937 + 32,335
+006    4b4ee54     floorplan    -          -           -          -         -      14,937 + 32,335
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); runs 005

@@ -66,6 +66,18 @@ dict for {name net} $touched {
 utl::info FLW 50 "[dict size $touched] nets rerouted by the ECO"
 
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+
+# Left in place, the old wires of untouched nets kept the router from
+# reaching pins next to the new cells (DRT-1231), so every signal net is
+# routed again along its guides.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 

@@ -8,10 +8,13 @@ set_thread_count $threads
 read_db $build/5_4_recover.odb
 
 # Decap cells are placed after routing only where they touch no wire, so
-# the gaps take plain fillers.
+# the gaps take plain fillers. The filler placer matches each gap's
+# neighbours by flavour, so every flavour's fillers are offered.
 set fillers {}
-foreach size {FILLER FILLERxp5} {
-  lappend fillers ${size}_ASAP7_75t_$flop_tag
+foreach {vt tag} $vt_tags {
+  foreach size {FILLER FILLERxp5} {
+    lappend fillers ${size}_ASAP7_75t_$tag
+  }
 }
 filler_placement $fillers
 global_connect

@@ -60,8 +60,8 @@ proc output_slack {inst} {
 # ---------------------------------------------------------------------------
 # Rounds
 # ---------------------------------------------------------------------------
-set floor [expr {min(0.0, [sta::worst_slack_cmd max] * 1e12)}]
-utl::info FLW 60 [format "setup slack before recovery %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+utl::info FLW 60 [format "setup slack before recovery %.1f ps, TNS %.2f ns" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 
 foreach threshold $recovery_thresholds {
   set swapped {}
@@ -76,23 +76,27 @@ foreach threshold $recovery_thresholds {
     replace_cell [$inst getName] $target
   }
 
-  # swapped cells that now sit on a failing path go back
+  # Swapped cells that now sit on a failing path go back. Only cells with
+  # slack above the threshold were swapped, so none was on a failing path
+  # before.
   set reverted 0
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
-    if {$worst >= $floor} {
-      break
-    }
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set back 0
     foreach entry $swapped {
       lassign $entry inst target original
-      if {[[$inst getMaster] getName] eq $target && [output_slack $inst] < $floor} {
+      if {[[$inst getMaster] getName] eq $target && [output_slack $inst] < 0} {
         replace_cell [$inst getName] $original
-        incr reverted
+        incr back
       }
     }
+    incr reverted $back
+    if {$back == 0} {
+      break
+    }
   }
-  utl::info FLW 61 [format "threshold %d ps: %d cells to RVT, %d back, setup slack %.1f ps" \
-    $threshold [llength $swapped] $reverted [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  utl::info FLW 61 [format "threshold %d ps: %d cells to RVT, %d back, setup slack %.1f ps, TNS %.2f ns" \
+    $threshold [llength $swapped] $reverted [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 }
 
 report_stage 5_4_recover

@@ -99,7 +99,42 @@ module ldm
   logic back_busy;
   logic regs_busy;
   logic job_valid;
+  logic job_issue;
   logic stage1_active;
+  logic weight_start;
+  logic writer_enable_next;
+  logic engine_enable_next;
+  logic back_enable_next;
+  logic writer_closed;
+  logic engine_closed;
+  logic back_closed;
+  logic writer_enable;
+  logic engine_enable;
+  logic back_enable;
+  logic eq_enable;
+
+  // Each root gate takes ENA straight from a flop on core_clk, because the
+  // gate sits at the root of the tree and an enable from the leaf registers
+  // arrives there too late. The flop loads what the unit needs in the next
+  // cycle, so a job about to issue and a stage 1 about to start open their
+  // gates a cycle ahead. core_rst keeps a gate open in every cycle of the
+  // unit's reset copy, which follows it by one cycle.
+  assign writer_enable_next = core_rst | eq_valid | writer_busy | stage1_active | weight_start;
+  assign engine_enable_next = core_rst | job_issue | job_valid | engine_busy;
+  assign back_enable_next   = core_rst | engine_busy | back_busy;
+
+  // The flops hold the inverted enables, because ASAP7 flops have only a QN
+  // output. QN then drives ENA with no inverter between them.
+  (* keep *) always_ff @(posedge core_clk) writer_closed <= ~writer_enable_next;
+  (* keep *) always_ff @(posedge core_clk) engine_closed <= ~engine_enable_next;
+  (* keep *) always_ff @(posedge core_clk) back_closed   <= ~back_enable_next;
+
+  assign writer_enable = ~writer_closed;
+  assign engine_enable = ~engine_closed;
+  assign back_enable   = ~back_closed;
+
+  // copy of the writer enable for eq_ready, at the west port
+  (* keep *) always_ff @(posedge core_clk) eq_enable <= writer_enable_next;
 
   ldm_clock_gate u_seq_gate (
     .clk       (core_clk),
@@ -110,21 +145,21 @@ module ldm
 
   ldm_clock_gate u_writer_gate (
     .clk       (core_clk),
-    .enable    (core_rst | eq_valid | writer_busy | stage1_active),
+    .enable    (writer_enable),
     .test_mode (test_mode),
     .gclk      (writer_clk)
   );
 
   ldm_clock_gate u_engine_gate (
     .clk       (core_clk),
-    .enable    (core_rst | job_valid | engine_busy),
+    .enable    (engine_enable),
     .test_mode (test_mode),
     .gclk      (engine_clk)
   );
 
   ldm_clock_gate u_back_gate (
     .clk       (core_clk),
-    .enable    (core_rst | engine_busy | back_busy),
+    .enable    (back_enable),
     .test_mode (test_mode),
     .gclk      (back_clk)
   );
@@ -217,6 +252,7 @@ module ldm
     .sym_in_max   (sym_in_max),
     .slot_done    (slot_done),
     .job_valid    (job_valid),
+    .job_issue    (job_issue),
     .job_ready    (job_ready),
     .job          (job),
     .stage1_done  (stage1_done),
@@ -248,6 +284,7 @@ module ldm
     .cfg           (cfg),
     .eq_valid      (eq_valid),
     .eq_ready      (writer_eq_ready),
+    .eq_enable     (eq_enable),
     .eq_first      (eq_first),
     .eq_data       (eq_data),
     .set_valid     (set_valid),
@@ -304,7 +341,6 @@ module ldm
   // ---------------------------------------------------------------------------
   // Inverse DFT engine
   // ---------------------------------------------------------------------------
-  logic        weight_start;
   job_t        weight_job;
   logic        drain_valid;
   logic        drain_ready;
@@ -424,6 +460,24 @@ module ldm
   // The HARQ combiner stays out of reset, so a beat must not look valid in
   // the cycles before the synchronized reset reaches the deinterleave writer.
   assign llr_valid = deint_llr_valid & core_rst_n;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  // No unit may need a clock edge while its gate is closed. The checks start
+  // once core_rst_n is released, because the enable flops have no reset.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && !test_mode) begin
+      assert (writer_enable || !(eq_valid && eq_ready))
+        else $error("eq_ beat accepted with the writer gate closed");
+      assert (writer_enable || !(writer_rst || writer_busy || stage1_active))
+        else $error("writer active with its gate closed");
+      assert (engine_enable || !(engine_rst || engine_busy || job_valid))
+        else $error("engine active with its gate closed");
+      assert (back_enable || !(weight_rst || demap_rst || deint_rst || back_busy || weight_start || drain_valid))
+        else $error("back end active with its gate closed");
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Scan

@@ -45,7 +45,10 @@ proc read_constraints {sdc} {
 }
 
 # Shift paths (QN to SI) are timed only while scan_en is free, so the flow
-# frees it wherever hold is repaired. Sign-off holds it in each mode.
-proc free_scan_enable {} {
+# frees it wherever hold is repaired. test_mode is freed as well, because
+# electrical repair skips a net held constant, and its net reaches the root
+# gates after they have been moved. Sign-off holds both in each mode.
+proc free_test_inputs {} {
   unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
 }

@@ -12,7 +12,7 @@ set_thread_count $threads
 read_timing_libraries {slow fast}
 read_db $build/3_place.odb
 read_constraints sdc/ldm_func.sdc
-free_scan_enable
+free_test_inputs
 
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -34,7 +34,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # exists, so the constraints are read again with propagated clocks.
 set ::clock_tree_built 1
 read_constraints sdc/ldm_func.sdc
-free_scan_enable
+free_test_inputs
 estimate_parasitics -placement
 attach_sram_clocks
 

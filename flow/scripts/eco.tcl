@@ -13,7 +13,7 @@ read_timing_libraries {slow fast}
 read_db $build/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints sdc/ldm_func.sdc
-free_scan_enable
+free_test_inputs
 
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

@@ -203,8 +203,15 @@ registered copy of the core reset. The specification states only that
 the top-level runs ``core_reset_even`` and ``core_reset_odd`` pass. The
 bench's expectation has not been changed, and the failure stays listed.
 
-7 Not yet run
-=============
+7 Netlists
+==========
 
-Gate-level simulation and equivalence need the layout of the first full pass
-and have not been run.
+The sign-off command ran the bench on the synthesized and final netlists
+of runs 007 and 008, from three random starts and from all ones (24 of 24
+runs pass in each), and proved each final netlist equal to its synthesized
+one. The comparison of the final netlist with the RTL failed on run 007,
+whose synthesis renamed and merged registers (run 006), and passes on run
+008 (7 of 7 items). On run 006's netlist it proved 18,942 of 18,960
+registers and took the rest over 64 random runs of 20,000 cycles. The scan shift simulation passes through all 17 chains
+of both final netlists, and the four-state reset simulation passes on both
+synthesized netlists.

@@ -24,7 +24,13 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 005    7cbe6de     placement    -25        -0.79       -          -         -      49,852 incl. macros
 005    7cbe6de     clock tree   -192       -0.24       -94        -         -      52,361 incl. macros
 006    4b4ee54     floorplan    -          -           -          -         -      14,937 + 32,335
+007    fa86a93     sign-off     -90        -0.10       -0.2       0         0      52,626 incl. macros
+008    a41e687     placement    -15        -0.25       -          -         -      49,969 incl. macros
+008    a41e687     clock tree   -49        -0.34       +5.6       -         -      51,755 incl. macros
+008    a41e687     recovery     -1         -0.001      -          0         0      51,852 incl. macros
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); runs 005
-and 006 are of the RTL proposed for freeze.
+to 007 are of the RTL proposed for freeze, and run 008 of the RTL with
+registered gate enables (8578503). Run 007's row is sign-off's; run 008's
+recovery row is the flow's own timing, with DRC markers from the router.

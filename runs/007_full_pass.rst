@@ -20,7 +20,8 @@ stages up to the clock tree gave exactly the figures of run 005.
 Stages
 ======
 
-Table 1 gives the figures of each stage at the slow corner. Before the
+Table 1 gives the figures of each stage at the slow corner, in the flow's
+own timing; sign-off's figures for the final database are in Table 3. Before the
 tree the clocks are ideal; from the tree on they are propagated, with the
 port budgets counted from the mean arrival at the registers. Hold is at the
 fast corner. Up to global routing the parasitics are the flow's estimates;
@@ -35,8 +36,8 @@ Clock tree, repaired     -192.1      -0.24       -94.3       52,361 (53%)
 Global route, before     -211.3      -7.06       -           52,361 (53%)
 Global route, after      -204.0      -0.20       -100.4      52,383 (53%)
 Detailed route           -116.8      -0.12       -78.8       52,383 (53%)
-Timing ECO               -116.8      -0.12       -      -
-Leakage recovery         -116.9      -0.13       -0.2      52,626 (53%)
+Timing ECO               -116.8      -0.12       -           -
+Leakage recovery         -116.9      -0.13       -           52,626 (53%)
 =======================  ==========  ==========  ==========  ==========================
 
 Global routing left no overflow, with 948 mm of wire and 11.65% of the
@@ -57,8 +58,8 @@ ECO and recovery
 
 The ECO on the routed database read the extracted parasitics, found 2
 failing setup endpoints and 2,777 failing hold endpoints at the fast
-corner (worst -78.8 ps), and inserted 7 hold buffers, after which its own
-estimate read +9.4 ps. Its first detailed route stopped on DRT-1231 (a pin
+corner (worst -78.8 ps), and inserted 3,328 hold buffers, after which its
+own estimate read +9.4 ps. Its first detailed route stopped on DRT-1231 (a pin
 with no access point) at four flops next to new cells, on nets that still
 had their old wires. The stage now destroys the wires of every signal net
 and routes them again along the guides (d6200c3); that took six iterations
@@ -79,18 +80,21 @@ Table 2 gives the clock arrivals at the registers and SRAMs of the final
 database with its extracted parasitics (``scripts/checks/clock_tree.tcl``,
 late rising arrivals). The insertion delay misses the planned 300 ps at
 both corners, and seven of the ten SRAM clocks arrive after the registers
-that face them instead of 40 ps ahead.
+that face them instead of 40 ps ahead. Hold buffers are counted in the
+database (instances named ``hold``): 16,929 from the clock tree stage and
+3,328 from the ECO, where the repair's own messages gave only their last
+pass (10,838 and 7).
 
-=======================  ===================  ===================
-Figure                   SS (ps)              FF (ps)
-=======================  ===================  ===================
-core_clk insertion       375.4 to 598.1       230.8 to 380.7
-core_clk mean, skew      467.4, 222.6         283.2, 149.9
-apb_clk insertion        185.6 to 193.1       107.0 to 111.1
-SRAM lead, best          +25.3 (``g_sb[6]``)  +3.4 (``g_sb[2]``)
-SRAM lead, worst         -100.9 (``g_sb[5]``) -77.7 (``g_sb[5]``)
-Hold buffers (R9)        10,845               10,845
-=======================  ===================  ===================
+=======================  ======================  ======================
+Figure                   SS (ps)                 FF (ps)
+=======================  ======================  ======================
+core_clk insertion       375.4 to 598.1          230.8 to 380.7
+core_clk mean, skew      467.4, 222.6            283.2, 149.9
+apb_clk insertion        185.6 to 193.1          107.0 to 111.1
+SRAM lead, best          +25.3 (``g_sb[6]``)     +3.4 (``g_sb[2]``)
+SRAM lead, worst         -100.9 (``g_sb[5]``)    -77.7 (``g_sb[5]``)
+Hold buffers (R9)        20,257                  20,257
+=======================  ======================  ======================
 
 The SRAM clocks hang on tree nets chosen by their estimated arrival before
 repair and routing moved the arrivals; the tree builder's delay buffers
@@ -102,7 +106,8 @@ Sign-off
 
 ``signoff run signoff/ldm.toml --record`` ran on ``build/ldm`` in both
 modes, at SS, TT and FF, with parasitics extracted by the command itself.
-It took @MINUTES@ minutes beside other runs. Its verdict was @VERDICT@;
+It took 117 minutes beside other runs. Its verdict was SIGNOFF FAIL, with
+24 checks passed and rtl, slack, clocks and electrical failed.
 ``signoff/pending`` did not exist when it started, and now lists every
 failing item. Table 3 gives each check.
 
@@ -123,10 +128,13 @@ crossings    pass      8 of 8
 placement    pass      4 of 4
 macros       pass      11 of 11
 grid         pass      7 of 7
-routing      @ROUTING@
+routing      pass      6 of 6; markers in two tiles were checked again in
+                       smaller tiles and cleared
 antenna      n/a       the kit has no antenna rules
-power        pass      @POWER@
-ir           @IR@
+power        pass      102.1 mW on the workload run at TT (SRAMs by the
+                       specification's estimates)
+ir           pass      VDD 2.91%, VSS 2.99% (limit 3%), fed at the M9
+                       bump points
 drc          pass      215 of 1,073 windows; 90,812 markers in 16 rules that
                        stock blocks also break, not judged
 lvs          pass      metal traced to the cells' pins, no device deck
@@ -142,8 +150,8 @@ electrical   fail      slew 0.44 ns against 0.32 at the root gates' SE pins,
 sdc          pass      21 of 21
 constrained  pass      19 of 19
 exceptions   pass      3 of 3
-goals        @GOALS@
-record       @RECORD@
+goals        pass      layer cycles 125 under the bound; 23,516 per symbol
+record       n/a       21 figures written to ``runs/signoff.csv``
 ===========  ========  =====================================================
 
 The worst setup path at SS (``timing/func/SS/setup.rpt``) runs from the

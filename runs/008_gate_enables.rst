@@ -106,6 +106,14 @@ grid                       pass      7 of 7
 gatesim                    pass      24 of 24
 crossings                  pass      8 of 8
 drc                        pass      3 of 3
+lvs, placement             pass      7 of 7, 4 of 4
+parasitics, corners        pass      3 of 3, 11 of 11
+slack                      fail      setup -10.5 ps at SS, 5 endpoints (``llr_ready``
+                                     to ``u_deinterleave.llr_mask[8]``, TNS -0.04 ns);
+                                     hold -2.7 ps at FF, one endpoint (``eq_valid``
+                                     to ``eq_enable``), both modes
+electrical                 fail      slew 0.64 ns against 0.32 at the root gates' SE
+                                     pins, 72 pins at SS
 Four-state reset           pass      RTL and synthesized netlist
 Butterfly latency          pass      12 cycles
 Vt mix                     pass      LVT 18.5%, RVT 79.0%, SLVT 2.5% of 128,049 cells
@@ -118,9 +126,12 @@ Clock tree                 fail      insertion 419.2 to 596.1 ps at SS, 250.1 to
 Idle power ratio           pass      4.59% (1.874 against 40.791 mW, TT, extracted)
 =========================  ========  ===============================================
 
-Not reported when this record was written: slack, clocks, electrical,
-power, IR drop, routing, placement, macros, LVS and the rest of the timing
-group. The test_mode net was routed without repair in this run as in run
-007, so the electrical check is expected to find the same slew misses at
-the root gates' SE pins; e16b874 is the fix, not yet run.
+Not reported when this record was written: clocks, power, IR drop,
+routing, macros, sdc, constrained, exceptions, goals and record. The
+test_mode net was routed without repair in this run as in run 007, hence
+the slew misses at the root gates' SE pins (0.64 ns here, 0.44 ns in run
+007); e16b874 is the fix, not yet run. The flow read +6.7 ps before
+leakage recovery and -1.0 ps after it, so recovery accounts for part of
+the setup misses. The hold miss is an input port path into the registered
+writer enable.
 

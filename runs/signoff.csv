@@ -1,0 +1,22 @@
+name,figure,value
+ldm,bench_idle_end_ns,86419
+ldm,bench_idle_start_ns,66418
+ldm,bench_layer_cycles,5875
+ldm,bench_load_end_ns,65889
+ldm,bench_load_start_ns,575
+ldm,bench_points_per_cycle,2
+ldm,bench_symbol_cycles,23516
+ldm,cell_area_um2,19539.1
+ldm,core_area_um2,98883
+ldm,die_area_um2,101642
+ldm,excepted_endpoints,396
+ldm,exceptions,28
+ldm,hold_slack_ns,-0.000227
+ldm,layer_cycles_over_bound,-125
+ldm,max_delays_ns,15.889
+ldm,period_ns,0.889
+ldm,power_mw,102.111
+ldm,setup_slack_ns,-0.090187
+ldm,synth_cells,110061
+ldm,timed_endpoints,76810
+ldm,wire_length_um,745637

@@ -108,6 +108,7 @@ crossings                  pass      8 of 8
 drc                        pass      3 of 3
 lvs, placement             pass      7 of 7, 4 of 4
 parasitics, corners        pass      3 of 3, 11 of 11
+power                      pass      4 of 4
 slack                      fail      setup -10.5 ps at SS, 5 endpoints (``llr_ready``
                                      to ``u_deinterleave.llr_mask[8]``, TNS -0.04 ns);
                                      hold -2.7 ps at FF, one endpoint (``eq_valid``
@@ -126,8 +127,8 @@ Clock tree                 fail      insertion 419.2 to 596.1 ps at SS, 250.1 to
 Idle power ratio           pass      4.59% (1.874 against 40.791 mW, TT, extracted)
 =========================  ========  ===============================================
 
-Not reported when this record was written: clocks, power, IR drop,
-routing, macros, sdc, constrained, exceptions, goals and record. The
+Not reported when this record was written: clocks, IR drop, routing,
+macros, sdc, constrained, exceptions, goals and record. The
 test_mode net was routed without repair in this run as in run 007, hence
 the slew misses at the root gates' SE pins (0.64 ns here, 0.44 ns in run
 007); e16b874 is the fix, not yet run. The flow read +6.7 ps before

@@ -89,13 +89,15 @@ ci-flow: $(BUILD)/3_3_scan_chains.odb
 check-floorplan: $(BUILD)/3_3_scan_chains.odb
 	$(OPENROAD) -db $< scripts/check_floorplan.tcl |& tee $(LOGS)/check_floorplan.log
 
-# the check must fail on a database with one symbol buffer turned, and on
-# one with a broken scan chain
+# the check must fail on a database with one symbol buffer turned, on one
+# with a broken scan chain and against an outline one site wider
 check-floorplan-fault: $(BUILD)/3_3_scan_chains.odb
 	! DAMAGE=rotate $(OPENROAD) -db $< scripts/check_floorplan.tcl |& tee $(LOGS)/check_floorplan_fault.log
 	grep -q "has orientation R0, expected MY" $(LOGS)/check_floorplan_fault.log
 	! DAMAGE=chain $(OPENROAD) -db $< scripts/check_floorplan.tcl |& tee $(LOGS)/check_floorplan_chain_fault.log
 	grep -q "does not reach scan_out" $(LOGS)/check_floorplan_chain_fault.log
+	! DAMAGE=outline $(OPENROAD) -db $< scripts/check_floorplan.tcl |& tee $(LOGS)/check_floorplan_outline_fault.log
+	grep -q "differs from the frozen outline" $(LOGS)/check_floorplan_outline_fault.log
 
 check-reset-x: $(BUILD)/1_synth.v
 	scripts/checks/reset_x.sh rtl

@@ -65,6 +65,26 @@ set utilization [expr {100.0 * $instance_area / $core_area}]
 puts [format "check_floorplan: core %.2f x %.2f um, aspect %.3f, utilization %.1f%%" \
   $core_width $core_height $aspect $utilization]
 
+# The outline is fixed at RTL freeze: the core and die must match it exactly.
+set die [$block getDieArea]
+set expected_core [list [expr {$core_sites * 0.054}] [expr {$core_rows * 0.270}]]
+set expected_die  [list [expr {[lindex $expected_core 0] + 2 * $core_margin}] \
+                        [expr {[lindex $expected_core 1] + 2 * $core_margin}]]
+if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) eq "outline"} {
+  set expected_core [list [expr {[lindex $expected_core 0] + 0.054}] [lindex $expected_core 1]]
+}
+foreach {what got want} [list \
+    "core width"  $core_width          [lindex $expected_core 0] \
+    "core height" $core_height         [lindex $expected_core 1] \
+    "die width"   [um [$die dx]]       [lindex $expected_die 0] \
+    "die height"  [um [$die dy]]       [lindex $expected_die 1]] {
+  if {abs($got - $want) > 0.0005} {
+    fault [format "%s %.3f um differs from the frozen outline's %.3f um" $what $got $want]
+  }
+}
+puts [format "check_floorplan: die %.2f x %.2f um (%.0f um2)" [um [$die dx]] [um [$die dy]] \
+  [expr {[um [$die dx]] * [um [$die dy]]}]]
+
 if {$aspect < 1.25 || $aspect > 1.35} {
   fault [format "aspect %.3f is outside 1.25 to 1.35 (height over width)" $aspect]
 }

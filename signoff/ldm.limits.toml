@@ -76,3 +76,8 @@ max = 0
 [[goal]]
 figure = "bench_symbol_cycles"       # four 1,920-point layers within one symbol
 max = 40000
+
+# outline, fixed at RTL freeze from 48% starting utilization: die 280.10 x 362.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 101650

@@ -18,15 +18,14 @@ proc snap_up {value grid} {
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# The core holds every instance at 48% utilization, macros included, and is
-# 1.3 times as tall as it is wide.
-set utilization 0.48
-set aspect      1.3
-
+# The outline was fixed at RTL freeze (the specification's outline figures):
+# the frozen RTL's cells and macros at 48% utilization, 1.3 times as tall as
+# wide. It no longer follows each synthesis; the floorplan check fails when a
+# run's outline differs.
+set sb_macros {}
+set wb_macros {}
 set cell_area  0.0
 set macro_area 0.0
-set sb_macros  {}
-set wb_macros  {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area   [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
@@ -45,12 +44,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [snap [expr {sqrt($core_area / $aspect)}] $site_width]
-set core_height [snap [expr {$core_width * $aspect}] $row_height]
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 
 # 2.16 um is a whole number of rows and of M4 tracks
-set margin 2.16
+set margin $core_margin
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$core_lx + $core_width}]

@@ -20,6 +20,12 @@ if {[info exists ::env(THREADS)]} {
 # core_clk period in ps, for mapping
 set clock_period 889
 
+# Outline, fixed at RTL freeze: core 5,107 sites x 1,328 rows
+# (275.78 x 358.56 um) and a 2.16 um margin, die 280.10 x 362.88 um
+set core_sites  5107
+set core_rows   1328
+set core_margin 2.16
+
 set rtl_files [list rtl/ldm_pkg.sv]
 foreach file [lsort [glob rtl/*.sv]] {
   if {$file ni $rtl_files} {

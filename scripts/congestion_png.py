@@ -7,9 +7,9 @@
 # Usage runs from white at 0% through yellow at 50% to red at 100%.
 
 import csv
-import struct
 import sys
-import zlib
+
+from png import write_png
 
 cells = []
 with open(sys.argv[1]) as handle:
@@ -31,18 +31,7 @@ def colour(value):
     return (255, int(255 * (1 - (value - 50.0) / 50.0)), 0)
 
 
-rows = b"".join(b"\x00" + bytes(c for value in line for c in colour(value)) for line in grid)
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
-
-
-with open(sys.argv[2], "wb") as handle:
-    handle.write(b"\x89PNG\r\n\x1a\n")
-    handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-    handle.write(chunk(b"IEND", b""))
+write_png(sys.argv[2], [[colour(value) for value in line] for line in grid])
 
 peak = max(value for _, _, value in cells)
 print(f"{width} x {height} gcells of {step} um, peak usage {peak:.1f}%")

@@ -34,8 +34,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 25.0 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 25.0 -offset 4.000
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.600 -pitch 10.0 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 12.5 -offset 4.000
 
 # The default via arrays between these straps break the cut spacing rules
 # of V6 and V8.

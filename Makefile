@@ -9,70 +9,121 @@ BUILD   ?= build/ldm
 export BUILD
 LOGS     = $(BUILD)/logs
 REPORTS  = $(BUILD)/reports
+STAMPS   = $(BUILD)/stamps
 YOSYS    = yosys
 OPENROAD = openroad -no_init -no_splash -exit
 
 SETUP   = flow/ldm/setup.tcl
 LIBRARY = $(wildcard flow/lib/*.tcl)
 RTL     = $(wildcard rtl/*.sv)
+SDC     = sdc/ldm_func.sdc
 
-.PHONY: synth floorplan scan place cts route final signoff ci-flow check-floorplan check-floorplan-fault check-reset-x check-vt check-utilization check-latency check-scan check-clock model cases ci clean
+OUTPUTS = $(addprefix $(BUILD)/,1_synth.v 2_floorplan.odb 3_1_scan.odb 3_2_place_gp.odb \
+  3_3_scan_chains.odb 3_4_resize.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \
+  5_2_route.spef 5_3_eco.odb 5_3_eco.spef 5_4_recover.odb 6_final.odb 6_final.spef 6_final.gds)
+
+.PHONY: synth floorplan scan place cts route final signoff stamps-adopt ci-flow check-floorplan check-floorplan-fault check-reset-x check-vt check-utilization check-latency check-scan check-clock model cases ci clean
+
+# A stage that fails leaves no output, so that a half-written database is
+# never taken for a built one.
+.DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
 # Flow stages
 # ---------------------------------------------------------------------------
+# Every output X of the flow depends on stamps/X.inputs, the SHA-256 list of
+# the stage's inputs, and stamps/X.built keeps the list that X was built
+# from. Each list holds the previous stage's list and output, so a change
+# reaches every later stage, and file dates play no part.
+previous = $(STAMPS)/$(1).inputs $(BUILD)/$(1)
+RECORD   = cp $(STAMPS)/$(@F).inputs $(STAMPS)/$(@F).built
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_1_scan.odb
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/1_synth.v: $(RTL) flow/scripts/synth.tcl $(SETUP)
+$(STAMPS)/1_synth.v.inputs: $(RTL) flow/scripts/synth.tcl $(SETUP)
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth.v.inputs
 	mkdir -p $(LOGS) $(REPORTS)
 	$(YOSYS) -c flow/scripts/synth.tcl |& tee $(LOGS)/1_synth.log > /dev/null
+	$(RECORD)
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/scripts/floorplan.tcl flow/ldm/floorplan.tcl flow/ldm/pdn.tcl sdc/ldm_func.sdc $(SETUP) $(LIBRARY)
+$(STAMPS)/2_floorplan.odb.inputs: $(call previous,1_synth.v) flow/scripts/floorplan.tcl flow/ldm/floorplan.tcl flow/ldm/pdn.tcl $(SDC) $(SETUP) $(LIBRARY)
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.odb.inputs
 	$(OPENROAD) flow/scripts/floorplan.tcl |& tee $(LOGS)/2_floorplan.log
+	$(RECORD)
 
-$(BUILD)/3_1_scan.odb: $(BUILD)/2_floorplan.odb flow/scripts/scan.tcl $(SETUP) $(LIBRARY)
+$(STAMPS)/3_1_scan.odb.inputs: $(call previous,2_floorplan.odb) flow/scripts/scan.tcl $(SETUP) $(LIBRARY)
+$(BUILD)/3_1_scan.odb: $(STAMPS)/3_1_scan.odb.inputs
 	$(OPENROAD) flow/scripts/scan.tcl |& tee $(LOGS)/3_1_scan.log
+	$(RECORD)
 
-$(BUILD)/3_2_place_gp.odb: $(BUILD)/3_1_scan.odb flow/scripts/global_place.tcl $(SETUP) $(LIBRARY)
+$(STAMPS)/3_2_place_gp.odb.inputs: $(call previous,3_1_scan.odb) flow/scripts/global_place.tcl $(SDC) $(SETUP) $(LIBRARY)
+$(BUILD)/3_2_place_gp.odb: $(STAMPS)/3_2_place_gp.odb.inputs
 	$(OPENROAD) flow/scripts/global_place.tcl |& tee $(LOGS)/3_2_place_gp.log
+	$(RECORD)
 
-$(BUILD)/3_3_scan_chains.odb: $(BUILD)/3_2_place_gp.odb flow/scripts/scan_chains.tcl $(SETUP) $(LIBRARY)
+$(STAMPS)/3_3_scan_chains.odb.inputs: $(call previous,3_2_place_gp.odb) flow/scripts/scan_chains.tcl $(SETUP) $(LIBRARY)
+$(BUILD)/3_3_scan_chains.odb: $(STAMPS)/3_3_scan_chains.odb.inputs
 	$(OPENROAD) flow/scripts/scan_chains.tcl |& tee $(LOGS)/3_3_scan_chains.log
+	$(RECORD)
 
-$(BUILD)/3_4_resize.odb: $(BUILD)/3_3_scan_chains.odb flow/scripts/resize.tcl $(SETUP) $(LIBRARY)
+$(STAMPS)/3_4_resize.odb.inputs: $(call previous,3_3_scan_chains.odb) flow/scripts/resize.tcl $(SDC) $(SETUP) $(LIBRARY)
+$(BUILD)/3_4_resize.odb: $(STAMPS)/3_4_resize.odb.inputs
 	$(OPENROAD) flow/scripts/resize.tcl |& tee $(LOGS)/3_4_resize.log
+	$(RECORD)
 
-$(BUILD)/3_place.odb: $(BUILD)/3_4_resize.odb flow/scripts/place.tcl $(SETUP) $(LIBRARY)
+$(STAMPS)/3_place.odb.inputs: $(call previous,3_4_resize.odb) flow/scripts/place.tcl $(SDC) $(SETUP) $(LIBRARY)
+$(BUILD)/3_place.odb: $(STAMPS)/3_place.odb.inputs
 	$(OPENROAD) flow/scripts/place.tcl |& tee $(LOGS)/3_5_place.log
+	$(RECORD)
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/scripts/cts.tcl flow/ldm/clock.tcl $(SETUP) $(LIBRARY)
+$(STAMPS)/4_cts.odb.inputs: $(call previous,3_place.odb) flow/scripts/cts.tcl flow/ldm/clock.tcl $(SDC) $(SETUP) $(LIBRARY)
+$(BUILD)/4_cts.odb: $(STAMPS)/4_cts.odb.inputs
 	$(OPENROAD) flow/scripts/cts.tcl |& tee $(LOGS)/4_cts.log
+	$(RECORD)
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/scripts/global_route.tcl $(SETUP) $(LIBRARY)
+$(STAMPS)/5_1_grt.odb.inputs: $(call previous,4_cts.odb) flow/scripts/global_route.tcl flow/ldm/clock.tcl $(SDC) $(SETUP) $(LIBRARY)
+$(BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt.odb.inputs
 	$(OPENROAD) flow/scripts/global_route.tcl |& tee $(LOGS)/5_1_grt.log
+	$(RECORD)
 
-$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl $(SETUP)
+$(STAMPS)/5_2_route.odb.inputs: $(call previous,5_1_grt.odb) flow/scripts/detail_route.tcl flow/ldm/clock.tcl $(SETUP) $(LIBRARY)
+$(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route.odb.inputs
 	$(OPENROAD) flow/scripts/detail_route.tcl |& tee $(LOGS)/5_2_route.log
+	$(RECORD)
 
-$(BUILD)/%.spef: $(BUILD)/%.odb flow/scripts/extract.tcl
+# parasitics of the routed stages
+$(STAMPS)/5_2_route.spef.inputs: $(call previous,5_2_route.odb) flow/scripts/extract.tcl $(SETUP)
+$(STAMPS)/5_3_eco.spef.inputs: $(call previous,5_3_eco.odb) flow/scripts/extract.tcl $(SETUP)
+$(STAMPS)/6_final.spef.inputs: $(call previous,6_final.odb) flow/scripts/extract.tcl $(SETUP)
+$(BUILD)/%.spef: $(STAMPS)/%.spef.inputs
 	STAGE=$* $(OPENROAD) flow/scripts/extract.tcl |& tee $(LOGS)/$*_extract.log
+	$(RECORD)
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/scripts/eco.tcl flow/ldm/eco.tcl $(SETUP) $(LIBRARY)
+$(STAMPS)/5_3_eco.odb.inputs: $(call previous,5_2_route.odb) $(call previous,5_2_route.spef) flow/scripts/eco.tcl flow/ldm/eco.tcl flow/ldm/clock.tcl $(SDC) $(SETUP) $(LIBRARY)
+$(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco.odb.inputs
 	$(OPENROAD) flow/scripts/eco.tcl |& tee $(LOGS)/5_3_eco.log
+	$(RECORD)
 
-$(BUILD)/5_4_recover.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/scripts/recover.tcl flow/ldm/eco.tcl $(SETUP) $(LIBRARY)
+$(STAMPS)/5_4_recover.odb.inputs: $(call previous,5_3_eco.odb) $(call previous,5_3_eco.spef) flow/scripts/recover.tcl flow/ldm/eco.tcl $(SDC) $(SETUP) $(LIBRARY)
+$(BUILD)/5_4_recover.odb: $(STAMPS)/5_4_recover.odb.inputs
 	$(OPENROAD) flow/scripts/recover.tcl |& tee $(LOGS)/5_4_recover.log
+	$(RECORD)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_4_recover.odb flow/scripts/final.tcl $(SETUP)
+$(STAMPS)/6_final.odb.inputs: $(call previous,5_4_recover.odb) flow/scripts/final.tcl $(SETUP)
+$(BUILD)/6_final.odb: $(STAMPS)/6_final.odb.inputs
 	$(OPENROAD) flow/scripts/final.tcl |& tee $(LOGS)/6_final.log
+	$(RECORD)
 
 # The layer map and LEF paths of the stream-out come from the kit's KLayout
-# technology, copied into the build with this design's LEFs.
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+# technology, copied into the build with this design's LEFs. The final
+# database stands for the DEF, which the same stage writes.
+$(STAMPS)/6_final.gds.inputs: $(call previous,6_final.odb) scripts/stream_out.sh
+$(BUILD)/6_final.gds: $(STAMPS)/6_final.gds.inputs
 	scripts/stream_out.sh $(BUILD) |& tee $(LOGS)/6_gds.log
+	$(RECORD)
 
 cts: $(BUILD)/4_cts.odb
 signoff: $(BUILD)/6_final.gds
@@ -80,6 +131,29 @@ signoff: $(BUILD)/6_final.gds
 
 route: $(BUILD)/5_2_route.odb
 final: $(BUILD)/6_final.gds
+
+# ---------------------------------------------------------------------------
+# Input stamps
+# ---------------------------------------------------------------------------
+# Stamps are made in a dry run too (the + prefix), so that make -n lists
+# only the stages that would run.
+$(STAMPS)/%.inputs: FORCE
+	+@scripts/stamp.sh $@ $(SETTINGS) $(filter-out FORCE,$^)
+
+FORCE:
+
+# setup repair limits, which the environment can override
+$(addprefix $(STAMPS)/,3_place.odb.inputs 4_cts.odb.inputs 5_1_grt.odb.inputs 5_3_eco.odb.inputs): \
+  private SETTINGS = REPAIR_TNS=$(REPAIR_TNS) REPAIR_ITERATIONS=$(REPAIR_ITERATIONS)
+
+# Adoption takes the outputs present as built from the current inputs, and
+# checks nothing. It suits a build folder made before the stamps or copied
+# without them. The outputs are held old (-o) while the lists are made.
+stamps-adopt:
+	$(MAKE) $(addprefix -o ,$(OUTPUTS)) $(OUTPUTS:$(BUILD)/%=$(STAMPS)/%.inputs)
+	for output in $(notdir $(OUTPUTS)); do \
+	  if [ -e $(BUILD)/$$output ]; then cp $(STAMPS)/$$output.inputs $(STAMPS)/$$output.built; fi; \
+	done
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -101,7 +175,7 @@ check-floorplan-fault: $(BUILD)/3_3_scan_chains.odb
 
 check-reset-x: $(BUILD)/1_synth.v
 	scripts/checks/reset_x.sh rtl
-	scripts/checks/reset_x.sh netlist
+	NETLIST=$(BUILD)/1_synth.v scripts/checks/reset_x.sh netlist
 
 check-vt: $(BUILD)/6_final.odb
 	$(OPENROAD) -db $< scripts/checks/vt_mix.tcl
@@ -119,7 +193,7 @@ check-idle: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	  scripts/checks/idle_ratio.sh |& tee $(LOGS)/check_idle.log
 
 check-scan: $(BUILD)/6_final.odb
-	scripts/checks/scan_shift.sh |& tee $(LOGS)/check_scan.log
+	NETLIST=$(BUILD)/6_final.v CHAINS=$(BUILD)/scan_chains.txt scripts/checks/scan_shift.sh |& tee $(LOGS)/check_scan.log
 
 check-clock: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	SPEF=$(BUILD)/6_final.spef $(OPENROAD) -db $< scripts/checks/clock_tree.tcl |& tee $(LOGS)/check_clock_slow.log

@@ -469,11 +469,26 @@ reports ``STATUS.core_reset`` and completes an access to a core register
 (``STATUS``, ``ERRORS`` and the counters) with ``apb_pslverr``. A read of
 ``STATUS`` in that state still returns bit 0 set.
 After the release the core requests the image and discards ``eq_`` beats until
-a slot starts by the framing rules. The release reaches the core registers
-through two further plain flip-flops, so that it is synchronous and timed.
-``eq_ready`` is the AND of a flop that the reset clears and the writer's
-registered clock enable, so it stays low for one more cycle after the release
-reaches the writer.
+a slot starts by the framing rules. The release passes the two asynchronously
+cleared flip-flops of ``ldm_reset_sync`` and two further plain flip-flops, so
+that it is synchronous and timed.
+
+The cycles after a core reset are counted on ``core_clk`` from the release as
+the core sees it. Cycle 1 is the first cycle in which the synchronized reset
+``core_rst`` is low, and it begins on the fourth rising edge of ``core_clk``
+after ``core_rst_n`` rises. The first ``eq_`` beat after a core reset is taken in
+cycle 3. ``eq_ready`` is low in cycles 1 and 2 and high in cycle 3, so a beat
+offered in any of cycles 1 to 3 transfers in cycle 3, on the seventh rising
+edge after ``core_rst_n`` rises. A beat first offered after cycle 3 transfers
+in the cycle after it is offered, because the writer's clock gate has closed
+(section 2.3).
+
+Cycle 3 follows from the reset path. The units' registered copies of
+``core_rst`` fall at the end of cycle 1 (section 8), so the writer is in reset
+through cycle 1 and may not accept a beat then. ``eq_ready`` is the AND of a
+flop that the writer's reset clears and the writer's registered clock enable,
+which stays open while that flop is low. The flop is first loaded out of
+reset at the end of cycle 2.
 
 7.3 APB reset alone
 -------------------

@@ -183,25 +183,37 @@ RTL.
 
 Table 4 gives the last results of the unit benches. The back-end and
 inverse DFT benches ran on the RTL of 7cbe6de, whose modules under them the
-registered gate enables leave unchanged. The front bench ran on the RTL with
-the registered enables, and gives the same error on 7cbe6de.
+registered gate enables leave unchanged. The front bench ran on the RTL of
+8578503.
 
 ======================================  ===========  ===================================================
 Bench                                   Result       Note
 ======================================  ===========  ===================================================
 ``tests/unit/back/run.sh``              pass         weight, demapper, Gold, deinterleave, back end
 ``tests/unit/idft/idft_unit.py``        4 of 4 pass  engine at 1,920 points: 5,875 cycles per layer
-``tests/unit/front`` (``make``)         1 error      a beat after the core reset is taken a cycle later
-                                                     than the bench expects
+``tests/unit/front`` (``make``)         pass         55 jobs checked, first beat after the core reset
+                                                     taken in cycle 3
 ======================================  ===========  ===================================================
 
-The front bench's error is a miss of the bench, not of the specification.
-It expects the first beat after a core reset to be taken in the second cycle
-after the release reaches the core, which was true before each unit took a
-registered copy of the core reset. The specification states only that
-``eq_ready`` stays low for a cycle after the release reaches the writer, and
-the top-level runs ``core_reset_even`` and ``core_reset_odd`` pass. The
-bench's expectation has not been changed, and the failure stays listed.
+The front bench offers a beat in the first cycle after a core reset and
+checks the cycle in which it is taken. It expected cycle 2, which was true
+before each unit took a registered copy of the core reset, and failed with
+the beat taken in cycle 3. The specification (section 7.2) now fixes cycle 3,
+counted from the release of the synchronized core reset. The requirements
+forbid a transfer while the logic behind a port is in reset, and the writer
+is in reset through cycle 1, so cycle 1 is ruled out and a later cycle is
+allowed. The RTL takes the beat in cycle 3 because ``eq_ready`` comes from a
+flop that the writer's reset copy clears. The RTL therefore meets the
+requirements, and the bench's expectation was corrected to cycle 3. The
+check stays in the bench.
+
+The check was seen to fail on a wrong expectation. Built with an expected
+cycle of 2 and then of 4, the bench reported ``beat offered after the core
+reset taken in cycle 3, not 2`` (and ``not 4``) and ended with ``FAIL
+tb_front: 1 errors``. A copy of the bench that delayed the beat by one to
+four cycles saw ``eq_ready`` low in cycles 1 and 2, high in cycle 3 and low
+in cycle 4. Beats offered in cycles 2 and 3 were taken in cycle 3, and beats
+offered in cycles 4 and 5 were taken in cycles 5 and 6, as section 7.2 states.
 
 7 Netlists
 ==========

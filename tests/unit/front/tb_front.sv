@@ -238,6 +238,9 @@ module tb_front;
   // ---------------------------------------------------------------------------
   localparam int CORE_PERIOD = 889;
 
+  // cycle of the first transfer, counted from the release of core_rst
+  localparam int FIRST_BEAT_CYCLE = 3;
+
   task automatic core_align();
     if ($time % CORE_PERIOD != 0) begin
       @(negedge core_clk);
@@ -813,15 +816,18 @@ module tb_front;
     check(value == 32'd1, $sformatf("STATUS during core reset %h", value));
     apb_write(12'h010, 32'h0000_001F, 1'b1);
 
-    // Release, then a beat offered in the first cycle after it. eq_ready is
-    // a flop that the reset clears, so the beat transfers in the second cycle.
+    // Release, then a beat offered in the first cycle after it. The writer
+    // leaves reset a cycle after core_rst, and eq_ready is a flop that its
+    // reset clears, so the beat transfers in the third cycle.
     clear_expectations();
     core_rst_n = 1'b1;
     wait_core_reset_release();
     release_cycle = core_cycle;
     check(!eq_ready, "eq_ready high in the first cycle after the core reset");
     send_beat(random_beat(), 1'b0);
-    check(core_cycle == release_cycle + 2, "beat offered after the core reset not taken in the second cycle");
+    check(core_cycle == release_cycle + FIRST_BEAT_CYCLE,
+          $sformatf("beat offered after the core reset taken in cycle %0d, not %0d",
+                    core_cycle - release_cycle, FIRST_BEAT_CYCLE));
     expect_discard++;
 
     // a core register read as the reset ends completes either way

@@ -55,7 +55,8 @@ Run                     Content
                         1-PRB single-block layer, then the late-descriptor case (R3, C1)
 ``ecc``                 single and double flips injected, counts checked (R13)
 ``overflow``            five REs at I = 30,000 in one layer and every I and Q at -32,768 in
-                        another (C3)
+                        another (C3), then twiddle products one unit below a rounding step
+                        in I and Q on both butterfly cores (case ``rounding``)
 ======================  =========================================================================
 
 3 Results
@@ -80,21 +81,27 @@ mutants                    pass, 28 of 30 caught over all modules, 20 of 20 in c
 
 The gains case was added because every other case gives gain shifts of 15
 to 22 only. The workload figures did not change. Table 3 shows the mutants
-check before and after it.
+check before and after it, and before and after the rounding case
+(section 4).
 
-=======  ============  =============  ===========================================================
-Commit   All modules   Control logic  Survivors
-=======  ============  =============  ===========================================================
-403cfe3  27 of 30      19 of 20       the three below, and bit 3 of lane 3's coarse shift select
-                                      inverted for bit 27 of the shifter (``ldm_demapper.sv``,
-                                      line 415)
-1e605ab  28 of 30      19 of 20       the SRAM, writer and reader mutants below
-cfca3a2  28 of 30      20 of 20       the SRAM mutant below, and a constant bit of a twiddle
-                                      partial-product row (``ldm_idft_partial.sv``, line 78)
-=======  ============  =============  ===========================================================
+========================  ============  =============  ===================================================
+Bench on                  All modules   Control logic  Survivors
+========================  ============  =============  ===================================================
+403cfe3                   27 of 30      19 of 20       the first three below, and bit 3 of lane 3's coarse
+                                                       shift select inverted for bit 27 of the shifter
+                                                       (``ldm_demapper.sv``, line 415)
+1e605ab                   28 of 30      19 of 20       the SRAM, writer and reader mutants below
+cfca3a2                   28 of 30      20 of 20       the SRAM and partial-product mutants below
+8578503                   28 of 30      20 of 20       the SRAM and partial-product mutants below
+8578503, rounding case    29 of 30      20 of 20       the SRAM mutant below
+========================  ============  =============  ===================================================
 
 The tool draws its mutants from the RTL, so the draw changed with the RTL
-changes of run 005.
+changes of run 005. The last two rows are runs of ``signoff run
+signoff/ldm.toml --only mutants`` and ``--only bench,mutants`` on the same
+RTL, without and with the rounding case, and drew the same 30 mutants. With
+the case, all 12 runs pass in 9.0 s of simulation, and the overflow run
+catches the partial-product mutant.
 
 The demapper mutant acts only on a negative result at gain shifts of 24 and
 above, which it turns into a large negative value, and on a negative
@@ -107,7 +114,7 @@ both, and the sizes run now fails on it.
 The mutants below survived one of the draws in Table 3. The first three
 were traced through the RTL, and none can change an output for any input
 that the block accepts, so no test can catch them. The last one can, and
-is an open weakness of the bench.
+the rounding case now catches it.
 
 ``g_sb[7].u_sram.we`` stuck at 1 (``ldm_sram_sb.sv``, line 14)
   The writer raises ``ce`` only for its own writes, which already have
@@ -152,13 +159,37 @@ Bit 4 of the next ``u_idft.u_reader.group`` inverted outside the load (``ldm_idf
   final.
 
 Bit 0 of a twiddle partial-product row set (``ldm_idft_partial.sv``, line 78)
-  The carry-in of a negated row above the second is a constant zero at bit
-  0, and the mutant sets it, so one twiddle product of core 0 is one unit
-  too large before rounding. The rounded result changes only when the
-  dropped low bits of that product sit exactly one below the rounding
-  point, about one product in 2\ :sup:`15`. No case reaches that condition,
-  so this survivor is a weakness of the bench, and a case that steers a
-  butterfly onto it is open.
+  The mutant sets bit 0 of row 4 of the second product (yi x wr) in the Q
+  half of core 0's twiddle multiply (``g_core[0].u_butterfly.g_twiddle[1]``).
+  Bit 0 of every row above the second is a constant zero, so the mutant adds
+  one to the Q part v of every twiddle product of core 0 before
+  ``rnd(v, 15)``. The result changes only where v sits one unit below a step
+  of the rounding, which is v mod 2\ :sup:`15` = 2\ :sup:`14` - 1 for v >= 0
+  and v mod 2\ :sup:`15` = 2\ :sup:`14` for v < 0, about one product in
+  2\ :sup:`15`. No earlier case reached that point.
+
+  The rounding case puts a product there on purpose. ``model/gen_cases.py``
+  takes the twiddle w of output 1 of a first-stage butterfly, searches for
+  the smallest result y whose product y x w sits one unit below a step, and
+  sets input 0 of the butterfly so that the model's butterfly gives exactly
+  y. It does this for four adjacent butterflies in each layer, two even and
+  two odd, and for the Q part in one pair and the I part in the other. In
+  the 192-point layer, y = (68, -56) and w = (28377, 16382) give v =
+  -475,136, which rounds to -15, and one unit more rounds to -14. The REs are
+  small and the MMSE error is 0, so every stage shift is 0, the gain is the
+  largest, and a one-unit change in one stage-1 result reaches the LLRs. The
+  reference model, with one added to the Q part of every twiddle product of
+  the even butterflies, changes 49 LLRs in 27 of the case's 56 beats.
+
+  The mutation was then applied by hand to a scratch copy of the RTL (an OR
+  of 1 into bit 0 of that row, in that instance only) and the bench was
+  built on it with Verilator. The overflow run passed the overflow case and
+  failed the rounding case on LLR beats 0, 1, 4, 5, 12, 13, 16 and 17, the
+  first eight of those that the model predicts, and stopped after eight
+  errors. The same bench on the real RTL gives ``BENCH PASS``. The same
+  copy with the one added to the I half, or to core 1, instead also failed
+  on the rounding case. The sign-off command then reported the mutant caught
+  by the overflow run (Table 3).
 
 5 Four-state reset simulation
 =============================

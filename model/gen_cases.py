@@ -12,8 +12,9 @@ from dataclasses import replace
 
 import numpy
 
-from ldm_model import (Descriptor, SIZES, SlotInput, code_blocks, equalized_res, gain_shift, gold_bits,
-                       pack_eq_beat, pack_llr_beat, run_slots, transmit, weight)
+from ldm_model import (Descriptor, SIZES, SlotInput, butterfly_constant, cmul, code_blocks, equalized_res,
+                       gain_shift, gold_bits, pack_eq_beat, pack_llr_beat, radix_plan, rnd, run_slots, sat,
+                       transmit, twiddle, weight)
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -261,6 +262,71 @@ def case_gains(generator):
                        errs=extreme_errors)], 0
 
 
+def first_stage_result(inputs, t):
+    """Output t of a first-stage butterfly at a stage shift of 0."""
+    radix = len(inputs)
+    acc = (0, 0)
+    for s, x in enumerate(inputs):
+        term = cmul(x, butterfly_constant((s * t) % radix, radix))
+        acc = (acc[0] + term[0], acc[1] + term[1])
+    return (sat(rnd(acc[0], 15), 16), sat(rnd(acc[1], 15), 16))
+
+
+def rounding_edge(w, part, limit=200):
+    """The smallest result y whose twiddled product y x w, in I (part 0) or
+    Q (part 1), sits one unit below a step of rnd(., 15)."""
+    best = None
+    for yr in range(-limit, limit + 1):
+        for yi in range(-limit, limit + 1):
+            v = cmul((yr, yi), w)[part]
+            if rnd(v + 1, 15) != rnd(v, 15):
+                if best is None or abs(yr) + abs(yi) < abs(best[0]) + abs(best[1]):
+                    best = (yr, yi)
+    return best
+
+
+def steer_to_edge(points, k, part):
+    """Sets input 0 of first-stage butterfly k so that its output 1 lands on
+    a rounding edge of the twiddle product that follows it."""
+    n_points = len(points)
+    plan = radix_plan(n_points)
+    r = n_points // plan[0]
+    r_next = r // plan[1]
+    e = (k // r_next) * r_next % n_points
+    assert e != 0
+    target = rounding_edge(twiddle(e, n_points), part)
+    inputs = [points[k + s * r] for s in range(plan[0])]
+    inputs[0] = (0, 0)
+    base = first_stage_result(inputs, 1)
+    for dr in (0, -1, 1):
+        for di in (0, -1, 1):
+            inputs[0] = (target[0] - base[0] + dr, target[1] - base[1] + di)
+            if first_stage_result(inputs, 1) == target:
+                points[k] = inputs[0]
+                return
+    raise AssertionError(f"no input reaches {target} at butterfly {k}")
+
+
+def case_rounding(generator):
+    layers = [layer(0, 16, 0, 1, 1, 1, c_init_of(0x9000, 30)),
+              layer(1, 5, 0, 1, 0, 1, c_init_of(0x9001, 30))]
+    res = {}
+    for d in layers:
+        n_points = 12 * d.n_prb
+        points = [(generator.randint(-8, 8), generator.randint(-8, 8)) for _ in range(n_points)]
+        plan = radix_plan(n_points)
+        first = n_points // (plan[0] * plan[1])
+
+        # an even and an odd butterfly for each part, so that both cores take one
+        for offset, part in ((0, 1), (1, 1), (2, 0), (3, 0)):
+            steer_to_edge(points, first + offset, part)
+
+        # the steering assumes a first-stage shift of 0
+        assert max(abs(value) for point in points for value in point) < 4096
+        res[d.layer] = [points]
+    return [build_slot(generator, layers, 30, [[0]], res=res)], 0
+
+
 CASES_BY_NAME = {
     "workload":   (case_workload, 101),
     "sizes":      (case_sizes, 102),
@@ -274,6 +340,7 @@ CASES_BY_NAME = {
     "ecc_double": (case_ecc_double, 105),
     "overflow":   (case_overflow, 109),
     "gains":      (case_gains, 110),
+    "rounding":   (case_rounding, 111),
 }
 
 

@@ -1105,7 +1105,10 @@ module ldm_tb;
         run_case("ecc_single", 1'b0, 1'b0);
         run_case("ecc_double", 1'b0, 1'b0);
       end
-      "overflow":        run_case("overflow", 1'b0, 1'b0);
+      "overflow":        begin
+        run_case("overflow", 1'b0, 1'b0);
+        run_case("rounding", 1'b0, 1'b0);
+      end
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 

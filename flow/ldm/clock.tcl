@@ -5,16 +5,23 @@
 # ---------------------------------------------------------------------------
 # Tree cells and wires
 # ---------------------------------------------------------------------------
-# The tree is built in the flops' flavour, on M5 to M7. The platform's
-# estimate for clock wires is far above M5's resistance, so it is set from
-# that layer.
-set clock_buffers     [list BUFx4_ASAP7_75t_$flop_tag BUFx8_ASAP7_75t_$flop_tag BUFx12f_ASAP7_75t_$flop_tag]
-set clock_root_buffer BUFx12f_ASAP7_75t_$flop_tag
+# The tree is built on M5 to M7 in SLVT buffers and gates, which took 80 to
+# 100 ps off the insertion delay of the flops' LVT. The platform's estimate
+# for clock wires is far above M5's resistance, so it is set from that layer.
+set clock_tag         SL
+set clock_buffers     [list BUFx4_ASAP7_75t_$clock_tag BUFx8_ASAP7_75t_$clock_tag BUFx12f_ASAP7_75t_$clock_tag]
+set clock_root_buffer BUFx12f_ASAP7_75t_$clock_tag
 set clock_layers      M5-M7
 set clock_wire_layer  M5
 
-# SRAM clock pins arrive this far ahead of the registers that face them, in s
-set sram_clock_lead 40e-12
+# SRAM clock pins arrive this far ahead of the registers that face them, in
+# ps, and are accepted from 25 to 55 ps
+set sram_clock_lead 40.0
+set sram_lead_band  15.0
+
+# port registers are moved onto another leaf when further than this from
+# the mean register arrival, in ps
+set port_skew_target 30.0
 
 # ---------------------------------------------------------------------------
 # Unit root gates
@@ -25,7 +32,7 @@ set sram_clock_lead 40e-12
 # beside it. The RTL instantiates the smallest gate, whose output slew at
 # the slow corner is about 120 ps into the first tree buffers, so each is
 # sized up here.
-set root_gate_cell ICGx4_ASAP7_75t_$flop_tag
+set root_gate_cell ICGx4_ASAP7_75t_$clock_tag
 proc place_root_gates {} {
   global root_gate_cell
   set block [ord::get_db_block]
@@ -82,12 +89,203 @@ proc place_root_gates {} {
 }
 
 # ---------------------------------------------------------------------------
+# Root buffer
+# ---------------------------------------------------------------------------
+# The port drives one buffer beside its pin. Driven straight into the tree,
+# its wire took 60 to 75 ps behind the port's driving cell.
+proc insert_root_buffer {clock} {
+  global clock_root_buffer
+  set block [ord::get_db_block]
+  set port_net [$block findNet $clock]
+  set root     [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkroot_$clock]
+  set root_net [odb::dbNet_create $block ${clock}_root]
+  $root_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+  set pin [[$block findBTerm $clock] getBBox]
+  $root setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$pin yMin] - 3000}]
+  $root setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------------------
+# Register gates
+# ---------------------------------------------------------------------------
+# Synthesis gives each register enable one gate, up to 130 flops across a
+# unit. Each gate is cloned for every group of at most clone_size flops in a
+# tile, placed at the group's centre, so that it drives its flops as a leaf.
+set register_gate_cell ICGx2_ASAP7_75t_$clock_tag
+set clone_size 24
+set clone_tile 25.0
+
+proc clone_register_gates {} {
+  global register_gate_cell clone_size clone_tile
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $register_gate_cell]
+  set gates 0
+  set clones 0
+
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_*_gate.u_icg [$inst getName]]} {
+      continue
+    }
+    $inst swapMaster $master
+    incr gates
+    set output [[$inst findITerm GCLK] getNet]
+
+    # groups by tile
+    set tiles [dict create]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      dict lappend tiles "[expr {int($x / $units / $clone_tile)}] [expr {int($y / $units / $clone_tile)}]" [list $iterm $x $y]
+    }
+    set groups {}
+    dict for {key members} $tiles {
+      set members [lsort -integer -index 1 $members]
+      set count   [llength $members]
+      set size    [expr {int(ceil($count / ceil($count / double($clone_size))))}]
+      for {set first 0} {$first < $count} {incr first $size} {
+        lappend groups [lrange $members $first [expr {$first + $size - 1}]]
+      }
+    }
+
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block $master "[$inst getName]_clone$index"]
+        set net  [odb::dbNet_create $block "[$output getName]_clone$index"]
+        $net setSigType CLOCK
+        foreach term {CLK ENA SE} {
+          [$gate findITerm $term] connect [[$inst findITerm $term] getNet]
+        }
+        [$gate findITerm GCLK] connect $net
+        foreach member $group {
+          set iterm [lindex $member 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr clones
+      }
+      set x [expr {round([tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / double([llength $group]))}]
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+  }
+  utl::info FLW 44 "$gates register gates in $register_gate_cell, $clones clones added"
+}
+
+# ---------------------------------------------------------------------------
+# Clock arrivals
+# ---------------------------------------------------------------------------
+# Clock gates pass their enable's data arrival on to the tree, so only the
+# paths tagged as clock propagation count. Late rising arrival, in ps.
+proc clock_arrival {pin {clock core_clk}} {
+  set paths  [[lindex [$pin vertices] 0] path_iterator rise max]
+  set latest ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "\\m$clock \\^ \\(clock prop\\)" [$path tag]]} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc is_buffer {cell} {
+  set type [get_property $cell ref_name]
+  expr {[string match BUF* $type] || [string match *INV* $type]}
+}
+
+proc is_flop {cell} {
+  set type [get_property $cell ref_name]
+  expr {[string match SDF* $type] || [string match DFF* $type]}
+}
+
+# registers that drive a pin through buffers
+proc launching_registers {pin} {
+  set found {}
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[is_flop $cell]} {
+      lappend found $cell
+    } elseif {[is_buffer $cell]} {
+      lappend found {*}[launching_registers [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+  }
+  return $found
+}
+
+# Registers whose data pin a pin reaches through gates. SRAM read data
+# passes a mux or a decoder before its capture register, so the search goes
+# at most six gates deep.
+proc capturing_registers {pin {levels 6}} {
+  global macros
+  set found {}
+  set net [$pin net]
+  if {$net eq "NULL" || $levels == 0} {
+    return {}
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set type [get_property $cell ref_name]
+    if {[is_flop $cell]} {
+      if {[get_property $load lib_pin_name] eq "D"} {
+        lappend found $cell
+      }
+    } elseif {![string match ICG* $type] && $type ni $macros} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend found {*}[capturing_registers $output [expr {$levels - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+# mean arrival at the clock pins of a list of register cells
+proc mean_arrival {cells} {
+  set times {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        set time [clock_arrival $pin]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      }
+    }
+  }
+  if {[llength $times] == 0} {
+    return ""
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
 # The tree builder gives macros a tree of their own. The SRAM clock pins are
-# taken off before the tree is built and hung on the register tree after it,
-# below the same gate, at the buffer output that arrives closest to the lead
-# above.
+# taken off before the tree is built. Afterwards each gets a buffer of its
+# own beside its pin, fed from the tree net below the same gate whose
+# arrival gives the lead over the registers that face it.
 proc detach_sram_clocks {} {
   global sram_clock_nets
   set sram_clock_nets {}
@@ -111,8 +309,7 @@ proc detach_sram_clocks {} {
   utl::info FLW 41 "[llength $sram_clock_nets] SRAM clock pins taken off the tree"
 }
 
-# the nets below a gate's output through the tree's buffers (the tree's
-# dummy loads drive nothing)
+# the nets below a gate's output through the tree's buffers
 proc tree_nets {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
@@ -127,72 +324,323 @@ proc tree_nets {net} {
   return $found
 }
 
-# Clock gates pass their enable's data arrival on to the tree, so only the
-# clock's own arrival at a pin is taken, in seconds.
-proc latency {pin} {
-  set vertex  [lindex [[get_pins $pin] vertices] 0]
-  set paths   [$vertex path_iterator rise max]
-  set arrival 0.0
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[string match "*(clock prop)*" [$path tag]]} {
-      set arrival [expr {max($arrival, [$path arrival])}]
+proc facing_registers {sram} {
+  set registers [dict create]
+  foreach pin [get_pins -of_objects [get_cells [$sram getName]]] {
+    set direction [get_property $pin direction]
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+      continue
+    }
+    if {$direction eq "input"} {
+      set cells [launching_registers $pin]
+    } else {
+      set cells [capturing_registers $pin]
+    }
+    foreach cell $cells {
+      dict set registers [get_full_name $cell] $cell
     }
   }
-  $paths finish
-  return $arrival
+  dict values $registers
+}
+
+# lead of an SRAM's clock over its facing registers, in ps
+proc sram_clock_pin {sram} {
+  foreach pin [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+      return $pin
+    }
+  }
+}
+
+proc sram_lead {sram facing} {
+  set arrival [clock_arrival [sram_clock_pin $sram]]
+  expr {[mean_arrival $facing] - $arrival}
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
 }
 
 proc attach_sram_clocks {} {
-  global sram_clock_nets sram_clock_lead
+  global sram_clock_nets sram_clock_lead sram_lead_band clock_buffers
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+  estimate_parasitics -placement
   sta::worst_slack_cmd max
 
+  set index 0
   foreach entry $sram_clock_nets {
     lassign $entry sram driver
     set sram_pin [$sram findITerm clk]
     lassign [$sram_pin getAvgXY] found sram_x sram_y
+    set facing [facing_registers $sram]
+    set target [expr {[mean_arrival $facing] - $sram_clock_lead}]
 
-    # registers under the same gate, and the tree nets that reach them
+    # buffer beside the pin, just off the macro's edge
+    set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
+    set net    [odb::dbNet_create $block sram_clk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $sram_pin connect $net
+    set box [$sram getBBox]
+    set x [expr {$sram_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2 * $units : [$box xMax] + $units}]
+    $buffer setLocation $x $sram_y
+    $buffer setPlacementStatus PLACED
+    incr index
+
+    # candidate feeds below the same gate, nearest first
     lassign $driver gate output
-    set nets [tree_nets [[[$block findInst $gate] findITerm $output] getNet]]
-    set sinks {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-          lappend sinks [[$iterm getInst] getName]/CLK
-        }
-      }
-    }
-    set total 0.0
-    foreach sink $sinks {
-      set total [expr {$total + [latency $sink]}]
-    }
-    set target [expr {$total / max(1, [llength $sinks]) - $sram_clock_lead}]
-
-    # closest arrival, a picosecond counting as much as a micron of wire
-    set best ""
-    set best_cost 1e12
-    foreach net $nets {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq ""} {
+    set candidates {}
+    foreach tree_net [tree_nets [[[$block findInst $gate] findITerm $output] getNet]] {
+      set feed [net_driver $tree_net]
+      if {$feed eq ""} {
         continue
       }
-      lassign [$driver getAvgXY] found x y
-      set distance [expr {(abs($x - $sram_x) + abs($y - $sram_y)) / double([$block getDbUnitsPerMicron])}]
-      set arrival  [latency [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-      set cost     [expr {abs($arrival - $target) * 1e12 + 1.0 * $distance}]
-      if {$cost < $best_cost} {
-        set best $net
+      lassign [$feed getAvgXY] found x y
+      set distance [expr {(abs($x - $sram_x) + abs($y - $sram_y)) / double($units)}]
+      set arrival [clock_arrival [get_pins [[$feed getInst] getName]/[[$feed getMTerm] getName]]]
+      lappend candidates [list $tree_net $arrival $distance]
+    }
+
+    # Feed arrival plus the buffer and its wire is first taken as 25 ps and
+    # 0.3 ps a micron, then corrected by what the trial measures.
+    set offset 25.0
+    set tried {}
+    for {set trial 0} {$trial < 4} {incr trial} {
+      set best ""
+      set best_cost 1e30
+      foreach candidate $candidates {
+        lassign $candidate tree_net arrival distance
+        if {$arrival eq "" || [$tree_net getName] in $tried} {
+          continue
+        }
+        set cost [expr {abs($arrival + $offset + 0.3 * $distance - $target) + 0.05 * $distance}]
+        if {$cost < $best_cost} {
+          set best $candidate
+          set best_cost $cost
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best tree_net arrival distance
+      lappend tried [$tree_net getName]
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $tree_net
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set lead [sram_lead $sram $facing]
+      set offset [expr {[clock_arrival [sram_clock_pin $sram]] - $arrival - 0.3 * $distance}]
+      if {abs($lead - $sram_clock_lead) <= $sram_lead_band} {
+        break
+      }
+    }
+    utl::info FLW 42 [format "%s clock from %s, lead %.1f ps" [$sram getName] [$tree_net getName] $lead]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Port registers
+# ---------------------------------------------------------------------------
+# Port budgets count from the mean register arrival, so each port register
+# must stay close to it. One far from it moves to a nearby leaf net below
+# the same gates, whose registers arrive closer to the mean.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set skipped {core_clk apb_clk core_rst_n apb_rst_n test_mode scan_en}
+  set registers [dict create]
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {$name in $skipped || [string match scan_* $name] || [string match apb_* $name] || [$port getNet] eq "NULL"} {
+      continue
+    }
+    if {[$port getIoType] eq "INPUT"} {
+      lappend forward [$port getNet]
+    } else {
+      lappend backward [$port getNet]
+    }
+  }
+
+  # through combinational cells to the flops' data pins, and back to their outputs
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set type [[$inst getMaster] getName]
+      if {[string match SDF* $type] || [string match DFF* $type]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          dict set registers [$inst getName] 1
+        }
+      } elseif {![string match ICG* $type] && ![[$inst getMaster] isBlock] && ![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend forward [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set type [[$inst getMaster] getName]
+    if {[string match SDF* $type] || [string match DFF* $type]} {
+      dict set registers [$inst getName] 1
+    } elseif {![string match ICG* $type] && ![[$inst getMaster] isBlock] && ![dict exists $seen [$inst getName]]} {
+      dict set seen [$inst getName] 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend backward [$input getNet]
+        }
+      }
+    }
+  }
+  dict keys $registers
+}
+
+# enables of the gates between a net and the clock port
+proc gate_enables {net} {
+  set enables {}
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend enables [[[$inst findITerm ENA] getNet] getName]
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return $enables
+}
+
+proc balance_port_registers {} {
+  global port_skew_target
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  set all_times {}
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    set time [clock_arrival $pin]
+    if {$time ne "" && [get_property [get_cells -of_objects $pin] ref_name] ni $::macros} {
+      lappend all_times $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+
+  # leaf nets: mean register arrival, place and gate enables
+  set sinks [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+      if {[$iterm getNet] ne "NULL"} {
+        dict lappend sinks [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  set leaves [dict create]
+  dict for {net_name iterms} $sinks {
+    set times {}
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+      set time [clock_arrival [get_pins [[$iterm getInst] getName]/CLK]]
+      if {$time ne ""} {
+        lappend times $time
+        lassign [$iterm getAvgXY] found x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    if {[llength $times] > 0} {
+      set net [[lindex $iterms 0] getNet]
+      set count [llength $times]
+      dict set leaves $net_name [list $net [expr {[tcl::mathop::+ {*}$times] / $count}] \
+        [expr {$sx / $count}] [expr {$sy / $count}] [gate_enables $net] $count]
+    }
+  }
+
+  set moved 0
+  set worst_before 0.0
+  foreach name [port_registers] {
+    set pin  [get_pins $name/CLK]
+    set time [clock_arrival $pin]
+    if {$time eq ""} {
+      continue
+    }
+    set worst_before [expr {max($worst_before, abs($time - $mean))}]
+    if {abs($time - $mean) <= $port_skew_target} {
+      continue
+    }
+    set iterm [[$block findInst $name] findITerm CLK]
+    set current [$iterm getNet]
+    set enables [gate_enables $current]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_cost [expr {abs($time - $mean)}]
+    dict for {leaf_name leaf} $leaves {
+      lassign $leaf net leaf_mean leaf_x leaf_y leaf_enables count
+      if {$net eq $current || $leaf_enables ne $enables || $count >= 32} {
+        continue
+      }
+      set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($units)}]
+      if {$distance > 40} {
+        continue
+      }
+      set cost [expr {abs($leaf_mean + 0.2 * $distance - $mean)}]
+      if {$cost < $best_cost - 5} {
+        set best $leaf_name
         set best_cost $cost
       }
     }
-    $sram_pin connect $best
-    utl::info FLW 42 [format "%s clock on %s, target %.1f ps" [$sram getName] [$best getName] [expr {$target * 1e12}]]
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect [lindex [dict get $leaves $best] 0]
+      dict set leaves $best [lreplace [dict get $leaves $best] 5 5 [expr {[lindex [dict get $leaves $best] 5] + 1}]]
+      incr moved
+    }
   }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set worst_after 0.0
+  foreach name [port_registers] {
+    set time [clock_arrival [get_pins $name/CLK]]
+    if {$time ne ""} {
+      set worst_after [expr {max($worst_after, abs($time - $mean))}]
+    }
+  }
+  utl::info FLW 45 [format "port registers: %d moved, furthest from the mean %.1f ps before, %.1f ps after" \
+    $moved $worst_before $worst_after]
 }

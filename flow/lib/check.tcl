@@ -4,17 +4,15 @@
 
 # Every endpoint and output is timed, every register clocked, and no loop
 # is left. Inputs without a delay are the asynchronous ones, which carry a
-# path delay instead. Enables released by read_constraints are left out.
+# path delay instead.
 proc check_constrained {} {
-  global released_pins
-
   tee -variable messages -file /dev/null [list check_setup -verbose \
     -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_output_delay]
 
   set faults {}
   foreach line [split $messages "\n"] {
     set name [string trim $line]
-    if {$name eq "" || [regexp {^(Warning:|\[)} $name] || $name in $released_pins} {
+    if {$name eq "" || [regexp {^(Warning:|\[)} $name]} {
       continue
     }
     lappend faults $name

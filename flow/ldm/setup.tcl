@@ -66,7 +66,7 @@ foreach macro $macros {
 # SRAM views are typical only and serve every corner. The kit gives one fast
 # library under two names (one a link to the other), so the first match of
 # each group is read.
-set corners {slow SS fast FF}
+set corners {slow SS typical TT fast FF}
 
 foreach {corner suffix} $corners {
   set cell_libs($corner) {}

@@ -83,7 +83,6 @@ echo "idle_ratio: netlist $netlist, database $database, work in $work"
 # The cells are modelled from the TT Liberty that the power step reads.
 mapfile -t liberty < <(tclsh << 'EOF'
 source flow/ldm/setup.tcl
-source scripts/checks/typical_libs.tcl
 puts [join $cell_libs(typical) "\n"]
 EOF
 )

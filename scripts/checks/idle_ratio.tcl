@@ -8,7 +8,6 @@
 
 source flow/ldm/setup.tcl
 source flow/lib/load.tcl
-source scripts/checks/typical_libs.tcl
 
 set idle_max_pct      15.0
 set annotated_min_pct 95.0

@@ -11,6 +11,10 @@ source flow/ldm/eco.tcl
 set_thread_count $threads
 read_timing_libraries {slow fast}
 read_db $build/5_2_route.odb
+
+# Port budgets count from the register nearest the mean clock arrival,
+# found while the constraints are read, so the parasitics come first.
+read_spef $build/5_2_route.spef
 set ::clock_tree_built 1
 read_constraints sdc/ldm_func.sdc
 free_test_inputs
@@ -25,7 +29,6 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------------
 # Before
 # ---------------------------------------------------------------------------
-read_spef $build/5_2_route.spef
 report_stage 5_3_eco_before
 report_worst_slack -min
 

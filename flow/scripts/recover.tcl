@@ -10,9 +10,12 @@ source flow/ldm/eco.tcl
 set_thread_count $threads
 read_timing_libraries slow
 read_db $build/5_3_eco.odb
+
+# Port budgets count from the register nearest the mean clock arrival,
+# found while the constraints are read, so the parasitics come first.
+read_spef $build/5_3_eco.spef
 set ::clock_tree_built 1
 read_constraints sdc/ldm_func.sdc
-read_spef $build/5_3_eco.spef
 
 set block [ord::get_db_block]
 

@@ -136,3 +136,16 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------------
+# Timing reports
+# ---------------------------------------------------------------------------
+# Each reads the databases already in $(BUILD) and fails when one is
+# missing, so that a report never starts the flow.
+.PHONY: timing-report
+
+# setup and hold of the final database, by corner and mode
+timing-report:
+	mkdir -p $(LOGS)
+	STAGE=6_final scripts/timing_report.sh |& tee $(LOGS)/timing_report.log
+

@@ -138,14 +138,18 @@ clean:
 	rm -rf $(BUILD)
 
 # ---------------------------------------------------------------------------
-# Timing reports
+# Timing and recovery reports
 # ---------------------------------------------------------------------------
 # Each reads the databases already in $(BUILD) and fails when one is
 # missing, so that a report never starts the flow.
-.PHONY: timing-report
+.PHONY: timing-report recovery-report
 
 # setup and hold of the final database, by corner and mode
 timing-report:
 	mkdir -p $(LOGS)
 	STAGE=6_final scripts/timing_report.sh |& tee $(LOGS)/timing_report.log
 
+# Vt mix, leakage and timing before and after leakage recovery
+recovery-report:
+	mkdir -p $(LOGS)
+	scripts/checks/recovery_report.sh |& tee $(LOGS)/recovery_report.log

@@ -71,9 +71,9 @@ foreach {side check} {max setup min hold} {
   if {$worst eq ""} {
     utl::error FLW 73 "$stage $label $mode: no $check path is timed"
   }
-  set startpoint [get_full_name [get_property $worst startpoint]]
-  set endpoint   [get_full_name [get_property $worst endpoint]]
   set end_pin    [get_property $worst endpoint]
+  set startpoint [get_full_name [get_property $worst startpoint]]
+  set endpoint   [get_full_name $end_pin]
   set wns        [expr {[sta::worst_slack_cmd $side] * 1e12}]
   set tns        [expr {[sta::total_negative_slack_cmd $side] * 1e9}]
   set failing    [sta::endpoint_violation_count $side]

@@ -136,3 +136,38 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The views of $(BUILD)'s final database are written to VIEW_BUILD, and the
+# small ones are copied to views/, where they are kept. The Liberty views
+# take one session for each corner, so make -j3 runs the corners together.
+VIEW_BUILD   ?= build/views
+VIEW_THREADS ?= 1
+VIEW_CORNERS  = SS TT FF
+VIEW_SMALL    = ldm.lef ldm_func.sdc ldm_shift.sdc ldm_scan.txt ldm_manifest.txt \
+                $(foreach corner,$(VIEW_CORNERS),ldm_$(corner).lib ldm_$(corner)_min.lib ldm_$(corner)_arrival.tcl)
+VIEW_RUN      = VIEWS=$(VIEW_BUILD) THREADS=$(VIEW_THREADS) $(OPENROAD)
+
+.PHONY: views
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_BUILD)/ldm_$(corner)_drive.sdc)
+
+views: $(VIEW_BUILD)/ldm_manifest.txt $(foreach corner,$(VIEW_CORNERS),$(VIEW_BUILD)/ldm_$(corner).lib)
+	mkdir -p views
+	cp $(addprefix $(VIEW_BUILD)/,$(VIEW_SMALL)) views/
+
+$(VIEW_BUILD)/ldm.lef: $(BUILD)/6_final.odb flow/scripts/views.tcl sdc/ldm_func.sdc sdc/ldm_shift.sdc $(SETUP)
+	mkdir -p $(VIEW_BUILD)
+	$(VIEW_RUN) flow/scripts/views.tcl |& tee $(VIEW_BUILD)/views.log
+
+$(VIEW_BUILD)/ldm_%_drive.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/scripts/views_drive.tcl sdc/ldm_func.sdc $(SETUP) $(LIBRARY)
+	mkdir -p $(VIEW_BUILD)
+	CORNER=$* $(VIEW_RUN) flow/scripts/views_drive.tcl |& tee $(VIEW_BUILD)/ldm_$*_drive.log
+
+$(VIEW_BUILD)/ldm_%.lib: $(VIEW_BUILD)/ldm_%_drive.sdc flow/scripts/views_liberty.tcl
+	CORNER=$* $(VIEW_RUN) flow/scripts/views_liberty.tcl |& tee $(VIEW_BUILD)/ldm_$*_liberty.log
+
+$(VIEW_BUILD)/ldm_manifest.txt: $(VIEW_BUILD)/ldm.lef $(BUILD)/6_final.gds $(BUILD)/6_final.spef flow/scripts/views_large.sh
+	flow/scripts/views_large.sh $(BUILD) $(VIEW_BUILD) $@ |& tee $(VIEW_BUILD)/views_large.log
+

@@ -150,10 +150,13 @@ VIEW_SMALL    = ldm.lef ldm_func.sdc ldm_shift.sdc ldm_scan.txt ldm_manifest.txt
                 $(foreach corner,$(VIEW_CORNERS),ldm_$(corner).lib ldm_$(corner)_min.lib ldm_$(corner)_arrival.tcl)
 VIEW_RUN      = VIEWS=$(VIEW_BUILD) THREADS=$(VIEW_THREADS) $(OPENROAD)
 
-.PHONY: views
+.PHONY: views build-views check-views check-views-fault
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_BUILD)/ldm_$(corner)_drive.sdc)
 
-views: $(VIEW_BUILD)/ldm_manifest.txt $(foreach corner,$(VIEW_CORNERS),$(VIEW_BUILD)/ldm_$(corner).lib)
+# build-views leaves views/ as it is, for the sign-off command to compare
+build-views: $(VIEW_BUILD)/ldm_manifest.txt $(foreach corner,$(VIEW_CORNERS),$(VIEW_BUILD)/ldm_$(corner).lib)
+
+views: build-views
 	mkdir -p views
 	cp $(addprefix $(VIEW_BUILD)/,$(VIEW_SMALL)) views/
 
@@ -171,3 +174,12 @@ $(VIEW_BUILD)/ldm_%.lib: $(VIEW_BUILD)/ldm_%_drive.sdc flow/scripts/views_libert
 $(VIEW_BUILD)/ldm_manifest.txt: $(VIEW_BUILD)/ldm.lef $(BUILD)/6_final.gds $(BUILD)/6_final.spef flow/scripts/views_large.sh
 	flow/scripts/views_large.sh $(BUILD) $(VIEW_BUILD) $@ |& tee $(VIEW_BUILD)/views_large.log
 
+check-views:
+	mkdir -p $(VIEW_BUILD)
+	VIEW_BUILD=$(VIEW_BUILD) scripts/checks/views_timing.sh |& tee $(VIEW_BUILD)/check_views.log
+
+# one clock-to-output arc 20 ps slower must fail
+check-views-fault:
+	mkdir -p $(VIEW_BUILD)
+	! DAMAGE=1 CORNERS=SS VIEW_BUILD=$(VIEW_BUILD) scripts/checks/views_timing.sh |& tee $(VIEW_BUILD)/check_views_fault.log
+	grep -q "apb_pready .*setup .*difference" $(VIEW_BUILD)/check_views_fault.log

@@ -27,6 +27,13 @@ check() {
 }
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The views are built without being copied to views/, so that the sign-off
+# command compares the committed views with these.
+check build_views make -j3 build-views
+
+# ---------------------------------------------------------------------------
 # Sign-off command
 # ---------------------------------------------------------------------------
 # The verdict is the command's. OPEN exits 0 while every miss stands in
@@ -45,6 +52,7 @@ check floorplan   make check-floorplan
 check scan_shift  make check-scan
 check clock_tree  make check-clock
 check idle_ratio  make check-idle
+check views       make check-views
 
 echo "passed:${passed:- none}"
 echo "failed:${failed:- none}"

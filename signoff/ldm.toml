@@ -182,3 +182,36 @@ sources.VSS = [
   ["M9", 181.16, 50], ["M9", 181.16, 100], ["M9", 181.16, 150], ["M9", 181.16, 200], ["M9", 181.16, 250], ["M9", 181.16, 300], ["M9", 181.16, 350],
   ["M9", 231.16, 50], ["M9", 231.16, 100], ["M9", 231.16, 150], ["M9", 231.16, 200], ["M9", 231.16, 250], ["M9", 231.16, 300], ["M9", 231.16, 350],
 ]
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# make views writes every view to build/views and copies the small ones to
+# views/. The large ones stand in ldm_manifest.txt by size and SHA-256.
+[[rebuilt]]
+committed = "views/ldm.lef"
+built     = "build/views/ldm.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*_arrival.tcl"
+built     = "build/views/*_arrival.tcl"
+
+[[rebuilt]]
+committed = "views/ldm_func.sdc"
+built     = "build/views/ldm_func.sdc"
+
+[[rebuilt]]
+committed = "views/ldm_shift.sdc"
+built     = "build/views/ldm_shift.sdc"
+
+[[rebuilt]]
+committed = "views/ldm_scan.txt"
+built     = "build/views/ldm_scan.txt"
+
+[[rebuilt]]
+committed = "views/ldm_manifest.txt"
+built     = "build/views/ldm_manifest.txt"

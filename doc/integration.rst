@@ -152,13 +152,17 @@ every flop inverts the shifted bit.
 ``make check-views`` times each Liberty view in a wrapper with the port
 constraints of the functional SDC and compares the worst setup and hold
 slack at each port with flat timing of the view netlist and SPEF, at each
-corner, without derates on either side. A port passes when the two agree
-within 5 ps, or when neither has a path. ``make check-views-fault`` shows it
-failing on a copy of the SS views in which one clock-to-output arc is 20 ps
-slower.
+corner, without derates on either side and without a driver on the clock
+ports, because the views start from an ideal clock edge at the pin. A port
+passes when the two agree within 5 ps, or when neither has a path. ``make
+check-views-fault`` shows it failing on a copy of the SS views in which one
+clock-to-output arc is 20 ps slower.
 
 A Liberty pin carries its port net as one capacitance, where flat timing
-sees the net's resistance too. The driver of a long or heavily loaded port
-net is therefore slower on the view, by up to about 10 ps on
-``llr_ready``, which reads setup pessimistic and hold optimistic by that
-much.
+sees the net's resistance too, so the driver of a long or heavily loaded
+port net differs between the two. On run 008's database every other port
+agrees within 5 ps at all three corners, and two do not. ``llr_ready``,
+whose port net holds 14.5 fF, reads 9.6 ps pessimistic in setup and 8.6 ps
+optimistic in hold at SS. ``llr_mask[3]``, whose driver sits behind 1.6
+kohm of wire, reads 5.6 ps optimistic in setup and 5.9 ps pessimistic in
+hold at FF.

@@ -97,15 +97,28 @@ done
 # Comparison
 # ---------------------------------------------------------------------------
 # A port passes when both sides time it, setup and hold each within the
-# limit, or when neither side has a path.
+# limit, or when neither side has a path. Each corner's table of every port
+# is left in VIEW_BUILD.
 failed=0
 for corner in $corners; do
   echo
   echo "views_timing: $corner, view less flat slack in ps"
-  if ! awk -v limit="$limit" -v corner="$corner" '
+  table=$view_build/views_timing_$corner.txt
+  if ! awk -v limit="$limit" -v table="$table" '
+    BEGIN {
+      printf "# %-16s %-3s %10s %10s %7s %10s %10s %7s\n", "port", "dir", "flat_setup", "view_setup", "diff", "flat_hold", "view_hold", "diff" > table
+    }
     /^#/ { next }
     FNR == NR { setup[$1] = $3; hold[$1] = $4; kind[$1] = $2; next }
     {
+      line = sprintf("%-18s %-3s", $1, $2)
+      for (side = 1; side <= 2; side++) {
+        flat = side == 1 ? setup[$1] : hold[$1]
+        view = side == 1 ? $3 : $4
+        difference = (flat == "none" || view == "none") ? "-" : sprintf("%.2f", view - flat)
+        line = line sprintf(" %10s %10s %7s", flat, view, difference)
+      }
+      print line > table
       seen[$1] = 1
       if (!($1 in kind)) { print "  " $1 " is not a port of the flat block"; bad++; next }
       for (side = 1; side <= 2; side++) {

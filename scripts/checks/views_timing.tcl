@@ -45,8 +45,22 @@ if {$role eq "flat"} {
   link_design $design
   read_spef $view_build/ldm.spef
 
+  # The view's arcs start from an ideal clock edge at its clock pins, so the
+  # block is timed here without a driver on its clock ports. With one, its
+  # early and late delays would part setup from hold by a few picoseconds.
+  set handle [open sdc/ldm_func.sdc r]
+  set text [read $handle]
+  close $handle
+  if {[regsub {(\nset_driving_cell [^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text] != 1} {
+    fail "sdc/ldm_func.sdc does not set the driving cell on \[all_inputs\] in one line"
+  }
+  set flat_sdc [file rootname $::env(OUT)].sdc
+  set handle [open $flat_sdc w]
+  puts -nonewline $handle $text
+  close $handle
+
   set ::clock_tree_built 1
-  read_constraints sdc/ldm_func.sdc
+  read_constraints $flat_sdc
   set_propagated_clock [all_clocks]
 }
 

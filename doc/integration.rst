@@ -163,6 +163,6 @@ sees the net's resistance too, so the driver of a long or heavily loaded
 port net differs between the two. On run 008's database every other port
 agrees within 5 ps at all three corners, and two do not. ``llr_ready``,
 whose port net holds 14.5 fF, reads 9.6 ps pessimistic in setup and 8.6 ps
-optimistic in hold at SS. ``llr_mask[3]``, whose driver sits behind 1.6
+optimistic in hold at SS. ``llr_mask[3]``, whose driver sits behind 1.7
 kohm of wire, reads 5.6 ps optimistic in setup and 5.9 ps pessimistic in
 hold at FF.

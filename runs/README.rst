@@ -37,3 +37,6 @@ registered gate enables (8578503). Sign-off rows are the sign-off
 command's (run 008's had not finished, so its row holds the checks that
 had reported); the other rows are the flow's own timing, with DRC markers
 from the router.
+
+``008_views.rst`` records the hand-off views written from run 008's final
+database and their comparison with flat timing.

@@ -55,7 +55,7 @@ sta::worst_slack_cmd max
 # ---------------------------------------------------------------------------
 # Clock arrivals
 # ---------------------------------------------------------------------------
-# Rising arrival of a clock at a pin in ps, early (min) or late (max)
+# arrival in ps at a pin from a clock's rising edge, early (min) or late (max)
 proc arrival {pin clock edge side} {
   set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
   set found ""

@@ -58,10 +58,72 @@ asserts in simulation that no unit needs an edge while its gate is closed.
 ``ldm_sync`` is a two-flip-flop synchronizer for one bit, with synchronous
 reset.
 
+1.1 Clock tree
+--------------
+
+``core_clk`` enters on the north edge and drives 18,630 register clock
+pins and ten SRAM clock pins through four unit root gates. Synthesis adds a
+register-level gate for each register enable, 251 in all, below the root
+gates. Table 2 gives the branches as placed (run 008's placed database).
+
+===========  ==========  ===============  ===========================================
+Root gate    Flops       Register gates   Flops below the register gates
+===========  ==========  ===============  ===========================================
+writer       92          32               about 8,000 (assembly and symbol registers)
+engine       1,619       102              about 2,000
+back         2,071       82               about 2,300
+sequencer    0           33               about 250
+none         15          0                enable flops and reset synchronizers
+===========  ==========  ===============  ===========================================
+
+The tree builder balances every branch to the latest one by delay buffers,
+so the insertion delay is that of the deepest path. On run 008's tree that
+path was the port and its wire (75 ps), two trunk buffers, the root gate, a
+chain of delay buffers, six levels of a binary tree across the unit's
+region, a register gate and its leaf, 458 to 632 ps at SS with placement
+parasitics. The plan of the architecture gives 300 ps.
+
+The tree is now built as follows. Each step was measured on run 008's
+placed database at the clock-tree stage (SS, placement parasitics), and
+Table 3 gives the result.
+
+* Tree buffers and every gate are SLVT cells. They are about 2% of the
+  cells, against the 35% SLVT allowance.
+* The port drives one buffer beside its pin, so that its wire no longer
+  loads the port's driving cell.
+* The root gates stay beside the clock pin, with their enable flops next to
+  them. Moved to the centre of their flops, their trunks became long
+  buffered wires and the insertion did not fall.
+* Each register gate is cloned for every group of at most 24 of its flops
+  within a 25 um tile and placed at the group's centre, so that it drives
+  its flops as a leaf. This keeps the flops behind a register gate, such as
+  the multiplier and SRAM-facing registers, at the depth of the leaves of
+  the flops without one.
+* The SRAM clock pins are taken off before the tree is built. Each then gets
+  a buffer of its own beside its pin, fed from the tree net below the same
+  root gate whose arrival gives a lead of 25 to 55 ps over the registers
+  that face it. After routing, the ECO moves the feed of any SRAM whose
+  extracted lead left that band.
+
+=======================================================  ============  =======
+Tree (run 008 placement, SS, placement parasitics)       Insertion ps  Mean ps
+=======================================================  ============  =======
+LVT buffers and gates, one gate for each enable          458 to 632    531
+SLVT buffers and gates, register gates cloned            379 to 528    440
+As above, root gates at the centre of their flops        398 to 519    447
+SLVT, clones, root buffer at the clock pin               358 to 482    400
+=======================================================  ============  =======
+
+The last row is still 180 ps over the plan. Its deepest path carries four
+delay buffers (75 ps) that balance the back end against the writer, and a
+repair buffer on a 60 um wire to a leaf that the binary tree placed far
+from its cluster (74 ps). A tree of that depth needs a trunk of its own to
+each unit's region, balanced by hand, which is not built yet.
+
 2 Sequencer and input writer
 ============================
 
-Table 2 lists the signals between the sequencer and the writer.
+Table 4 lists the signals between the sequencer and the writer.
 
 =================  ======  ==================================================================
 Signal             From    Meaning
@@ -95,7 +157,7 @@ it takes every beat. It sums ``err`` and takes the largest magnitude of I and Q 
 bits, so that -32,768 gives 32,768) over the stored REs of each active layer
 of the symbol.
 
-Table 3 lists the stages of the writer. A beat that is taken moves one stage
+Table 5 lists the stages of the writer. A beat that is taken moves one stage
 per cycle. ``eq_ready`` is a flop, low while both the input and the spill
 register hold a beat, and gated by ``eq_enable`` (section 1). The decision to take a beat uses registered terms only,
 and ``stage1_active`` and ``half_free[half_next]`` are registered one cycle
@@ -183,7 +245,7 @@ the butterfly input registers to the stored result.
 ----------------------
 
 A core takes the inputs of one butterfly on consecutive cycles and returns
-one output slot per cycle. Table 4 gives the work of each cycle for a radix-5
+one output slot per cycle. Table 6 gives the work of each cycle for a radix-5
 butterfly, counted from the cycle in which its last input (x0) is on
 ``in_points``. Radix 3, 4 and 2 use the same slot cycles with fewer slots.
 

@@ -366,6 +366,27 @@ proc net_driver {net} {
   return ""
 }
 
+# Feed arrival plus the buffer and its wire is first taken as 25 ps and
+# 0.3 ps a micron, then corrected for each SRAM by what the last trial gave.
+# All SRAMs are tried together, so each trial costs one estimate.
+proc pick_feed {entry} {
+  lassign $entry sram buffer facing target candidates offset tried
+  set best ""
+  set best_cost 1e30
+  foreach candidate $candidates {
+    lassign $candidate tree_net arrival distance
+    if {[$tree_net getName] in $tried} {
+      continue
+    }
+    set cost [expr {abs($arrival + $offset + 0.3 * $distance - $target) + 0.05 * $distance}]
+    if {$cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 proc attach_sram_clocks {} {
   global sram_clock_nets sram_clock_lead sram_lead_band clock_buffers
   set block [ord::get_db_block]
@@ -374,6 +395,7 @@ proc attach_sram_clocks {} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 
+  set entries {}
   set index 0
   foreach entry $sram_clock_nets {
     lassign $entry sram driver
@@ -394,7 +416,7 @@ proc attach_sram_clocks {} {
     $buffer setPlacementStatus PLACED
     incr index
 
-    # candidate feeds below the same gate, nearest first
+    # feeds below the same gate
     lassign $driver gate output
     set candidates {}
     foreach tree_net [tree_nets [[[$block findInst $gate] findITerm $output] getNet]] {
@@ -405,242 +427,123 @@ proc attach_sram_clocks {} {
       lassign [$feed getAvgXY] found x y
       set distance [expr {(abs($x - $sram_x) + abs($y - $sram_y)) / double($units)}]
       set arrival [clock_arrival [get_pins [[$feed getInst] getName]/[[$feed getMTerm] getName]]]
-      lappend candidates [list $tree_net $arrival $distance]
+      if {$arrival ne ""} {
+        lappend candidates [list $tree_net $arrival $distance]
+      }
     }
+    lappend entries [list $sram $buffer $facing $target $candidates 25.0 {}]
+  }
 
-    # Feed arrival plus the buffer and its wire is first taken as 25 ps and
-    # 0.3 ps a micron, then corrected by what the trial measures.
-    set offset 25.0
-    set tried {}
-    for {set trial 0} {$trial < 4} {incr trial} {
-      set best ""
-      set best_cost 1e30
-      foreach candidate $candidates {
-        lassign $candidate tree_net arrival distance
-        if {$arrival eq "" || [$tree_net getName] in $tried} {
+  for {set trial 0} {$trial < 4} {incr trial} {
+    set changed 0
+    set updated {}
+    foreach entry $entries {
+      lassign $entry sram buffer facing target candidates offset tried
+      if {$trial > 0} {
+        set lead [sram_lead $sram $facing]
+        if {abs($lead - $sram_clock_lead) <= $sram_lead_band} {
+          lappend updated $entry
           continue
         }
-        set cost [expr {abs($arrival + $offset + 0.3 * $distance - $target) + 0.05 * $distance}]
-        if {$cost < $best_cost} {
-          set best $candidate
-          set best_cost $cost
+        lassign [lindex $tried end] tree_net arrival distance
+        set offset [expr {[clock_arrival [sram_clock_pin $sram]] - $arrival - 0.3 * $distance}]
+      }
+      set names [lmap item $tried {[lindex $item 0] getName}]
+      set best [pick_feed [list $sram $buffer $facing $target $candidates $offset $names]]
+      if {$best ne ""} {
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+          $input disconnect
         }
+        $input connect [lindex $best 0]
+        lappend tried $best
+        incr changed
       }
-      if {$best eq ""} {
-        break
-      }
-      lassign $best tree_net arrival distance
-      lappend tried [$tree_net getName]
-      set input [$buffer findITerm A]
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect $tree_net
-      estimate_parasitics -placement
-      sta::worst_slack_cmd max
-      set lead [sram_lead $sram $facing]
-      set offset [expr {[clock_arrival [sram_clock_pin $sram]] - $arrival - 0.3 * $distance}]
-      if {abs($lead - $sram_clock_lead) <= $sram_lead_band} {
-        break
-      }
+      lappend updated [list $sram $buffer $facing $target $candidates $offset $tried]
     }
-    utl::info FLW 42 [format "%s clock from %s, lead %.1f ps" [$sram getName] [$tree_net getName] $lead]
-  }
-}
-
-# ---------------------------------------------------------------------------
-# Port registers
-# ---------------------------------------------------------------------------
-# Port budgets count from the mean register arrival, so each port register
-# must stay close to it. One far from it moves to a nearby leaf net below
-# the same gates, whose registers arrive closer to the mean.
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set skipped {core_clk apb_clk core_rst_n apb_rst_n test_mode scan_en}
-  set registers [dict create]
-  set seen [dict create]
-  set forward {}
-  set backward {}
-  foreach port [$block getBTerms] {
-    set name [$port getName]
-    if {$name in $skipped || [string match scan_* $name] || [string match apb_* $name] || [$port getNet] eq "NULL"} {
-      continue
-    }
-    if {[$port getIoType] eq "INPUT"} {
-      lappend forward [$port getNet]
-    } else {
-      lappend backward [$port getNet]
-    }
-  }
-
-  # through combinational cells to the flops' data pins, and back to their outputs
-  while {[llength $forward]} {
-    set net [lindex $forward end]
-    set forward [lrange $forward 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set type [[$inst getMaster] getName]
-      if {[string match SDF* $type] || [string match DFF* $type]} {
-        if {[[$iterm getMTerm] getName] eq "D"} {
-          dict set registers [$inst getName] 1
-        }
-      } elseif {![string match ICG* $type] && ![[$inst getMaster] isBlock] && ![dict exists $seen [$inst getName]]} {
-        dict set seen [$inst getName] 1
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend forward [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  set seen [dict create]
-  while {[llength $backward]} {
-    set net [lindex $backward end]
-    set backward [lrange $backward 0 end-1]
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      continue
-    }
-    set inst [$driver getInst]
-    set type [[$inst getMaster] getName]
-    if {[string match SDF* $type] || [string match DFF* $type]} {
-      dict set registers [$inst getName] 1
-    } elseif {![string match ICG* $type] && ![[$inst getMaster] isBlock] && ![dict exists $seen [$inst getName]]} {
-      dict set seen [$inst getName] 1
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend backward [$input getNet]
-        }
-      }
-    }
-  }
-  dict keys $registers
-}
-
-# enables of the gates between a net and the clock port
-proc gate_enables {net} {
-  set enables {}
-  while {$net ne "NULL"} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
+    set entries $updated
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    if {$changed == 0} {
       break
     }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend enables [[[$inst findITerm ENA] getNet] getName]
-      set net [[$inst findITerm CLK] getNet]
-    } else {
-      set input [$inst findITerm A]
-      if {$input eq "NULL"} {
-        break
-      }
-      set net [$input getNet]
-    }
   }
-  return $enables
+
+  foreach entry $entries {
+    lassign $entry sram buffer facing
+    utl::info FLW 42 [format "%s clock from %s, lead %.1f ps" [$sram getName] \
+      [[[$buffer findITerm A] getNet] getName] [sram_lead $sram $facing]]
+  }
 }
 
-proc balance_port_registers {} {
-  global port_skew_target
+# After routing, an SRAM whose lead left the band moves its buffer's input
+# to the tree net below the same gate whose extracted arrival is off by as
+# much the other way.
+proc retune_sram_clocks {} {
+  global sram_clock_lead sram_lead_band
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  estimate_parasitics -placement
   sta::worst_slack_cmd max
-
-  set all_times {}
-  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
-    set time [clock_arrival $pin]
-    if {$time ne "" && [get_property [get_cells -of_objects $pin] ref_name] ni $::macros} {
-      lappend all_times $time
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
-
-  # leaf nets: mean register arrival, place and gate enables
-  set sinks [dict create]
-  foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      set iterm [$inst findITerm CLK]
-      if {[$iterm getNet] ne "NULL"} {
-        dict lappend sinks [[$iterm getNet] getName] $iterm
-      }
-    }
-  }
-  set leaves [dict create]
-  dict for {net_name iterms} $sinks {
-    set times {}
-    set sx 0
-    set sy 0
-    foreach iterm $iterms {
-      set time [clock_arrival [get_pins [[$iterm getInst] getName]/CLK]]
-      if {$time ne ""} {
-        lappend times $time
-        lassign [$iterm getAvgXY] found x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-      }
-    }
-    if {[llength $times] > 0} {
-      set net [[lindex $iterms 0] getNet]
-      set count [llength $times]
-      dict set leaves $net_name [list $net [expr {[tcl::mathop::+ {*}$times] / $count}] \
-        [expr {$sx / $count}] [expr {$sy / $count}] [gate_enables $net] $count]
-    }
-  }
-
   set moved 0
-  set worst_before 0.0
-  foreach name [port_registers] {
-    set pin  [get_pins $name/CLK]
-    set time [clock_arrival $pin]
-    if {$time eq ""} {
+
+  foreach buffer [$block getInsts] {
+    if {![string match sram_clkbuf_* [$buffer getName]]} {
       continue
     }
-    set worst_before [expr {max($worst_before, abs($time - $mean))}]
-    if {abs($time - $mean) <= $port_skew_target} {
+    set sram ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set sram [$iterm getInst]
+      }
+    }
+    set facing [facing_registers $sram]
+    set lead [sram_lead $sram $facing]
+    if {abs($lead - $sram_clock_lead) <= $sram_lead_band} {
       continue
     }
-    set iterm [[$block findInst $name] findITerm CLK]
-    set current [$iterm getNet]
-    set enables [gate_enables $current]
-    lassign [$iterm getAvgXY] found x y
+
+    # root of the branch: the gate above the feed
+    set feed_net [[$buffer findITerm A] getNet]
+    set feed [net_driver $feed_net]
+    set feed_arrival [clock_arrival [get_pins [[$feed getInst] getName]/[[$feed getMTerm] getName]]]
+    set root $feed
+    while {[string match BUF* [[[$root getInst] getMaster] getName]]} {
+      set above [net_driver [[[$root getInst] findITerm A] getNet]]
+      if {$above eq ""} {
+        break
+      }
+      set root $above
+    }
+    set want [expr {$feed_arrival + $lead - $sram_clock_lead}]
+
+    lassign [[$buffer findITerm A] getAvgXY] found x y
     set best ""
-    set best_cost [expr {abs($time - $mean)}]
-    dict for {leaf_name leaf} $leaves {
-      lassign $leaf net leaf_mean leaf_x leaf_y leaf_enables count
-      if {$net eq $current || $leaf_enables ne $enables || $count >= 32} {
+    set best_cost [expr {abs($lead - $sram_clock_lead)}]
+    foreach tree_net [tree_nets [$root getNet]] {
+      set driver [net_driver $tree_net]
+      if {$driver eq "" || $tree_net eq $feed_net} {
         continue
       }
-      set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($units)}]
-      if {$distance > 40} {
+      lassign [$driver getAvgXY] found dx dy
+      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($units)}]
+      set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+      if {$arrival eq "" || $distance > 80} {
         continue
       }
-      set cost [expr {abs($leaf_mean + 0.2 * $distance - $mean)}]
-      if {$cost < $best_cost - 5} {
-        set best $leaf_name
+      set cost [expr {abs($arrival + 0.3 * $distance - $want) + 0.05 * $distance}]
+      if {$cost < $best_cost} {
+        set best $tree_net
         set best_cost $cost
       }
     }
     if {$best ne ""} {
-      $iterm disconnect
-      $iterm connect [lindex [dict get $leaves $best] 0]
-      dict set leaves $best [lreplace [dict get $leaves $best] 5 5 [expr {[lindex [dict get $leaves $best] 5] + 1}]]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $best
       incr moved
+      utl::info FLW 46 [format "%s lead %.1f ps, feed moved to %s" [$sram getName] $lead [$best getName]]
+    } else {
+      utl::warn FLW 47 [format "%s lead %.1f ps, no better feed within 80 um" [$sram getName] $lead]
     }
   }
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set worst_after 0.0
-  foreach name [port_registers] {
-    set time [clock_arrival [get_pins $name/CLK]]
-    if {$time ne ""} {
-      set worst_after [expr {max($worst_after, abs($time - $mean))}]
-    }
-  }
-  utl::info FLW 45 [format "port registers: %d moved, furthest from the mean %.1f ps before, %.1f ps after" \
-    $moved $worst_before $worst_after]
+  utl::info FLW 48 "$moved SRAM clock feeds moved after routing"
 }

@@ -23,6 +23,8 @@ set_dont_use $place_dont_use
 # Tree
 # ---------------------------------------------------------------------------
 place_root_gates
+insert_root_buffer core_clk
+clone_register_gates
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
@@ -32,10 +34,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 # Port budgets count from the mean arrival at the registers once the tree
 # exists, so the constraints are read again with propagated clocks.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints sdc/ldm_func.sdc
 free_test_inputs
-estimate_parasitics -placement
 attach_sram_clocks
 
 detailed_placement

@@ -66,6 +66,7 @@ proc output_slack {inst} {
 utl::info FLW 60 [format "setup slack before recovery %.1f ps, TNS %.2f ns" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 
+set all_swapped {}
 foreach threshold $recovery_thresholds {
   set swapped {}
   foreach entry [candidates] {
@@ -97,10 +98,36 @@ foreach threshold $recovery_thresholds {
       break
     }
   }
+  lappend all_swapped {*}$swapped
   utl::info FLW 61 [format "threshold %d ps: %d cells to RVT, %d back, setup slack %.1f ps, TNS %.2f ns" \
     $threshold [llength $swapped] $reverted [expr {[sta::worst_slack_cmd max] * 1e12}] \
     [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 }
+
+# ---------------------------------------------------------------------------
+# Final pass
+# ---------------------------------------------------------------------------
+# A later round can slow a path that an earlier round's cells sit on, so
+# every cell swapped in any round goes back while it has negative slack.
+set before_final [sta::worst_slack_cmd max]
+set reverted 0
+for {set pass 0} {$pass < 10 && [sta::worst_slack_cmd max] < 0} {incr pass} {
+  set back 0
+  foreach entry $all_swapped {
+    lassign $entry inst target original
+    if {[[$inst getMaster] getName] eq $target && [output_slack $inst] < 0} {
+      replace_cell [$inst getName] $original
+      incr back
+    }
+  }
+  incr reverted $back
+  if {$back == 0} {
+    break
+  }
+}
+utl::info FLW 62 [format "final pass: %d cells back, setup slack %.1f ps before, %.1f ps after, TNS %.2f ns" \
+  $reverted [expr {$before_final * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}] \
+  [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 
 report_stage 5_4_recover
 write_db $build/5_4_recover.odb

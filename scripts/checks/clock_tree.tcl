@@ -92,78 +92,6 @@ if {[info exists ::env(SPEF)]} {
 # arrivals for the path iterators
 sta::worst_slack_cmd max
 
-# Clock gates pass their enable's data arrival on to the tree, so only the
-# paths tagged as clock propagation count. Late rising arrival, in ps.
-proc arrival {pin clock} {
-  set paths  [[lindex [$pin vertices] 0] path_iterator rise max]
-  set latest ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp "\\m$clock \\^ \\(clock prop\\)" [$path tag]]} {
-      set time [expr {[$path arrival] * 1e12}]
-      if {$latest eq "" || $time > $latest} {
-        set latest $time
-      }
-    }
-  }
-  $paths finish
-  return $latest
-}
-
-proc is_buffer {cell} {
-  set type [get_property $cell ref_name]
-  expr {[string match BUF* $type] || [string match *INV* $type]}
-}
-
-proc is_flop {cell} {
-  set type [get_property $cell ref_name]
-  expr {[string match SDF* $type] || [string match DFF* $type]}
-}
-
-# registers that drive a pin through buffers
-proc launching_registers {pin} {
-  set found {}
-  set net [$pin net]
-  if {$net eq "NULL"} {
-    return {}
-  }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set cell [get_cells -of_objects $driver]
-    if {[is_flop $cell]} {
-      lappend found $cell
-    } elseif {[is_buffer $cell]} {
-      lappend found {*}[launching_registers [get_pins -of_objects $cell -filter "direction == input"]]
-    }
-  }
-  return $found
-}
-
-# Registers whose data pin a pin reaches through gates. SRAM read data
-# passes a mux or a decoder before its capture register, so the search goes
-# at most six gates deep.
-proc capturing_registers {pin {levels 6}} {
-  global macros
-  set found {}
-  set net [$pin net]
-  if {$net eq "NULL" || $levels == 0} {
-    return {}
-  }
-  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $load]
-    set type [get_property $cell ref_name]
-    if {[is_flop $cell]} {
-      if {[get_property $load lib_pin_name] eq "D"} {
-        lappend found $cell
-      }
-    } elseif {![string match ICG* $type] && $type ni $macros} {
-      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-        lappend found {*}[capturing_registers $output [expr {$levels - 1}]]
-      }
-    }
-  }
-  return $found
-}
-
 set faults {}
 
 # ---------------------------------------------------------------------------
@@ -180,7 +108,7 @@ foreach clock {core_clk apb_clk} {
     if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
       continue
     }
-    set time [arrival $pin $clock]
+    set time [clock_arrival $pin $clock]
     if {$time eq ""} {
       lappend missing [get_full_name $pin]
     } else {
@@ -244,7 +172,7 @@ foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
     set lead($name) ""
     continue
   }
-  set sram_arrival [arrival $clock_pin core_clk]
+  set sram_arrival [clock_arrival $clock_pin core_clk]
   if {$sram_arrival eq ""} {
     lappend faults "$name has no core_clk arrival at its clock pin"
     set lead($name) ""
@@ -255,7 +183,7 @@ foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
   dict for {register cell} $registers {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {[get_property $pin lib_pin_name] eq "CLK"} {
-        set time [arrival $pin core_clk]
+        set time [clock_arrival $pin core_clk]
         if {$time ne ""} {
           lappend times $time
         }

@@ -140,6 +140,7 @@ puts ""
 puts [format "%-34s %8s %8s %9s %8s" sram clock facing registers lead]
 
 set srams {}
+set facing_pins {}
 foreach macro $macros {
   lappend srams {*}[get_cells -quiet -filter "ref_name == $macro"]
 }
@@ -183,6 +184,7 @@ foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
   dict for {register cell} $registers {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {[get_property $pin lib_pin_name] eq "CLK"} {
+        lappend facing_pins $pin
         set time [clock_arrival $pin core_clk]
         if {$time ne ""} {
           lappend times $time
@@ -199,6 +201,78 @@ foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
   set facing      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set lead($name) [expr {$facing - $sram_arrival}]
   puts [format "%-34s %8.1f %8.1f %9d %8.1f" $name $sram_arrival $facing [llength $times] $lead($name)]
+}
+
+# ---------------------------------------------------------------------------
+# Gate depth
+# ---------------------------------------------------------------------------
+# Clock gates between the port and a pin, and the mean arrival of a group
+# against that of every register. Idle gating must add neither depth nor
+# delay to the SRAM and multiplier paths.
+proc gate_depth {pin} {
+  set depth 0
+  set net [$pin net]
+  while {$net ne "NULL"} {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set type [get_property $cell ref_name]
+    if {[string match ICG* $type]} {
+      incr depth
+    }
+    set next ""
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] in {A CLK}} {
+        set next $input
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net [$next net]
+  }
+  return $depth
+}
+
+set groups [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  set cell [get_cells -of_objects $pin]
+  set type [get_property $cell ref_name]
+  set name [get_full_name $cell]
+  if {$type in $macros} {
+    dict lappend groups "SRAM clock pins" $pin
+    continue
+  }
+  dict lappend groups "all registers" $pin
+  if {[regexp {^u_idft\.u_twiddle_(upper|lower)\.|\.u_butterfly\.(g_twiddle\[\d+\]\.|twiddled\[)} $name]} {
+    dict lappend groups "multiplier registers" $pin
+  }
+}
+foreach pin $facing_pins {
+  dict lappend groups "SRAM-facing registers" $pin
+}
+
+puts ""
+puts [format "%-24s %7s %14s %9s %9s" group pins "gate depths" mean "to mean"]
+foreach group {"all registers" "SRAM clock pins" "SRAM-facing registers" "multiplier registers"} {
+  if {![dict exists $groups $group]} {
+    lappend faults "no $group found"
+    continue
+  }
+  set depths [dict create]
+  set times {}
+  foreach pin [dict get $groups $group] {
+    dict incr depths [gate_depth $pin]
+    set time [clock_arrival $pin core_clk]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set spread [join [lmap depth [lsort -integer [dict keys $depths]] {format "%d:%d" $depth [dict get $depths $depth]}] " "]
+  puts [format "%-24s %7d %14s %9.1f %+9.1f" $group [llength $times] $spread $group_mean [expr {$group_mean - $mean(core_clk)}]]
 }
 
 # ---------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 # ============================================================================
 # usage: scripts/ir_map.py VOLTAGE_CSV NET SUPPLY_V PNG [MAX_PERCENT]
 # VOLTAGE_CSV is analyze_power_grid's -voltage_file (one row per instance
-# supply pin). Each pixel is a 2 um square holding its worst drop, scaled
+# supply pin). Each 2 um square shows its worst drop, scaled
 # from white at 0 through yellow to red at MAX_PERCENT (default 3).
 
 import csv
@@ -41,7 +41,8 @@ def colour(drop):
     return (255, int(255 * (2 - 2 * value)), 0)
 
 
-pixels = [[colour(drops.get((i, j), 0.0)) if (i, j) in drops else (64, 64, 64)
-           for i in range(width)] for j in reversed(range(height))]
+zoom = 3
+pixels = [[colour(drops[(i // zoom, j // zoom)]) if (i // zoom, j // zoom) in drops else (64, 64, 64)
+           for i in range(width * zoom)] for j in reversed(range(height * zoom))]
 write_png(picture, pixels)
 print(f"{net}: worst drop {worst[0]:.2f}% at {worst[1]} ({worst[2]:.1f}, {worst[3]:.1f}), scale 0 to {limit}%")

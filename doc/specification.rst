@@ -521,3 +521,32 @@ of odd length returns its input inverted.
 Each unit takes its own registered copy of the synchronized core reset, so
 every unit enters and leaves reset one cycle after the synchronizer's
 output, all in the same cycle.
+
+9 Size
+======
+
+The block was planned at about 50,000 cells and 7,000 um2 of standard cells.
+Synthesis of the frozen RTL at P = 2 gives 111,073 cells and 14,777 um2,
+besides the ten SRAMs of 32,682 um2. P = 2 is the lowest value that fits
+four layers in a symbol, so the planned size is corrected to about 111,000
+cells. No logic was added to reach that figure and no function was
+removed. The outline was fixed at that size (48% utilization at the start
+of placement): a core of 275.78 x 358.56 um and a die of 280.10 x 362.88 um.
+
+Table 7 gives the cells of each unit after synthesis (RTL of 8578503).
+
+===============================================  ==========
+Unit                                             Cells
+===============================================  ==========
+Butterfly cores, two                             38,002
+Demapper and descrambler                         20,530
+Twiddle generators, two                          13,822
+Transform control, writer, drain and index       13,249
+Deinterleave writer                              9,428
+Input writer                                     6,852
+Sequencer and descriptor queue                   5,614
+Weight unit                                      2,044
+Register file and synchronizers                  1,440
+Reset synchronizers, clock gates and top level   87
+Total                                            111,073
+===============================================  ==========

@@ -547,3 +547,68 @@ proc retune_sram_clocks {} {
   }
   utl::info FLW 48 "$moved SRAM clock feeds moved after routing"
 }
+
+# ---------------------------------------------------------------------------
+# Leaf slew
+# ---------------------------------------------------------------------------
+# A tree net that drives registers over a wide area straight from a trunk
+# buffer leaves slow edges at TT. Each such net gets a leaf buffer for every
+# group of its registers in a tile, placed at the group's centre.
+set leaf_slew_limit 70.0
+set leaf_tile       20.0
+set leaf_size       16
+
+proc split_slow_leaves {} {
+  global leaf_slew_limit leaf_tile leaf_size clock_buffers
+  set block  [ord::get_db_block]
+  set units  [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+  sta::worst_slack_cmd max
+
+  set slow [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [get_property [get_pins [$inst getName]/CLK] slew_max] > $leaf_slew_limit} {
+      dict set slow [$net getName] $net
+    }
+  }
+
+  set added 0
+  dict for {name net} $slow {
+    set tiles [dict create]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      dict lappend tiles "[expr {int($x / $units / $leaf_tile)}] [expr {int($y / $units / $leaf_tile)}]" [list $iterm $x $y]
+    }
+    dict for {key members} $tiles {
+      set count [llength $members]
+      set size  [expr {int(ceil($count / ceil($count / double($leaf_size))))}]
+      for {set first 0} {$first < $count} {incr first $size} {
+        set group [lrange $members $first [expr {$first + $size - 1}]]
+        set buffer [odb::dbInst_create $block $master clkleaf_$added]
+        set leaf   [odb::dbNet_create $block clkleaf_net_$added]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf
+        foreach member $group {
+          set iterm [lindex $member 0]
+          $iterm disconnect
+          $iterm connect $leaf
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / double([llength $group]))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+      }
+    }
+  }
+  utl::info FLW 49 "[dict size $slow] clock nets over $leaf_slew_limit ps at the register pins, $added leaf buffers added"
+}

@@ -129,5 +129,50 @@ utl::info FLW 62 [format "final pass: %d cells back, setup slack %.1f ps before,
   $reverted [expr {$before_final * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}] \
   [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 
+# ---------------------------------------------------------------------------
+# Speed pass
+# ---------------------------------------------------------------------------
+# Endpoints that the ECO left failing get faster flavours of the cells on
+# their worst path, RVT to LVT first, a few cells from the endpoint back at
+# a time, so that the short paths through them lose little hold margin.
+# It stops 2 ps above zero.
+# Hold buffers, flops, gates and clock cells keep their flavour.
+set speed_margin 2e-12
+set speed_swaps  0
+set before_speed [sta::worst_slack_cmd max]
+for {set round 0} {$round < 8 && [sta::worst_slack_cmd max] < $speed_margin} {incr round} {
+  set changed 0
+  foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $speed_margin] {
+    set taken 0
+    set seen {}
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [$inst getName] in $seen} {
+        continue
+      }
+      lappend seen [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[string match hold* [$inst getName]] || [string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master]} {
+        continue
+      }
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+        continue
+      }
+      replace_cell [$inst getName] $stem[expr {$flavour eq "R" ? "L" : "SL"}]
+      incr speed_swaps
+      incr changed
+      if {[incr taken] == 3} {
+        break
+      }
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+utl::info FLW 63 [format "speed pass: %d cells swapped faster, setup slack %.1f ps before, %.1f ps after, TNS %.2f ns" \
+  $speed_swaps [expr {$before_speed * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}] \
+  [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+
 report_stage 5_4_recover
 write_db $build/5_4_recover.odb

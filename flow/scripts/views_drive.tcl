@@ -7,7 +7,6 @@
 
 source flow/ldm/setup.tcl
 source flow/lib/load.tcl
-source scripts/checks/typical_libs.tcl
 
 set views  $::env(VIEWS)
 set name   $::env(CORNER)

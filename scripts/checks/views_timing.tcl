@@ -9,7 +9,6 @@
 
 source flow/ldm/setup.tcl
 source flow/lib/load.tcl
-source scripts/checks/typical_libs.tcl
 
 set role       $::env(ROLE)
 set name       $::env(CORNER)

@@ -135,14 +135,16 @@ utl::info FLW 62 [format "final pass: %d cells back, setup slack %.1f ps before,
 # Endpoints that the ECO left failing get faster flavours of the cells on
 # their worst path, RVT to LVT first, a few cells from the endpoint back at
 # a time, so that the short paths through them lose little hold margin.
-# It stops 2 ps above zero.
+# It stops 2 ps above zero. The path search takes the constraints' unit
+# (ps), the slack query seconds.
 # Hold buffers, flops, gates and clock cells keep their flavour.
 set speed_margin 2e-12
 set speed_swaps  0
 set before_speed [sta::worst_slack_cmd max]
 for {set round 0} {$round < 8 && [sta::worst_slack_cmd max] < $speed_margin} {incr round} {
   set changed 0
-  foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $speed_margin] {
+  foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max [expr {$speed_margin * 1e12}]] {
     set taken 0
     set seen {}
     foreach pin [lreverse [[$path_end path] pins]] {

@@ -105,6 +105,27 @@ foreach threshold $recovery_thresholds {
 }
 
 # ---------------------------------------------------------------------------
+# Slew guard
+# ---------------------------------------------------------------------------
+# A swap weakens the driver, so a swapped cell whose output edge now breaks
+# the libraries' 320 ps limit at SS goes back.
+set slew_back 0
+foreach entry $all_swapped {
+  lassign $entry inst target original
+  if {[[$inst getMaster] getName] ne $target} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max] > 320} {
+      replace_cell [$inst getName] $original
+      incr slew_back
+      break
+    }
+  }
+}
+utl::info FLW 64 "slew guard: $slew_back cells back"
+
+# ---------------------------------------------------------------------------
 # Final pass
 # ---------------------------------------------------------------------------
 # A later round can slow a path that an earlier round's cells sit on, so

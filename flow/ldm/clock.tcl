@@ -554,7 +554,7 @@ proc retune_sram_clocks {} {
 # A tree net that drives registers over a wide area straight from a trunk
 # buffer leaves slow edges at TT. Each such net gets a leaf buffer for every
 # group of its registers in a tile, placed at the group's centre.
-set leaf_slew_limit 70.0
+set leaf_slew_limit 60.0
 set leaf_tile       20.0
 set leaf_size       16
 

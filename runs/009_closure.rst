@@ -86,7 +86,15 @@ within 10 ps of the mean. The SRAM clock pins sit one gate level above most
 of their facing registers (the register-level gates of synthesis), which
 the lead of 25 to 52 ps takes up; the depth itself is not equal yet.
 
-GATE_DEPTH_TABLE
+=====================  ======  ================  =========  =========
+Group                  Pins    Gate depths       Mean (ps)  To mean
+=====================  ======  ================  =========  =========
+All registers          18,687  0: 15, 1: 4,034,  373.4      0.0
+                               2: 14,638
+SRAM clock pins        10      1: 10             345.5      -27.9
+SRAM-facing registers  1,772   1: 20, 2: 1,752   375.4      +2.0
+Multiplier registers   1,404   1: 744, 2: 660    365.2      -8.2
+=====================  ======  ================  =========  =========
 
 3 Power grid
 ============
@@ -149,9 +157,73 @@ The final database holds 128,010 cells: LVT 15.1%, RVT 77.6% and SLVT
 5 Sign-off
 ==========
 
-SIGNOFF_SECTION
+``signoff run signoff/ldm.toml --record -j 12`` on commit ec676f4 took
+1 h 51 min and gave::
+
+  SIGNOFF FAIL ldm (not signed off): 25 passed; failed: rtl, slack, clocks;
+  open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+The rtl and slack checks failed only on pending rows under which nothing
+failed any more (``remove the row``), as did the port-skew item of the
+clocks check. Those rows are removed after the run. Table 5 gives the
+figures.
+
+=============================  ==========================  =============================
+Item                           Runs 007 and 008            Run 009
+=============================  ==========================  =============================
+Setup, func SS                 -10.5 ps, 5 ends (008)      +0.086 ps (butterfly twiddle
+                                                           partial product)
+Hold, FF (both modes)          -2.7 ps, 1 endpoint (008)   +5.3 ps (writer to SRAM data)
+Hold, SS                       +12.0 ps (008)              +29.5 ps
+Port registers, SS             75.4 ps, 167 over (007)     43.8 ps, 0 of 626 over
+Port registers, TT             54.7 ps, 9 over (007)       35.8 ps, 0 over
+Clock slew, TT                 145.6 ps, 95 pins (007)     65.1 ps, 4 pins
+Signal slew, SS                0.64 ns, 72 pins (008)      0.41 ns, 66 pins
+IR drop, VDD and VSS           2.91%, 2.99% (run 007)      1.66%, 2.75%
+Power, TT, workload            102.1 mW (run 007)          111.6 mW
+DRC, LVS, routing              pass (007)                  pass (0 shorts, 0 opens)
+Mutants                        28 of 30, 20 of 20 (008)    29 of 30, 20 of 20
+=============================  ==========================  =============================
+
+The remaining slews are the XOR loads of two INVx1 drivers of the twiddle
+index (19 loads each) and a few scan and data pins up to 0.35 ns. The ECO
+added 711 hold buffers and rerouted every net without repairing slews, and
+recovery swaps drivers to RVT without looking at their edges. The ECO now
+runs ``repair_design`` and recovery puts back any swapped driver whose
+edge breaks 320 ps; the leaf-buffer threshold of the ECO is now 60 ps at
+SS for the four clock pins at 65.1 ps. None of these three changes has
+been run.
+
+The worst VSS drop now lies in the row of cells just below each work
+buffer, which the grid reaches only from the sides (picture below, VSS,
+run 009). Elsewhere the drop stays under about 2%. It meets the 3% limit
+but not the planned 2.7%.
+
+.. image:: 009_ir_vss.png
+   :width: 300
+
+The worst paths at SS are butterfly twiddle partial products (setup
++0.086 ps) and, for hold at FF, the writer's data into a symbol buffer
+(+5.3 ps). ``runs/signoff.csv`` holds the run's 21 recorded figures.
 
 6 Not checked
 =============
 
-NOT_CHECKED_SECTION
+- The flow's placement databases predate the timing-loading change, as
+  section 1 says; a rebuild from the final commit was not made.
+- The power by unit was not computed; only
+  the groups below are. Idle window at TT, extracted: 3.485 mW of
+  standard-cell power (clock network 2.98 mW, registers 0.46 mW, logic
+  0.05 mW) against 50.2 mW at full load, 6.94% (``make check-idle``).
+- SRAM leads at FF are 13.0 to 34.3 ps (``CORNER=fast``); the 20 to 60 ps
+  band was set and measured at SS. g_sb[6] and g_sb[7] lead by 15.7 and
+  13.0 ps at FF.
+- The ECO's repair and the recovery were judged by the flow's own timing,
+  which now agrees with sign-off's (``make recovery-report``: setup +0.1 ps
+  at SS, hold +5.3 ps at FF, +29.5 ps at SS, both modes).
+- Leakage at TT rose from 0.12 mW (run 008) to 0.45 mW, mostly the SLVT
+  clock tree; the Vt shares stay inside their limits.
+- Two make runs started together on one build folder (the clock and idle
+  checks) raced on the stamp files, and one began to rebuild placement; it
+  was stopped before it wrote anything, and both checks were run by their
+  scripts instead.

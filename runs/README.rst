@@ -33,6 +33,7 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 009    f5dfca0     global rt.   -0.3       -0.0005     -2.0       0         -      -
 009    ed4f817     ECO          -9         -0.03       -          0         0      -
 009    f88d7d6     recovery     +0.1       0           -          0         0      52,353 incl. macros
+009    ec676f4     sign-off     +0.09      0           +5.3       0         0      52,353 incl. macros
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); runs 005
@@ -40,7 +41,7 @@ to 007 are of the RTL proposed for freeze, and run 008 of the RTL with
 registered gate enables (8578503), run 009 of the same RTL with the
 rebuilt clock tree, grid and timing loading. Sign-off rows are the sign-off
 command's (run 008's had not finished, so its row holds the checks that
-had reported); the other rows are the flow's own timing, with DRC markers
+had reported; run 009's hold is at FF); the other rows are the flow's own timing, with DRC markers
 from the router.
 
 ``008_views.rst`` records the hand-off views written from run 008's final

@@ -6,17 +6,17 @@ ldm,bench_load_end_ns,65889
 ldm,bench_load_start_ns,575
 ldm,bench_points_per_cycle,2
 ldm,bench_symbol_cycles,23516
-ldm,cell_area_um2,19539.1
+ldm,cell_area_um2,19266.3
 ldm,core_area_um2,98883
 ldm,die_area_um2,101642
-ldm,excepted_endpoints,396
+ldm,excepted_endpoints,400
 ldm,exceptions,28
-ldm,hold_slack_ns,-0.000227
+ldm,hold_slack_ns,0.005323
 ldm,layer_cycles_over_bound,-125
 ldm,max_delays_ns,15.889
 ldm,period_ns,0.889
-ldm,power_mw,102.111
-ldm,setup_slack_ns,-0.090187
-ldm,synth_cells,110061
-ldm,timed_endpoints,76810
-ldm,wire_length_um,745637
+ldm,power_mw,111.55
+ldm,setup_slack_ns,8.6e-05
+ldm,synth_cells,110347
+ldm,timed_endpoints,79358
+ldm,wire_length_um,767390

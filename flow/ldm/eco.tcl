@@ -20,3 +20,49 @@ set eco_buffer_limit 10
 # failing path goes back.
 set recovery_thresholds {250 150 100 70 50 35}
 set recovery_target     R
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# A port's timing model carries the port net as one capacitance, so a port
+# buffer placed far from its pin leaves wire resistance that the model
+# does not see (run 009: llr_ready's buffer 77 um and llr_mask's up to
+# 69 um from their pins, views 6 to 8 ps off flat timing). A buffer that
+# is the only load or driver of a port and lies further than the reach
+# moves next to its pin; legalisation and the ECO's repairs follow.
+set port_buffer_reach 25.0
+
+proc place_port_buffers {} {
+  global port_buffer_reach
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set inset [expr {round(1.0 * $units)}]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set type [[$inst getMaster] getName]
+    if {![string match BUF* $type]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$inst getBBox]
+    set distance [expr {(abs([$box xMin] - $px) + abs([$box yMin] - $py)) / double($units)}]
+    if {$distance <= $port_buffer_reach} {
+      continue
+    }
+    set x [expr {min(max($px, [$core xMin] + $inset), [$core xMax] - $inset - [$box getDX])}]
+    set y [expr {min(max($py, [$core yMin] + $inset), [$core yMax] - $inset - [$box getDY])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 51 "[$bterm getName]: [$inst getName] ($type) moved [format %.1f $distance] um to its pin"
+    incr moved
+  }
+  utl::info FLW 52 "$moved port buffers moved to their pins"
+}

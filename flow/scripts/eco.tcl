@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 retune_sram_clocks
 split_slow_leaves
+place_port_buffers
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_limit

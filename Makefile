@@ -49,7 +49,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth.v.inputs
 	$(YOSYS) -c flow/scripts/synth.tcl |& tee $(LOGS)/1_synth.log > /dev/null
 	$(RECORD)
 
-$(STAMPS)/2_floorplan.odb.inputs: $(call previous,1_synth.v) flow/scripts/floorplan.tcl flow/ldm/floorplan.tcl flow/ldm/pdn.tcl $(SDC) $(SETUP) $(LIBRARY)
+$(STAMPS)/2_floorplan.odb.inputs: $(call previous,1_synth.v) flow/scripts/floorplan.tcl flow/ldm/floorplan.tcl flow/ldm/pdn.tcl flow/ldm/grid.tcl $(SDC) $(SETUP) $(LIBRARY)
 $(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.odb.inputs
 	$(OPENROAD) flow/scripts/floorplan.tcl |& tee $(LOGS)/2_floorplan.log
 	$(RECORD)
@@ -102,7 +102,7 @@ $(BUILD)/%.spef: $(STAMPS)/%.spef.inputs
 	STAGE=$* $(OPENROAD) flow/scripts/extract.tcl |& tee $(LOGS)/$*_extract.log
 	$(RECORD)
 
-$(STAMPS)/5_3_eco.odb.inputs: $(call previous,5_2_route.odb) $(call previous,5_2_route.spef) flow/scripts/eco.tcl flow/ldm/eco.tcl flow/ldm/clock.tcl $(SDC) $(SETUP) $(LIBRARY)
+$(STAMPS)/5_3_eco.odb.inputs: $(call previous,5_2_route.odb) $(call previous,5_2_route.spef) flow/scripts/eco.tcl flow/ldm/eco.tcl flow/ldm/clock.tcl flow/ldm/grid.tcl $(SDC) $(SETUP) $(LIBRARY)
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco.odb.inputs
 	$(OPENROAD) flow/scripts/eco.tcl |& tee $(LOGS)/5_3_eco.log
 	$(RECORD)

@@ -27,6 +27,16 @@ set_dont_use $place_dont_use
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# Rebuilt from its definitions, so that a grid change reaches a routed
+# database; every signal net is routed again below.
+source flow/ldm/grid.tcl
+pdngen -ripup
+pdngen
+global_connect
+
+# ---------------------------------------------------------------------------
 # Before
 # ---------------------------------------------------------------------------
 report_stage 5_3_eco_before

@@ -9,8 +9,21 @@ source flow/ldm/clock.tcl
 source flow/ldm/eco.tcl
 
 set_thread_count $threads
-read_timing_libraries {slow fast}
 read_db $build/5_2_route.odb
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# Rebuilt from its definitions, so that a grid change reaches a routed
+# database; every signal net is routed again below. pdngen runs before the
+# timing libraries are read: with them loaded, its supply pins stop the
+# session (ORD-2008).
+source flow/ldm/grid.tcl
+pdngen -ripup
+pdngen
+global_connect
+
+read_timing_libraries {slow fast}
 
 # Port budgets count from the register nearest the mean clock arrival,
 # found while the constraints are read, so the parasitics come first.
@@ -25,16 +38,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $place_dont_use
 
 set block [ord::get_db_block]
-
-# ---------------------------------------------------------------------------
-# Power grid
-# ---------------------------------------------------------------------------
-# Rebuilt from its definitions, so that a grid change reaches a routed
-# database; every signal net is routed again below.
-source flow/ldm/grid.tcl
-pdngen -ripup
-pdngen
-global_connect
 
 # ---------------------------------------------------------------------------
 # Before

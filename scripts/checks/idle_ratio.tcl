@@ -58,6 +58,119 @@ if {$spef ne ""} {
 }
 
 # ---------------------------------------------------------------------------
+# Units
+# ---------------------------------------------------------------------------
+# Synthesis keeps the unit's name on registers and SRAMs only. Every other
+# cell is given the unit of the first register or SRAM that its output
+# reaches, searching breadth-first from their inputs, so that a unit's
+# logic is the cone in front of its registers. Cells that drive a clock net
+# (tree buffers and gates) and hold buffers have rows of their own; what no
+# unit's input reaches (the port and reset logic of the top) is the top.
+set units {u_regs u_sequencer u_writer g_sb u_idft u_weight u_demapper u_deinterleave}
+
+proc unit_rows {} {
+  global units
+  set block [ord::get_db_block]
+  set row   [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {$type ni {CORE BLOCK}} {
+      continue
+    }
+    set name [$inst getName]
+    set first [string map {\\ {}} [lindex [split $name .] 0]]
+    regsub {\[[0-9]+\]$} $first {} first
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} {
+      dict set row $name "(clock tree)"
+    } elseif {[string match hold* $name]} {
+      dict set row $name "(hold buffers)"
+    } elseif {$first in $units && $name ne $first} {
+      dict set row $name $first
+      lappend queue $inst $first
+    }
+  }
+  # breadth-first through the drivers of each reached cell's inputs
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach {inst unit} $queue {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set cell [$driver getInst]
+          set name [$cell getName]
+          if {[dict exists $row $name]} {
+            if {[dict get $row $name] eq "(hold buffers)"} {
+              # a hold buffer keeps its row and passes the search on
+              dict set row $name "(hold buffers) "
+              lappend next $cell $unit
+            }
+            continue
+          }
+          dict set row $name $unit
+          lappend next $cell $unit
+        }
+      }
+    }
+    set queue $next
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE BLOCK} && ![dict exists $row [$inst getName]]} {
+      dict set row [$inst getName] "(top level)"
+    }
+  }
+  return $row
+}
+
+set unit_row [unit_rows]
+
+# power of each row, in watts, against the window's cell and macro total
+proc unit_power {window total} {
+  global unit_row
+  set scene [sta::cmd_scene]
+  set power [dict create]
+  set cells [dict create]
+  dict for {name row} $unit_row {
+    set row [string trim $row]
+    set inst [sta::find_instance $name]
+    if {$inst eq "NULL" || $inst eq ""} {
+      fail "$window: instance $name of the database is not in the timing network"
+    }
+    dict incr cells $row
+    set watts [lindex [sta::instance_power $inst $scene] 3]
+    dict set power $row [expr {([dict exists $power $row] ? [dict get $power $row] : 0.0) + $watts}]
+  }
+  puts ""
+  puts "idle_ratio: $window window by unit (cells and macros)"
+  puts [format "  %-18s %8s %12s %7s" "unit" "cells" "power mW" "share"]
+  set sum 0.0
+  foreach row [lsort [dict keys $power]] {
+    set watts [dict get $power $row]
+    set sum [expr {$sum + $watts}]
+    puts [format "  %-18s %8d %12.3f %6.1f%%" $row [dict get $cells $row] [expr {1e3 * $watts}] \
+            [expr {100.0 * $watts / $total}]]
+  }
+  puts [format "  %-18s %8d %12.3f" "sum" [dict size $unit_row] [expr {1e3 * $sum}]]
+  # the rows must add up to the design's total
+  if {abs($sum - $total) > 0.001 * $total} {
+    fail [format "%s: the units add up to %.3f mW, the design to %.3f mW" $window [expr {1e3 * $sum}] [expr {1e3 * $total}]]
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Power of one window
 # ---------------------------------------------------------------------------
 # Both files hold the same signals, so the second read replaces every
@@ -94,6 +207,7 @@ proc window_power {window} {
           [expr {$annotated + $unannotated}] $annotated_pct]
   puts [format "  %-26s %10.3f mW" "standard-cell power" [expr {1e3 * $cells}]]
   puts [format "  %-26s %10.3f mW" "macro power, left out" [expr {1e3 * [dict get $groups Macro]}]]
+  unit_power $window [dict get $groups Total]
 
   if {$annotated_pct < $annotated_min_pct} {
     fail [format "%s: activity on %.1f%% of the pins, below %.0f%%" $window $annotated_pct $annotated_min_pct]

@@ -29,11 +29,16 @@ set recovery_target     R
 # does not see (run 009: llr_ready's buffer 77 um and llr_mask's up to
 # 69 um from their pins, views 6 to 8 ps off flat timing). A buffer that
 # is the only load or driver of a port and lies further than the reach
-# moves next to its pin; legalisation and the ECO's repairs follow.
+# moves next to its pin; legalisation and the ECO's repairs follow. An
+# input buffer then drives the wire that its port drove, so one weaker than
+# the port buffer size takes that size in its own Vt (run 010's first ECO:
+# desc_valid's BUFx2 at its pin, with two hold buffers after it, missed
+# setup by 34 ps).
 set port_buffer_reach 25.0
+set port_buffer_size  BUFx6f
 
 proc place_port_buffers {} {
-  global port_buffer_reach
+  global port_buffer_reach port_buffer_size
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set core  [$block getCoreArea]
@@ -61,6 +66,15 @@ proc place_port_buffers {} {
     set y [expr {min(max($py, [$core yMin] + $inset), [$core yMax] - $inset - [$box getDY])}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    if {[$bterm getIoType] eq "INPUT" && [regexp {^BUFx(\d+)f?_(.*)$} $type -> drive suffix]
+        && $drive < [string range $port_buffer_size 4 end-1]} {
+      set stronger [[ord::get_db] findMaster ${port_buffer_size}_$suffix]
+      if {$stronger eq "NULL"} {
+        utl::error FLW 53 "no cell ${port_buffer_size}_$suffix for [$inst getName]"
+      }
+      $inst swapMaster $stronger
+      set type "$type, now [$stronger getName]"
+    }
     utl::info FLW 51 "[$bterm getName]: [$inst getName] ($type) moved [format %.1f $distance] um to its pin"
     incr moved
   }

@@ -10,7 +10,10 @@ source flow/lib/load.tcl
 source flow/ldm/clock.tcl
 
 set insertion_limit(core_clk) 300.0
-set sram_lead_target          40.0
+# Each SRAM clock leads its facing registers by 20 to 60 ps at SS, judged
+# after extraction; at FF it must not fall behind them.
+set check_lead_band(slow) {20.0 60.0}
+set check_lead_band(fast) {0.0 1e9}
 
 proc fail {message} {
   puts "clock_tree: FAIL: $message"
@@ -141,6 +144,7 @@ puts [format "%-34s %8s %8s %9s %8s" sram clock facing registers lead]
 
 set srams {}
 set facing_pins {}
+set sram_facing [dict create]
 foreach macro $macros {
   lappend srams {*}[get_cells -quiet -filter "ref_name == $macro"]
 }
@@ -181,10 +185,12 @@ foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
   }
 
   set times {}
+  set own_pins {}
   dict for {register cell} $registers {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {[get_property $pin lib_pin_name] eq "CLK"} {
         lappend facing_pins $pin
+        lappend own_pins $pin
         set time [clock_arrival $pin core_clk]
         if {$time ne ""} {
           lappend times $time
@@ -198,6 +204,7 @@ foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
     continue
   }
 
+  dict set sram_facing $name [list $clock_pin $own_pins]
   set facing      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set lead($name) [expr {$facing - $sram_arrival}]
   puts [format "%-34s %8.1f %8.1f %9d %8.1f" $name $sram_arrival $facing [llength $times] $lead($name)]
@@ -275,6 +282,25 @@ foreach group {"all registers" "SRAM clock pins" "SRAM-facing registers" "multip
   puts [format "%-24s %7d %14s %9.1f %+9.1f" $group [llength $times] $spread $group_mean [expr {$group_mean - $mean(core_clk)}]]
 }
 
+# Each SRAM's clock pin and every register that faces it sit behind the
+# same number of gates.
+puts ""
+dict for {name entry} $sram_facing {
+  lassign $entry clock_pin pins
+  set depth [gate_depth $clock_pin]
+  set other 0
+  foreach pin $pins {
+    if {[gate_depth $pin] != $depth} {
+      incr other
+    }
+  }
+  puts [format "clock_tree: %s clock pin at gate depth %d, %d of %d facing registers at another: %s" \
+          $name $depth $other [llength $pins] [expr {$other ? "FAIL" : "pass"}]]
+  if {$other} {
+    lappend faults "$other of [llength $pins] registers facing $name are at another gate depth than its clock pin ($depth)"
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
@@ -297,10 +323,12 @@ foreach name [lsort [array names lead]] {
     puts "clock_tree: $name lead unknown: FAIL"
     continue
   }
-  set pass [expr {$lead($name) >= 0.0}]
-  puts [format "clock_tree: %s lead %.1f ps, target %.0f ps: %s" $name $lead($name) $sram_lead_target [expr {$pass ? "pass" : "FAIL"}]]
+  lassign $check_lead_band($corner) low high
+  set pass [expr {$lead($name) >= $low && $lead($name) <= $high}]
+  set band [expr {$high < 1e9 ? [format "%.0f to %.0f" $low $high] : [format "at least %.0f" $low]}]
+  puts [format "clock_tree: %s lead %.1f ps, %s ps: %s" $name $lead($name) $band [expr {$pass ? "pass" : "FAIL"}]]
   if {!$pass} {
-    lappend faults [format "%s clock arrives %.1f ps after its facing registers" $name [expr {-$lead($name)}]]
+    lappend faults [format "%s clock leads its facing registers by %.1f ps, outside %s ps" $name $lead($name) $band]
   }
 }
 

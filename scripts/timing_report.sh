@@ -29,7 +29,7 @@ mkdir -p "$build/logs" "$build/reports"
 session() {
   local mode=$1 corner=$2
   local log=$build/logs/${stage}_timing_${mode}_$corner.log
-  rm -f "$build/reports/${stage}_timing_${mode}_$corner.tsv"
+  rm -f "$build/reports/${stage}_timing_${mode}_$corner.tsv" "$build/reports/${stage}_slew_${mode}_$corner.tsv"
   BUILD=$build STAGE=$stage MODE=$mode CORNER=$corner THREADS=1 \
     openroad -no_init -no_splash -exit flow/scripts/timing_report.tcl > "$log" 2>&1
   local status=$?
@@ -69,6 +69,22 @@ for mode in $modes; do
     fi
     tail -n +2 "$table" | while IFS=$'\t' read -r _ row_corner row_mode check wns tns count start end; do
       printf "%-6s %-6s %-6s %10s %11s %8s  %s to %s\n" "$row_mode" "$row_corner" "$check" "$wns" "$tns" "$count" "$start" "$end"
+    done
+  done
+done
+
+echo ""
+printf "%-6s %-6s %12s %16s %14s  %s\n" mode corner "pins over" "clock slew (ps)" "clock > 60 ps" "worst clock pin"
+for mode in $modes; do
+  for corner in $corners; do
+    table=$build/reports/${stage}_slew_${mode}_$corner.tsv
+    if [ ! -f "$table" ] || [ "$(wc -l < "$table")" -ne 2 ]; then
+      echo "timing_report: no slew figures for $mode $corner"
+      failed=1
+      continue
+    fi
+    tail -n +2 "$table" | while IFS=$'\t' read -r _ row_corner row_mode over clock clock_over pin; do
+      printf "%-6s %-6s %12s %16s %14s  %s\n" "$row_mode" "$row_corner" "$over" "$clock" "$clock_over" "$pin"
     done
   done
 done

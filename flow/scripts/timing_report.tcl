@@ -87,5 +87,38 @@ foreach {side check} {max setup min hold} {
 }
 close $table
 
+# ---------------------------------------------------------------------------
+# Slews
+# ---------------------------------------------------------------------------
+# Pins over their Liberty limit, and the slowest edge at the registers'
+# clock pins with the count over the specification's 60 ps (judged at TT).
+set clock_slew_limit 60.0
+set slew_violations [sta::max_slew_violation_count]
+set clock_worst 0.0
+set clock_over  0
+set clock_pin   ""
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || ![string is double -strict $slew]} {
+    utl::error FLW 74 "$stage $label $mode: no slew at [get_full_name $pin]"
+  }
+  if {$slew > $clock_slew_limit} {
+    incr clock_over
+  }
+  if {$slew > $clock_worst} {
+    set clock_worst $slew
+    set clock_pin [get_full_name $pin]
+  }
+}
+set slews [open $reports/${stage}_slew_${mode}_$label.tsv w]
+puts $slews [join {stage corner mode signal_pins_over_limit clock_pin_slew_ps clock_pins_over_60ps worst_clock_pin} "\t"]
+puts $slews [join [list $stage $label $mode $slew_violations [format %.1f $clock_worst] $clock_over $clock_pin] "\t"]
+close $slews
+lappend summary [format "timing_report: %s %s %s slew  %d pins over their limit; clock pins worst %.1f ps, %d over %.0f ps (%s)" \
+  $stage $label $mode $slew_violations $clock_worst $clock_over $clock_slew_limit $clock_pin]
+if {$slew_violations > 0} {
+  tee -append -file $paths {report_check_types -max_slew -violators}
+}
+
 puts ""
 puts [join $summary "\n"]

@@ -20,7 +20,7 @@ SDC     = sdc/ldm_func.sdc
 
 OUTPUTS = $(addprefix $(BUILD)/,1_synth.v 2_floorplan.odb 3_1_scan.odb 3_2_place_gp.odb \
   3_3_scan_chains.odb 3_4_resize.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \
-  5_2_route.spef 5_3_eco.odb 5_3_eco.spef 5_4_recover.odb 6_final.odb 6_final.spef 6_final.gds)
+  5_2_route.spef 5_3_eco.odb 5_3_eco.spef 5_3_fix.odb 5_3_fix.spef 5_4_recover.odb 6_final.odb 6_final.spef 6_final.gds)
 
 .PHONY: synth floorplan scan place cts route final signoff stamps-adopt ci-flow check-floorplan check-floorplan-fault check-reset-x check-vt check-utilization check-latency check-scan check-clock model cases ci clean
 
@@ -97,6 +97,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route.odb.inputs
 # parasitics of the routed stages
 $(STAMPS)/5_2_route.spef.inputs: $(call previous,5_2_route.odb) flow/scripts/extract.tcl $(SETUP)
 $(STAMPS)/5_3_eco.spef.inputs: $(call previous,5_3_eco.odb) flow/scripts/extract.tcl $(SETUP)
+$(STAMPS)/5_3_fix.spef.inputs: $(call previous,5_3_fix.odb) flow/scripts/extract.tcl $(SETUP)
 $(STAMPS)/6_final.spef.inputs: $(call previous,6_final.odb) flow/scripts/extract.tcl $(SETUP)
 $(BUILD)/%.spef: $(STAMPS)/%.spef.inputs
 	STAGE=$* $(OPENROAD) flow/scripts/extract.tcl |& tee $(LOGS)/$*_extract.log
@@ -107,7 +108,12 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco.odb.inputs
 	$(OPENROAD) flow/scripts/eco.tcl |& tee $(LOGS)/5_3_eco.log
 	$(RECORD)
 
-$(STAMPS)/5_4_recover.odb.inputs: $(call previous,5_3_eco.odb) $(call previous,5_3_eco.spef) flow/scripts/recover.tcl flow/ldm/eco.tcl $(SDC) $(SETUP) $(LIBRARY)
+$(STAMPS)/5_3_fix.odb.inputs: $(call previous,5_3_eco.odb) $(call previous,5_3_eco.spef) flow/scripts/fix.tcl flow/ldm/eco.tcl $(SDC) $(SETUP) $(LIBRARY)
+$(BUILD)/5_3_fix.odb: $(STAMPS)/5_3_fix.odb.inputs
+	$(OPENROAD) flow/scripts/fix.tcl |& tee $(LOGS)/5_3_fix.log
+	$(RECORD)
+
+$(STAMPS)/5_4_recover.odb.inputs: $(call previous,5_3_fix.odb) $(call previous,5_3_fix.spef) flow/scripts/recover.tcl flow/ldm/eco.tcl $(SDC) $(SETUP) $(LIBRARY)
 $(BUILD)/5_4_recover.odb: $(STAMPS)/5_4_recover.odb.inputs
 	$(OPENROAD) flow/scripts/recover.tcl |& tee $(LOGS)/5_4_recover.log
 	$(RECORD)
@@ -130,7 +136,7 @@ signoff: $(BUILD)/6_final.gds
 	scripts/signoff.sh
 
 route: $(BUILD)/5_2_route.odb
-final: $(BUILD)/6_final.gds
+final: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
 
 # ---------------------------------------------------------------------------
 # Input stamps

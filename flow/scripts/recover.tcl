@@ -9,11 +9,11 @@ source flow/ldm/eco.tcl
 
 set_thread_count $threads
 read_timing_libraries slow
-read_db $build/5_3_eco.odb
+read_db $build/5_3_fix.odb
 
 # Port budgets count from the register nearest the mean clock arrival,
 # found while the constraints are read, so the parasitics come first.
-read_spef $build/5_3_eco.spef
+read_spef $build/5_3_fix.spef
 set ::clock_tree_built 1
 read_constraints sdc/ldm_func.sdc
 

@@ -10,7 +10,7 @@ cd "$(dirname "$0")/../.."
 
 build=${BUILD:-build/ldm}
 sessions=${SESSIONS:-3}
-before=5_3_eco
+before=5_3_fix
 after=5_4_recover
 
 # Recovery only swaps cells between Vt flavours, which share one layout,

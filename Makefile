@@ -108,7 +108,7 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco.odb.inputs
 	$(OPENROAD) flow/scripts/eco.tcl |& tee $(LOGS)/5_3_eco.log
 	$(RECORD)
 
-$(STAMPS)/5_3_fix.odb.inputs: $(call previous,5_3_eco.odb) $(call previous,5_3_eco.spef) flow/scripts/fix.tcl flow/ldm/eco.tcl $(SDC) $(SETUP) $(LIBRARY)
+$(STAMPS)/5_3_fix.odb.inputs: $(call previous,5_3_eco.odb) $(call previous,5_3_eco.spef) flow/scripts/fix.tcl flow/ldm/clock.tcl flow/ldm/eco.tcl $(SDC) $(SETUP) $(LIBRARY)
 $(BUILD)/5_3_fix.odb: $(STAMPS)/5_3_fix.odb.inputs
 	$(OPENROAD) flow/scripts/fix.tcl |& tee $(LOGS)/5_3_fix.log
 	$(RECORD)

@@ -5,6 +5,7 @@
 source flow/ldm/setup.tcl
 source flow/lib/load.tcl
 source flow/lib/report.tcl
+source flow/ldm/clock.tcl
 source flow/ldm/eco.tcl
 
 set_thread_count $threads

@@ -90,8 +90,11 @@ proc place_port_buffers {} {
 # did not see) and 4.4 ps of hold at FF against the 5 ps kept for the SoC.
 # The fix stage reads the extracted parasitics, upsizes the driver of each
 # pin over its slew limit (its nets keep their wires, so the parasitics
-# stay valid), and repairs hold with a margin above the 5 ps.
-set fix_hold_margin   7
+# stay valid), and repairs hold with a margin above the 5 ps. Its new
+# buffers' nets are timed on global-route estimates, which in run 010 read
+# about 2.5 ps more hold than their extracted wires (7 ps repaired, 4.61 ps
+# measured), so the margin is that of the ECO.
+set fix_hold_margin   10
 set fix_buffer_limit  2
 set fix_upsize_rounds 3
 

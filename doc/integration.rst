@@ -118,12 +118,14 @@ port budgets.
 3.1 Hold margin
 ---------------
 
-The flow's timing ECO repairs every hold path inside the block to a margin
-of 10 ps on its own timing, so the repaired paths keep about that much and
-no more. Flat timing at the top, with the SoC's port nets and its own
-extraction, can read the block's hold paths a few picoseconds worse, and
-the Liberty views can read a port's hold a few picoseconds optimistic
-(section 9.4).
+The flow's timing ECO and its fix stage repair every hold path inside the
+block to a margin of 10 ps on their own timing, in which the nets of new
+buffers are estimated. After routing and extraction the repaired paths keep
+less: the worst hold at FF was 5.3 ps in run 009 and 4.61 ps in run 010,
+against the 5 ps that the block is to keep (an open item, section 10).
+Flat timing at the top, with the SoC's port nets and its own extraction,
+can read the block's hold paths a few picoseconds worse, and the Liberty
+views can read a port's hold up to 2.8 ps optimistic (section 9.4).
 
 The SoC must therefore close hold on every path through a block port with
 a margin of its own of at least 10 ps at SS and FF, and must not count on the
@@ -255,7 +257,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps, which run north to south over the core height. The SoC's grid joins
 the block on M9 over these straps.
 
-Table 8 gives the block's grid as ``flow/ldm/pdn.tcl`` builds it. The
+Table 8 gives the block's grid as ``flow/ldm/grid.tcl`` defines it. The
 spacing is that between the VDD and VSS straps of a pair, and the pitch is
 that of each rail.
 
@@ -273,9 +275,9 @@ M9     vertical    1.600 um  1.600 um  12.5 um   straps and supply pins
 =====  ==========  ========  ========  ========  ==========================
 
 The SRAMs' own supply stripes are on M4 and are reached by the M5 straps
-over each macro. Run 008, and so the abstract in ``views/``, was built with
-the earlier M8 and M9 straps of 1.6 um at 25 um pitch. The grid of Table 8
-was strengthened after it, and the next run's abstract carries it.
+over each macro. The core's M5 straps stop 0.5 um short of each macro, so
+that the rail along the edge of the rows next to a macro has its own vias.
+The abstract in ``views/`` is that of run 010 and carries this grid.
 
 6.1 Feed points and IR drop
 ---------------------------
@@ -444,37 +446,28 @@ check-views-fault`` shows it failing on a copy of the SS views in which one
 clock-to-output arc is 20 ps slower.
 
 A Liberty pin carries its port net as one capacitance, where flat timing
-sees the net's resistance too, so the driver of a long or heavily loaded
-port net differs between the two. On run 008's database every other port
-agrees within 5 ps at all three corners, and two do not. ``llr_ready``,
-whose port net holds 14.5 fF, reads 9.6 ps pessimistic in setup and 8.6 ps
-optimistic in hold at SS. ``llr_mask[3]``, whose driver sits behind 1.7
-kohm of wire, reads 5.6 ps optimistic in setup and 5.9 ps pessimistic in
-hold at FF.
+sees the net's resistance too, so the driver of a long port net differs
+between the two. On runs 008 and 009 ``llr_ready`` and ``llr_mask[3]``,
+whose port buffers lay 50 to 77 um from their pins, differed by 6 to 10
+ps. The ECO now moves every port buffer further than 25 um from its pin
+next to it. On run 010's database every port agrees within 5 ps at SS, TT
+and FF: the view reads setup from 1.1 ps less to 3.4 ps more than flat
+timing, and hold from 2.8 ps less to 1.3 ps more (``make check-views``).
 
 10 Open items
 =============
 
-The block is not signed off. The README's status section gives the state
-of the latest runs, and ``signoff/pending`` lists every open miss with its
-figure, its cause and the run that measured it. The items are the
-following.
+The README's status section gives the state of the latest runs, and
+``signoff/pending`` lists every open miss with its figure, its cause and
+the run that measured it. After run 010 the items are the following.
 
-* The comparison of the netlist with the RTL (``ldm:rtl:registers``) passes
-  on run 008's netlist and stays listed until a full sign-off run passes it.
-* Setup at SS in function (``ldm:slack:setup/func/SS``) fails, in run 008
-  on a path from ``llr_ready``.
-* Hold (``ldm:slack:hold/*``) fails, in run 008 on an input port path from
-  ``eq_valid`` at FF.
-* Slew at the scan enable pins of the root clock gates
-  (``ldm:electrical:slew/*``) fails on the ``test_mode`` net.
-* Port register skew (``ldm:clocks:port_skew/*``) fails, and the port
-  budgets of section 3 rest on it.
-* Clock slew at TT (``ldm:clocks:slew/*``) fails.
-* The insertion delay of ``core_clk`` (``clock_insertion``) is above the
-  planned 300 ps, and the SoC's tree must balance it.
-* The SRAM clock lead (``sram_clock_lead``) is missed.
-* The Liberty views differ from flat timing by more than 5 ps
-  (``views_timing``) at ``llr_ready`` and ``llr_mask[3]`` (section 9.4).
-* The views in ``views/`` predate the frozen outline and the present grid
-  (sections 5 and 6).
+* The insertion delay of ``core_clk`` (``clock_insertion``) is 325.7 to
+  439.4 ps at SS, above the planned 300 ps, and the SoC's tree must balance
+  it (section 9.2 gives it at each corner).
+* Hold at FF inside the block is 4.61 ps, below the 5 ps the block is to
+  keep (``hold_margin``); section 3.1 asks the SoC for a margin of its own.
+* The SRAM clock pins sit behind one clock gate and most of their facing
+  registers behind two (``sram_gate_depth``); the SRAM leads of 25.5 to 48.4
+  ps at SS balance their arrivals.
+* The IR margin (``ir_margin``): see the README's Table 1 for the drop of
+  the latest sign-off run against the planned 2.7%.

@@ -36,9 +36,9 @@ check build_views make -j3 build-views
 # ---------------------------------------------------------------------------
 # Sign-off command
 # ---------------------------------------------------------------------------
-# The verdict is the command's. OPEN exits 0 while every miss stands in
-# signoff/pending, so it is reported as it stands, not as a pass.
-check signoff signoff run signoff/ldm.toml
+# The verdict is the command's, under the release bars (nothing may be
+# open), and the run's figures go to runs/signoff.csv.
+check signoff signoff run signoff/ldm.toml --release --record -j "${SIGNOFF_JOBS:-12}"
 grep -E '^SIGNOFF ' "$logs/signoff_signoff.log" | tail -1
 
 # ---------------------------------------------------------------------------

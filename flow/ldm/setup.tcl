@@ -20,6 +20,11 @@ if {[info exists ::env(THREADS)]} {
 # core_clk period in ps, for mapping
 set clock_period 889
 
+# Synthesis gates flops that share an enable with a register-level clock
+# gate. Set to 1, the flops that face an SRAM keep their enable multiplexers
+# instead and sit at the SRAMs' gate depth (trial run 011, not signed off).
+set sram_facing_ungated 0
+
 # Outline, fixed at RTL freeze: core 5,107 sites x 1,328 rows
 # (275.78 x 358.56 um) and a 2.16 um margin, die 280.10 x 362.88 um
 set core_sites  5107

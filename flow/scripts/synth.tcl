@@ -85,7 +85,61 @@ foreach lib $cell_libs(slow) {
 # Flops that share an enable are gated by one ICG, which replaces the enable
 # multiplexer of each flop. Its test enable is tied low here and joined to
 # scan_en by the scan stage.
-clockgate -pos ICGx1_ASAP7_75t_$flop_tag ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+#
+# With sram_facing_ungated set, the flops that face an SRAM keep their
+# enable multiplexers instead, so that they sit at the SRAMs' gate depth.
+if {$sram_facing_ungated} {
+  # The SRAMs sit behind their unit's root gate only, so the registers that
+  # face them keep their enable multiplexers and stay at the same gate depth:
+  # idle gating then adds no skew on the SRAM paths. They are the flops that
+  # drive an SRAM input, or take an SRAM output, through logic alone, found
+  # on a flattened copy of the design and named again in its hierarchy.
+  design -save hierarchy
+  flatten
+  select -set srams {t:fakeram7_*}
+  select -set facing @srams %ci1 %cie* %ci1 @srams %co1 %coe* %co1 %u {t:$_*DFF*} %i
+  tee -q -o $build/facing_registers.txt select -list @facing
+  design -load hierarchy
+
+  tee -q -o $build/facing_modules.txt select -list-mod *
+  set instances {}
+  set handle [open $build/facing_modules.txt]
+  foreach module [split [read $handle] "\n"] {
+    if {[regexp "^\\S+\\\$$design\\.(\\S+)\$" $module -> path]} {
+      dict set instances $path $module
+    }
+  }
+  close $handle
+  set handle [open $build/facing_registers.txt]
+  set facing_count 0
+  select -none
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^[^/]+/(.+)$} $line -> name]} {
+      continue
+    }
+    # the cell's module is that of the longest instance path before its name
+    set module $design
+    set cell $name
+    set longest ""
+    dict for {path candidate} $instances {
+      if {[string first "$path." $name] == 0 && [string length $path] > [string length $longest]} {
+        set longest $path
+        set module $candidate
+        set cell [string range $name [expr {[string length $path] + 1}] end]
+      }
+    }
+    select -add [string map {[ \\[ ] \\]} "$module/$cell"]
+    incr facing_count
+  }
+  close $handle
+  select -set facing %
+  select -clear
+  select -assert-count $facing_count @facing
+  puts "synth: $facing_count SRAM-facing flops keep their enables"
+  clockgate -pos ICGx1_ASAP7_75t_$flop_tag ENA:CLK:GCLK -tie_lo SE -min_net_size 4 * @facing %d
+} else {
+  clockgate -pos ICGx1_ASAP7_75t_$flop_tag ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+}
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 

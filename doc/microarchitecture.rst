@@ -120,6 +120,17 @@ repair buffer on a 60 um wire to a leaf that the binary tree placed far
 from its cluster (74 ps). A tree of that depth needs a trunk of its own to
 each unit's region, balanced by hand, which is not built yet.
 
+The SRAM clock pins sit behind their unit's root gate alone, and most of
+the registers that face them behind the root gate and a register-level
+gate of synthesis, so the depth is unequal; the SRAM leads take up the
+difference in arrival. With the synthesis setting ``sram_facing_ungated``
+the facing flops keep their enable multiplexers instead and sit at the
+SRAMs' depth. Run 011 measured it as a trial through the whole flow: the
+depth is equal and setup, slews and the SRAM leads hold, for 7,129 more
+cells (+1.3% of cell area) and 45 ps more insertion delay on the final
+database (357 to 484 ps at SS). The setting stays off until a run with it
+is signed off.
+
 2 Sequencer and input writer
 ============================
 

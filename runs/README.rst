@@ -37,6 +37,9 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 010    5c256a3     ECO          -4.1       -0.01       -          0         0      -
 010    26f9bf7     recovery     +2.0       0           +4.6       0         0      52,356 incl. macros
 010    dc4da61     sign-off     +2.0       0           +4.6       0         0      52,356 incl. macros
+011    5dc58b9     clock tree   -0.01      -           +7.5       -         -      -
+011    5dc58b9     global rt.   -2.8       -           -0.25      -         -      -
+011    5dc58b9     final        +2.0       0           +4.0       0         0      -
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); runs 005
@@ -44,7 +47,9 @@ to 007 are of the RTL proposed for freeze, and run 008 of the RTL with
 registered gate enables (8578503), run 009 of the same RTL with the
 rebuilt clock tree, grid and timing loading. Run 010 took run 009's routed
 database through a new ECO, a fix stage and recovery; its sign-off run
-read SIGNOFF PASS. Sign-off rows are the sign-off
+read SIGNOFF PASS. Run 011 is a trial of synthesis without register gates
+on the SRAM-facing flops, from an empty build folder on a branch of its
+own, with no sign-off run. Sign-off rows are the sign-off
 command's (run 008's had not finished, so its row holds the checks that
 had reported; run 009's hold is at FF); the other rows are the flow's own timing, with DRC markers
 from the router.

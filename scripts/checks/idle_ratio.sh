@@ -6,7 +6,8 @@
 # NETLIST and DB name other inputs than build/ldm/6_final.v and 6_final.odb.
 # SPEF gives extracted parasitics, else they are estimated from placement.
 # WORK names another folder than build/ldm/idle_ratio, THREADS another
-# thread count than 3. DAMAGE=1 swaps the two windows, which must fail.
+# thread count than 3. DAMAGE=1 swaps the two windows, DAMAGE=2 leaves the
+# cells of u_idft out of the power by unit; both must fail.
 
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -217,7 +218,7 @@ done
 # ---------------------------------------------------------------------------
 echo "idle_ratio: power at the typical corner"
 status=0
-DB=$database SPEF=$spef ACTIVITY=$work/activity THREADS=$threads \
+DB=$database SPEF=$spef ACTIVITY=$work/activity THREADS=$threads DAMAGE=$damage \
   openroad -no_init -no_splash -exit scripts/checks/idle_ratio.tcl > "$work/power.log" 2>&1 || status=$?
 grep -v '^\[WARNING STA-1212\]' "$work/power.log" | sed -n '/^idle_ratio: /,$p'
 if [ "$status" -ne 0 ]; then

@@ -137,6 +137,19 @@ proc unit_rows {} {
 
 set unit_row [unit_rows]
 
+# DAMAGE=2 leaves the cells of u_idft out of the rows, which the sum test
+# must catch.
+if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) eq "2"} {
+  set left 0
+  foreach name [dict keys $unit_row] {
+    if {[dict get $unit_row $name] eq "u_idft"} {
+      dict unset unit_row $name
+      incr left
+    }
+  }
+  puts "idle_ratio: DAMAGE=2, $left cells of u_idft are left out of the unit rows"
+}
+
 # power of each row, in watts, against the window's cell and macro total
 proc unit_power {window total} {
   global unit_row

@@ -22,7 +22,7 @@ OUTPUTS = $(addprefix $(BUILD)/,1_synth.v 2_floorplan.odb 3_1_scan.odb 3_2_place
   3_3_scan_chains.odb 3_4_resize.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \
   5_2_route.spef 5_3_eco.odb 5_3_eco.spef 5_3_fix.odb 5_3_fix.spef 5_4_recover.odb 6_final.odb 6_final.spef 6_final.gds)
 
-.PHONY: synth floorplan scan place cts route final signoff stamps-adopt ci-flow check-floorplan check-floorplan-fault check-reset-x check-vt check-utilization check-latency check-scan check-clock model cases ci clean
+.PHONY: synth floorplan scan place cts route final signoff record stamps-adopt ci-flow check-floorplan check-floorplan-fault check-reset-x check-vt check-utilization check-latency check-scan check-clock model cases ci clean
 
 # A stage that fails leaves no output, so that a half-written database is
 # never taken for a built one.
@@ -134,6 +134,11 @@ $(BUILD)/6_final.gds: $(STAMPS)/6_final.gds.inputs
 cts: $(BUILD)/4_cts.odb
 signoff: $(BUILD)/6_final.gds
 	scripts/signoff.sh
+
+# a full sign-off run that writes its figures to runs/signoff.csv, which
+# the release run then compares with
+record: $(BUILD)/6_final.gds
+	signoff run signoff/ldm.toml --record -j $${SIGNOFF_JOBS:-12} |& tee $(LOGS)/signoff_record.log
 
 route: $(BUILD)/5_2_route.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.spef

@@ -36,9 +36,11 @@ check build_views make -j3 build-views
 # ---------------------------------------------------------------------------
 # Sign-off command
 # ---------------------------------------------------------------------------
-# The verdict is the command's, under the release bars (nothing may be
-# open), and the run's figures go to runs/signoff.csv.
-check signoff signoff run signoff/ldm.toml --release --record -j "${SIGNOFF_JOBS:-12}"
+# The verdict is the command's, under the release bars: nothing may be
+# open, and the main figures must lie within 2% of runs/signoff.csv. The
+# command refuses --record together with --release, so the record is
+# written by a run of its own (make record) and committed before this one.
+check signoff signoff run signoff/ldm.toml --release -j "${SIGNOFF_JOBS:-12}"
 grep -E '^SIGNOFF ' "$logs/signoff_signoff.log" | tail -1
 
 # ---------------------------------------------------------------------------

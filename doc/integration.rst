@@ -121,8 +121,9 @@ port budgets.
 The flow's timing ECO and its fix stage repair every hold path inside the
 block to a margin of 10 ps on their own timing, in which the nets of new
 buffers are estimated. After routing and extraction the repaired paths keep
-less: the worst hold at FF was 5.3 ps in run 009 and 4.61 ps in run 010,
-against the 5 ps that the block is to keep (an open item, section 10).
+less: the worst hold at FF was 5.3 ps in run 009, 4.61 ps in run 010 and
+5.96 ps in run 012, the release, against the 5 ps that the block is to
+keep.
 Flat timing at the top, with the SoC's port nets and its own extraction,
 can read the block's hold paths a few picoseconds worse, and the Liberty
 views can read a port's hold up to 2.8 ps optimistic (section 9.4).
@@ -277,7 +278,8 @@ M9     vertical    1.600 um  1.600 um  12.5 um   straps and supply pins
 The SRAMs' own supply stripes are on M4 and are reached by the M5 straps
 over each macro. The core's M5 straps stop 0.5 um short of each macro, so
 that the rail along the edge of the rows next to a macro has its own vias.
-The abstract in ``views/`` is that of run 010 and carries this grid.
+The abstract in ``views/`` is that of run 012, the release, and carries
+this grid.
 
 6.1 Feed points and IR drop
 ---------------------------
@@ -450,24 +452,26 @@ sees the net's resistance too, so the driver of a long port net differs
 between the two. On runs 008 and 009 ``llr_ready`` and ``llr_mask[3]``,
 whose port buffers lay 50 to 77 um from their pins, differed by 6 to 10
 ps. The ECO now moves every port buffer further than 25 um from its pin
-next to it. On run 010's database every port agrees within 5 ps at SS, TT
-and FF: the view reads setup from 1.1 ps less to 3.4 ps more than flat
-timing, and hold from 2.8 ps less to 1.3 ps more (``make check-views``).
+next to it. On run 012's database (the release) every port agrees within
+5 ps at SS, TT and FF: the view reads setup from 0.7 ps less to 3.5 ps
+more than flat timing, and hold from 2.8 ps less to 1.0 ps more (``make
+check-views``; run 010: 1.1 less to 3.4 more, and 2.8 less to 1.3 more).
 
 10 Open items
 =============
 
 The README's status section gives the state of the latest runs, and
 ``signoff/pending`` lists every open miss with its figure, its cause and
-the run that measured it. After run 010 the items are the following.
+the run that measured it. After run 012, the release, the items are the
+following.
 
-* The insertion delay of ``core_clk`` (``clock_insertion``) is 325.7 to
-  439.4 ps at SS, above the planned 300 ps, and the SoC's tree must balance
+* The insertion delay of ``core_clk`` (``clock_insertion``) is 325.9 to
+  439.5 ps at SS, above the planned 300 ps, and the SoC's tree must balance
   it (section 9.2 gives it at each corner).
-* Hold at FF inside the block is 4.61 ps, below the 5 ps the block is to
-  keep (``hold_margin``); section 3.1 asks the SoC for a margin of its own.
 * The SRAM clock pins sit behind one clock gate and most of their facing
-  registers behind two (``sram_gate_depth``); the SRAM leads of 25.5 to 48.4
+  registers behind two (``sram_gate_depth``); the SRAM leads of 25.2 to 49.2
   ps at SS balance their arrivals.
-* The IR margin (``ir_margin``): see the README's Table 1 for the drop of
-  the latest sign-off run against the planned 2.7%.
+
+Hold at FF inside the block, 4.61 ps in run 010, is 5.96 ps in run 012 and
+keeps the 5 ps of section 3.1. The IR drop, 1.66% on VDD and 2.16% on
+VSS in run 012, is within the planned 2.7% (section 6.1).

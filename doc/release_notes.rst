@@ -9,15 +9,26 @@ Glenboro-LDM release notes
 1 Release 1.0
 =============
 
-Release 1.0 is made by ``make signoff`` from a clean checkout with an empty
-build folder: the flow rebuilds synthesis to GDS from committed files, then
-``signoff run signoff/ldm.toml --release`` and the project's own checks run
-on the final database. The README's section Release 1.0 gives the commit,
-the verdict and every target against that run's figures.
+Release 1.0 is run 012. Its flow built synthesis to GDS from a clean
+checkout of e306524 with an empty build folder, on twelve threads, and its
+sign-off ran on dc0c750, which adds this build's views and the sign-off
+step's correction and changes no flow input: ``signoff run
+signoff/ldm.toml --release`` read SIGNOFF PASS, 30 checks passed and none
+open. Its record (``runs/012_release.rst``, section 1) gives the steps in
+order, and the README's section Release 1.0 gives every target against
+that run's figures.
 
-That run has not been made yet. The figures in section 3 are those of run
-010, the last closure run (SIGNOFF PASS on dc4da61), and stand until the
-release run replaces them.
+- Timing, sign-off at each corner and mode: setup +2.2 ps at SS, hold
+  +5.96 ps at FF and +26.6 ps at SS; signal slew 0.315 ns at SS (limit
+  0.32); clock slew 54.1 ps at TT (limit 60); port-register skew 42.1 ps
+  (limit 44.45).
+- Layout: DRC and LVS pass, 0 routing violations, IR drop 1.66% (VDD)
+  and 2.16% (VSS), power 111.6 mW at TT on the workload run.
+- Project checks on the same database: views against flat timing within
+  5 ps at every port (worst 3.5 ps), Vt mix LVT 15.2 / RVT 77.6 / SLVT
+  7.3%, idle ratio 6.94%, utilization 53.0%, scan shift 17 of 17 chains;
+  the clock check fails on the insertion delay and the SRAM gate depth
+  (section 3).
 
 2 Views
 =======
@@ -51,23 +62,22 @@ others ``_min``
 3 Known misses
 ==============
 
-Each miss stands in ``signoff/pending`` with its figure and cause, or in
-the README's Table 1 for the project's own targets. They are listed here
-from the last closure run and are updated with the release run.
+Each miss stands in ``signoff/pending`` with its figure and cause, and in
+the README's Table 1. The sign-off command itself lists nothing open.
 
 =====================  ==========================================  ===========================
-Miss                   Figure (run 010)                            Target
+Miss                   Figure (run 012)                            Target
 =====================  ==========================================  ===========================
-Clock insertion        325.7 to 439.4 ps at SS                     at most 300 ps (plan)
-Hold margin at FF      4.61 ps                                     5 ps kept for the SoC
-                                                                   (sign-off limit 0)
+Clock insertion        325.9 to 439.5 ps at SS (221.0 to 296.5 ps  at most 300 ps (plan)
+                       at FF)
 SRAM gate depth        SRAM clock pins behind one gate, 1,752 of   the same depth as the
                        1,772 facing registers behind two           facing registers
 =====================  ==========================================  ===========================
 
-The sign-off command itself lists nothing open: run 010 read SIGNOFF PASS
-on dc4da61. The causes and the attempts made stand in ``signoff/pending``
-and ``runs/010_closure.rst``.
+The SRAM clocks lead their facing registers by 25.2 to 49.2 ps at SS
+(band 20 to 60 ps) and 12.8 to 34.5 ps at FF, so the unequal gate depth
+is balanced in arrival; it is not removed. The hold margin at FF, a miss
+in run 010 (4.61 ps), is 5.96 ps in this release.
 
 4 Changes since the first full pass
 ===================================
@@ -115,3 +125,10 @@ Flow and tests
   7.2, and a directed rounding case catches the mutant of the IDFT partial
   products. The Vt mix, idle ratio (with the power of each unit), views
   and recovery reports were added.
+
+Since run 010
+  The fix stage repairs hold with a 10 ps margin instead of 7 ps
+  (a66523f). The synthesis setting ``sram_facing_ungated`` (40fd7f0) is
+  off, and with it off the netlist is the same as before. ``make signoff``
+  runs the sign-off command with ``--release`` alone, and ``make record``
+  writes ``runs/signoff.csv`` in a run of its own.

@@ -40,6 +40,10 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 011    5dc58b9     clock tree   -0.01      -           +7.5       -         -      -
 011    5dc58b9     global rt.   -2.8       -           -0.25      -         -      -
 011    5dc58b9     final        +2.0       0           +4.0       0         0      -
+012    e306524     clock tree   -1.3       -0.006      +7.4       -         -      -
+012    e306524     global rt.   -0.35      -0.0008     -2.0       0         -      -
+012    e306524     recovery     +2.2       0           +6.0       0         0      52,359 incl. macros
+012    dc0c750     sign-off     +2.2       0           +6.0       0         0      52,359 incl. macros
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); runs 005
@@ -49,9 +53,11 @@ rebuilt clock tree, grid and timing loading. Run 010 took run 009's routed
 database through a new ECO, a fix stage and recovery; its sign-off run
 read SIGNOFF PASS. Run 011 is a trial of synthesis without register gates
 on the SRAM-facing flops, from an empty build folder on a branch of its
-own, with no sign-off run. Sign-off rows are the sign-off
+own, with no sign-off run. Run 012 is release 1.0: the flow from a clean
+checkout of e306524 with an empty build folder, and sign-off under the
+release bars on dc0c750, which read SIGNOFF PASS. Sign-off rows are the sign-off
 command's (run 008's had not finished, so its row holds the checks that
-had reported; run 009's hold is at FF); the other rows are the flow's own timing, with DRC markers
+had reported; from run 009 on, hold is at FF); the other rows are the flow's own timing, with DRC markers
 from the router.
 
 ``008_views.rst`` records the hand-off views written from run 008's final

@@ -123,13 +123,25 @@ each unit's region, balanced by hand, which is not built yet.
 The SRAM clock pins sit behind their unit's root gate alone, and most of
 the registers that face them behind the root gate and a register-level
 gate of synthesis, so the depth is unequal; the SRAM leads take up the
-difference in arrival. With the synthesis setting ``sram_facing_ungated``
-the facing flops keep their enable multiplexers instead and sit at the
-SRAMs' depth. Run 011 measured it as a trial through the whole flow: the
-depth is equal and setup, slews and the SRAM leads hold, for 7,129 more
-cells (+1.3% of cell area) and 45 ps more insertion delay on the final
-database (357 to 484 ps at SS). The setting stays off until a run with it
-is signed off.
+difference in arrival. The synthesis setting ``sram_facing_ungated`` was
+meant to keep the facing flops' enable multiplexers so that they sit at
+the SRAMs' depth. Yosys's ``clockgate`` converts nothing in a module that
+is selected only in part, so the setting leaves every flop of a module
+that holds a facing flop without a register gate: 3,737 flops, where
+1,006 facing flops have one. Run 011 measured it as a trial through the
+whole flow: the depth is equal and setup, slews and the SRAM leads hold,
+for 7,129 more cells (+1.3% of cell area) and 45 ps more insertion delay
+on the final database (357 to 484 ps at SS). The setting stays off.
+
+Run 014 tried two more structures at the clock-tree stage. With the
+selection corrected, so that only the facing flops lose their gates, the
+depth is equal but setup fails at that stage (-129 ps on an SRAM read
+capture flop) and insertion rises by 60 to 80 ps, as the ungated facing
+flops in the SRAM tier hang from the writer's trunk on long fans. Gating
+each SRAM's clock by its access enable, with the SRAM strobes behind a
+register gate too, puts every SRAM and every facing register behind two
+gates and keeps setup, hold and the leads, for 31 to 41 ps more
+insertion delay at that stage; it is not on main (run 014's record).
 
 2 Sequencer and input writer
 ============================

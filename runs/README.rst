@@ -44,6 +44,11 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 012    e306524     global rt.   -0.35      -0.0008     -2.0       0         -      -
 012    e306524     recovery     +2.2       0           +6.0       0         0      52,359 incl. macros
 012    dc0c750     sign-off     +2.2       0           +6.0       0         0      52,359 incl. macros
+013    2545f7d     recovery     +2.2       0           +6.0       0         0      52,359 incl. macros
+013    2545f7d     sign-off     +2.2       0           +6.0       0         0      52,359 incl. macros
+014 A  2545f7d+    clock tree   -1.3       -0.002      +8.3       -         -      -
+014 A  2545f7d+    global rt.   -0.69      -0.0007     -4.3       0         -      -
+014 B  2545f7d+    clock tree   -129       -21.6       +8.1       -         -      -
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); runs 005
@@ -55,7 +60,12 @@ read SIGNOFF PASS. Run 011 is a trial of synthesis without register gates
 on the SRAM-facing flops, from an empty build folder on a branch of its
 own, with no sign-off run. Run 012 is release 1.0: the flow from a clean
 checkout of e306524 with an empty build folder, and sign-off under the
-release bars on dc0c750, which read SIGNOFF PASS. Sign-off rows are the sign-off
+release bars on dc0c750, which read SIGNOFF PASS. Run 013 built the
+same database again on 2545f7d (equal byte for byte) for the record run,
+which read SIGNOFF PASS and wrote ``signoff.csv``. Run 014 holds two
+trials of equal gate depth at the SRAMs, each 2545f7d with the patch of
+the same name in this folder (``2545f7d+``), judged at the clock tree and,
+for trial A, at global route. Sign-off rows are the sign-off
 command's (run 008's had not finished, so its row holds the checks that
 had reported; from run 009 on, hold is at FF); the other rows are the flow's own timing, with DRC markers
 from the router.

@@ -151,16 +151,42 @@ Hold after it (left to the ECO)    -2.04 ps              -4.32 ps
 =================================  ====================  ====================
 
 Trial A routes as main does and leaves the ECO and fix stages the same
-kind of work, so it is the structure to take through the full flow and
-sign-off next. This was not started: the full flow takes about two and a
-half hours at twelve threads and sign-off an hour and a half more, which
-did not fit beside the record run (run 013).
+kind of work. Once the record run (run 013) had freed the cores, trial A
+went on at twelve threads from 13:08 (``make final``). Table 3 gives what
+its stages reported by 14:08, each on extracted parasitics, against run
+013's same stages. The fix stage was still routing then; recovery, fill,
+the GDS and every check had not run when this record was written.
+
+====================================  ====================  ====================
+Stage figure                          Run 013 (main)        Trial A
+====================================  ====================  ====================
+Detailed route, then extraction:      -0.04 ps, -22.53 ps   +3.17 ps, -21.99 ps
+setup, hold (before the ECO)
+ECO: SRAM feeds moved after routing   2 (leads 23.4, 23.5)  1 (lead 60.4 ps)
+ECO: clock nets over 60 ps, leaf      7, 22                 5, 14
+buffers
+ECO: hold buffers                     693                   504
+ECO: router violations                0                     0
+After the ECO (fix stage's first      -4.47 ps, +0.53 ps    +3.53 ps, +5.71 ps
+report): setup, hold
+Fix stage: pins over the slew limit   74, 0 after 6         46, 2 after 5
+before, left after upsizing           upsizes               upsizes
+Fix stage: hold endpoints below       83, 9 buffers         28, 27 buffers
+10 ps, buffers added
+====================================  ====================  ====================
+
+Trial A reaches the fix stage with better setup and hold than main and
+fewer hold buffers, and with two pins still over the slew limit after the
+fix stage's upsizing, which the later stages would have to clear. It is the structure to take through the full flow and sign-off
+next.
 
 5 What was not done
 ===================
 
-- Neither trial was routed in detail, extracted or signed off; DRC, LVS,
-  IR drop, port skew and clock slew at TT of their databases are unknown.
+- Trial B was not routed. Trial A was routed and taken through the ECO,
+  but its final database was not read by this record and had no sign-off
+  run or own check; its DRC, LVS, IR drop, port skew, clock slew at TT,
+  final SRAM leads and insertion delay after extraction are unknown.
 - The cause of trial A's later tree was not traced to a branch.
 - Trial A's new mutant survivor has no test yet.
 - Trial A would need, before it lands: the full flow and sign-off run,

@@ -48,6 +48,7 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 013    2545f7d     sign-off     +2.2       0           +6.0       0         0      52,359 incl. macros
 014 A  2545f7d+    clock tree   -1.3       -0.002      +8.3       -         -      -
 014 A  2545f7d+    global rt.   -0.69      -0.0007     -4.3       0         -      -
+014 A  2545f7d+    ECO          +3.5       0           +5.7       0         0      -
 014 B  2545f7d+    clock tree   -129       -21.6       +8.1       -         -      -
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 

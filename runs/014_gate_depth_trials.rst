@@ -153,7 +153,7 @@ Hold after it (left to the ECO)    -2.04 ps              -4.32 ps
 Trial A routes as main does and leaves the ECO and fix stages the same
 kind of work. Once the record run (run 013) had freed the cores, trial A
 went on at twelve threads from 13:08 (``make final``). Table 3 gives what
-its stages reported by 14:08, each on extracted parasitics, against run
+its stages reported by 14:05, each on extracted parasitics, against run
 013's same stages. The fix stage was still routing then; recovery, fill,
 the GDS and every check had not run when this record was written.
 

@@ -7,6 +7,7 @@ source flow/lib/load.tcl
 source flow/lib/report.tcl
 source flow/ldm/clock.tcl
 source flow/ldm/eco.tcl
+source flow/ldm/fix.tcl
 
 set_thread_count $threads
 read_timing_libraries {slow fast}

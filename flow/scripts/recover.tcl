@@ -6,6 +6,7 @@ source flow/ldm/setup.tcl
 source flow/lib/load.tcl
 source flow/lib/report.tcl
 source flow/ldm/eco.tcl
+source flow/ldm/fix.tcl
 
 set_thread_count $threads
 read_timing_libraries slow
@@ -107,23 +108,34 @@ foreach threshold $recovery_thresholds {
 # ---------------------------------------------------------------------------
 # Slew guard
 # ---------------------------------------------------------------------------
-# A swap weakens the driver, so a swapped cell whose output edge now breaks
-# the libraries' 320 ps limit at SS goes back.
-set slew_back 0
+# A swap weakens the driver, so a swapped cell that drives a pin over the
+# libraries' 320 ps limit at SS goes back. The limit is read at every pin
+# of the net, loads too: a long wire slows the edge after the driver, and
+# a guard on the driver's output alone let a swapped BUFx2 through at
+# 307.8 ps there and 329.4 ps at a load (run 015, before this guard).
+set swapped_now [dict create]
 foreach entry $all_swapped {
-  lassign $entry inst target original
-  if {[[$inst getMaster] getName] ne $target} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max] > 320} {
-      replace_cell [$inst getName] $original
-      incr slew_back
-      break
+  dict set swapped_now [[lindex $entry 0] getName] $entry
+}
+set slew_back 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set back 0
+  foreach name [slew_drivers [slew_violators]] {
+    if {![dict exists $swapped_now $name]} {
+      continue
+    }
+    lassign [dict get $swapped_now $name] inst target original
+    if {[[$inst getMaster] getName] eq $target} {
+      replace_cell $name $original
+      incr back
     }
   }
+  incr slew_back $back
+  if {$back == 0} {
+    break
+  }
 }
-utl::info FLW 64 "slew guard: $slew_back cells back"
+utl::info FLW 64 "slew guard: $slew_back cells back, [sta::max_slew_violation_count] pins over their slew limit"
 
 # ---------------------------------------------------------------------------
 # Final pass

@@ -132,3 +132,30 @@ proc upsize_slew_drivers {} {
   }
   utl::info FLW 59 "[sta::max_slew_violation_count] pins over their slew limit after $total upsizes"
 }
+
+# ---------------------------------------------------------------------------
+# SRAM clock gates
+# ---------------------------------------------------------------------------
+# The gate in front of each SRAM drives the macro's clock pin alone, and
+# that pin is held to the clock slew limit of 60 ps at TT like a
+# register's. At the size that the tree stage left (ICGx2 SLVT) the ten
+# pins read 70.2 ps at TT and 103.5 ps at SS on run 016's final database,
+# so each gate takes the root gates' cell here, before the slews are
+# fixed; its nets are routed again with the other changed cells.
+proc size_sram_gates {} {
+  global root_gate_cell
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set gate [sram_gate $inst]
+    if {$gate eq "" || [[$gate getMaster] getName] eq $root_gate_cell} {
+      continue
+    }
+    utl::info FLW 81 "[$gate getName] [[$gate getMaster] getName] to $root_gate_cell"
+    replace_cell [$gate getName] $root_gate_cell
+    incr sized
+  }
+  utl::info FLW 82 "$sized SRAM clock gates sized"
+}

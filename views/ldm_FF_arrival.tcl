@@ -4,6 +4,6 @@
 set register_arrival(apb_clk,register) {u_regs.err_mask[1]$_SDFFE_PP0P_/CLK}
 set register_arrival(apb_clk,early)    87.35
 set register_arrival(apb_clk,late)     91.06
-set register_arrival(core_clk,register) {u_regs.snapshot[61]$_DFFE_PP_/CLK}
-set register_arrival(core_clk,early)    248.16
-set register_arrival(core_clk,late)     257.69
+set register_arrival(core_clk,register) {u_demapper.level3[0][4]$_DFF_P_/CLK}
+set register_arrival(core_clk,early)    248.26
+set register_arrival(core_clk,late)     257.59

@@ -4,6 +4,6 @@
 set register_arrival(apb_clk,register) {u_regs.err_mask[3]$_SDFFE_PP0P_/CLK}
 set register_arrival(apb_clk,early)    130.43
 set register_arrival(apb_clk,late)     137.77
-set register_arrival(core_clk,register) {u_demapper.level2[2][5]$_DFF_P_/CLK}
-set register_arrival(core_clk,early)    364.31
-set register_arrival(core_clk,late)     380.05
+set register_arrival(core_clk,register) {u_idft.u_twiddle_lower.phase_rows[17]$_DFF_P_/CLK}
+set register_arrival(core_clk,early)    364.86
+set register_arrival(core_clk,late)     379.53

@@ -4,6 +4,6 @@
 set register_arrival(apb_clk,register) {u_regs.err_mask[3]$_SDFFE_PP0P_/CLK}
 set register_arrival(apb_clk,early)    102.14
 set register_arrival(apb_clk,late)     107.15
-set register_arrival(core_clk,register) {u_sequencer.u_queue.desc_in[6]$_DFFE_PP_/CLK}
-set register_arrival(core_clk,early)    287.54
-set register_arrival(core_clk,late)     299.56
+set register_arrival(core_clk,register) {u_demapper.shifted_sh[0][23]$_DFF_P_/CLK}
+set register_arrival(core_clk,early)    287.96
+set register_arrival(core_clk,late)     299.16

@@ -142,6 +142,23 @@ each SRAM's clock by its access enable, with the SRAM strobes behind a
 register gate too, puts every SRAM and every facing register behind two
 gates and keeps setup, hold and the leads, for 31 to 41 ps more
 insertion delay at that stage; it is not on main (run 014's record).
+Runs 015 to 017 took it through the flow and sign-off. Three more changes
+were needed on the way. The fix stage sizes the SRAM gates to ``ICGx4``
+SLVT, because behind ``ICGx2`` the SRAM clock pins read 70.2 ps at TT.
+Recovery trims SRAM leads in flavour. A driver with no larger size goes to
+a faster flavour. The gate depth is then equal, the leads are 46.0 to
+54.7 ps, and every check of the project passes but the insertion delay.
+Sign-off fails on one item, port skew: 48.1 ps against 44.45 ps, at
+``eq_enable``, one of the 15 flops behind no gate, which the tree builder
+pads with delay buffers. The change stays off main, kept as a patch with
+its record, until a step holds the port registers near the mean arrival.
+
+Both trees take about 406 ps at the clock-tree stage on their deepest path
+without the builder's delay buffers. The buffers then pad the other
+branches past it: 57 ps on the release tree and 85 ps on run 017's. That
+padding, not a deeper tree, makes run 017's tree 31 to 41 ps later. The
+unpadded depth alone is over the 300 ps plan (record of runs 015 to 017,
+section 5.2).
 
 2 Sequencer and input writer
 ============================

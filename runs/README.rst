@@ -50,6 +50,10 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 014 A  2545f7d+    global rt.   -0.69      -0.0007     -4.3       0         -      -
 014 A  2545f7d+    ECO          +3.5       0           +5.7       0         0      -
 014 B  2545f7d+    clock tree   -129       -21.6       +8.1       -         -      -
+015    b100c66     recovery     +2.1       0           -          0         0      52,298 incl. macros
+016    af6b0e8     recovery     +2.1       0           -          0         0      52,298 incl. macros
+017    f6439fb     recovery     +2.1       0           +8.8       0         0      52,298 incl. macros
+017    47e536e     sign-off     +2.1       0           +8.8       0         0      52,298 incl. macros
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); runs 005
@@ -66,7 +70,13 @@ same database again on 2545f7d (equal byte for byte) for the record run,
 which read SIGNOFF PASS and wrote ``signoff.csv``. Run 014 holds two
 trials of equal gate depth at the SRAMs, each 2545f7d with the patch of
 the same name in this folder (``2545f7d+``), judged at the clock tree and,
-for trial A, at global route. Sign-off rows are the sign-off
+for trial A, at global route. Runs 015 to 017 took trial A through the
+flow and sign-off on main's branch of history (``017_sram_gates.rst``):
+the gate depth is equal and every own check but the insertion delay
+passes, but run 017's sign-off read SIGNOFF FAIL on port skew (48.1 ps
+against 44.45 ps), so the change was backed out of main and is kept as
+``017_sram_gates.patch``; main's RTL and flow are again those of run 013.
+Sign-off rows are the sign-off
 command's (run 008's had not finished, so its row holds the checks that
 had reported; from run 009 on, hold is at FF); the other rows are the flow's own timing, with DRC markers
 from the router.

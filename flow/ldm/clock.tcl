@@ -293,7 +293,7 @@ proc detach_sram_clocks {} {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set pin [sram_tree_pin $inst]
+    set pin    [$inst findITerm clk]
     set driver ""
     foreach iterm [[$pin getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -307,29 +307,6 @@ proc detach_sram_clocks {} {
     $pin disconnect
   }
   utl::info FLW 41 "[llength $sram_clock_nets] SRAM clock pins taken off the tree"
-}
-
-# The pin that an SRAM's clock takes from the tree: the SRAM's own clock
-# pin, or the clock input of the gate that drives it alone.
-proc sram_gate {sram} {
-  set net [[$sram findITerm clk] getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc sram_tree_pin {sram} {
-  set gate [sram_gate $sram]
-  if {$gate eq ""} {
-    return [$sram findITerm clk]
-  }
-  return [$gate findITerm CLK]
 }
 
 # the nets below a gate's output through the tree's buffers
@@ -422,7 +399,7 @@ proc attach_sram_clocks {} {
   set index 0
   foreach entry $sram_clock_nets {
     lassign $entry sram driver
-    set sram_pin [sram_tree_pin $sram]
+    set sram_pin [$sram findITerm clk]
     lassign [$sram_pin getAvgXY] found sram_x sram_y
     set facing [facing_registers $sram]
     set target [expr {[mean_arrival $facing] - $sram_clock_lead}]
@@ -433,13 +410,8 @@ proc attach_sram_clocks {} {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $sram_pin connect $net
-    set gate [sram_gate $sram]
-    if {$gate eq ""} {
-      set box [$sram getBBox]
-      set x [expr {$sram_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2 * $units : [$box xMax] + $units}]
-    } else {
-      set x [expr {$sram_x - 2 * $units}]
-    }
+    set box [$sram getBBox]
+    set x [expr {$sram_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2 * $units : [$box xMax] + $units}]
     $buffer setLocation $x $sram_y
     $buffer setPlacementStatus PLACED
     incr index
@@ -520,16 +492,8 @@ proc retune_sram_clocks {} {
     }
     set sram ""
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-      set load [$iterm getInst]
-      if {[string match ICG* [[$load getMaster] getName]]} {
-        foreach gated [[[$load findITerm GCLK] getNet] getITerms] {
-          if {[[[$gated getInst] getMaster] isBlock]} {
-            set load [$gated getInst]
-          }
-        }
-      }
-      if {[[$load getMaster] isBlock]} {
-        set sram $load
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set sram [$iterm getInst]
       }
     }
     set facing [facing_registers $sram]

@@ -80,3 +80,108 @@ proc place_port_buffers {} {
   }
   utl::info FLW 52 "$moved port buffers moved to their pins"
 }
+
+# ---------------------------------------------------------------------------
+# Post-route fixes on extracted parasitics
+# ---------------------------------------------------------------------------
+# The ECO repairs on global-route estimates for every net it touches, and
+# run 010's first build left 65 pins over the 320 ps slew limit at SS (two
+# INVx1 drivers of 18 loads each at 408 ps, which the ECO's repair_design
+# did not see) and 4.4 ps of hold at FF against the 5 ps kept for the SoC.
+# The fix stage reads the extracted parasitics, upsizes the driver of each
+# pin over its slew limit (its nets keep their wires, so the parasitics
+# stay valid), and repairs hold with a margin above the 5 ps. Its new
+# buffers' nets are timed on global-route estimates, which in run 010 read
+# about 2.5 ps more hold than their extracted wires (7 ps repaired, 4.61 ps
+# measured), so the margin is that of the ECO.
+set fix_hold_margin   10
+set fix_buffer_limit  2
+set fix_upsize_rounds 3
+
+# pins over their slew limit at any loaded corner
+proc slew_violators {} {
+  tee -quiet -variable report {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    utl::error FLW 55 "read [llength $pins] slew violators, the timer counts [sta::max_slew_violation_count]"
+  }
+  return [lsort -unique $pins]
+}
+
+# the next stronger cell of the same function and flavour, or ""
+proc next_size {master} {
+  global place_dont_use
+  if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> stem drive strong flavour]} {
+    return ""
+  }
+  set best ""
+  set best_drive 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^[string map {[ \\[ ] \\]} $stem]x(\\d+)f?_ASAP7_75t_$flavour\$" $name -> size]} {
+        continue
+      }
+      set banned 0
+      foreach pattern $place_dont_use {
+        if {[string match $pattern $name]} {
+          set banned 1
+        }
+      }
+      if {!$banned && $size > $drive && $size < $best_drive} {
+        set best $name
+        set best_drive $size
+      }
+    }
+  }
+  return $best
+}
+
+proc upsize_slew_drivers {} {
+  global fix_upsize_rounds
+  set total 0
+  for {set round 1} {$round <= $fix_upsize_rounds} {incr round} {
+    set violators [slew_violators]
+    if {[llength $violators] == 0} {
+      break
+    }
+    set drivers [dict create]
+    foreach name $violators {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      }
+      if {$driver ne ""} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+      set master [get_property [get_cells $name] ref_name]
+      set bigger [next_size $master]
+      if {$bigger eq ""} {
+        utl::warn FLW 56 "$name ($master) drives a slew violation and has no stronger size"
+        continue
+      }
+      replace_cell $name $bigger
+      utl::info FLW 57 "round $round: $name $master to $bigger"
+      incr resized
+    }
+    utl::info FLW 58 "round $round: [llength $violators] pins over their slew limit, $resized drivers upsized"
+    incr total $resized
+    if {$resized == 0} {
+      break
+    }
+  }
+  utl::info FLW 59 "[sta::max_slew_violation_count] pins over their slew limit after $total upsizes"
+}

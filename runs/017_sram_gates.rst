@@ -98,13 +98,13 @@ there at twelve threads. From that folder:
   extraction.
 - 15:47 to 15:53: views, committed as f1b3c23. From 15:54, ``make record``
   and the project's checks on three other cores. The sign-off run had
-  passed 19 checks (below) when it was stopped at 16:45, after the clock
+  passed 18 checks (section 4) when it was stopped at 16:45, after the clock
   check had read symbol buffer 0's lead at 60.9 ps.
 - 16:36 to 16:40, run 016: af6b0e8 in a copy of the folder
   (``THREADS=4 make final``: recovery, fill, GDS and extraction only). The
   views (1f08175) changed only in the manifest. Its sign-off run was
-  stopped at 17:13, 12 checks in, after the flow's timing report showed
-  the SRAM clock slew.
+  stopped at about 17:13, when 10 checks had passed, once the flow's
+  timing report had shown the SRAM clock slew.
 - 17:16 to 17:29, run 017: f6439fb in the same folder, ``THREADS=12 make
   final``: the fix stage, recovery, fill, GDS and extraction. Then came
   views (47e536e). From 17:44 to 19:27, ``SIGNOFF_JOBS=12 make record``
@@ -174,9 +174,10 @@ The one failing item:
 
 ``eq_enable`` is one of the 15 flops that sit behind no gate: the
 enable flops of the root gates and the reset synchronizers. On run 017's
-clock-tree database they carry 22 delay buffers. They arrive 13 to 22 ps
-after the mean there, as on the release tree, where sign-off read 42.1 ps
-at the port registers. The flow has no step that holds port registers near
+clock-tree database they carry 350 to 375 ps of delay buffers and arrive
+13 to 22 ps after the mean of all registers (release tree: 300 to 325 ps
+of delay buffers, 10 to 19 ps after the mean, and 42.1 ps of port skew at
+sign-off). The flow has no step that holds port registers near
 the mean arrival. ``port_skew_target`` in ``flow/ldm/clock.tcl`` is set
 and unused. Table 3 gives the other figures against run 013, the release
 database.
@@ -282,19 +283,20 @@ Root gate clock inputs: writer, engine,        57.4, 57.4, 101.0,    57.7, 87.3,
 sequencer, back                                57.5 ps               72.3 ps
 =============================================  ====================  ====================
 
-Without its delay buffers the deepest path is the same in both trees,
-406 to 409 ps, through a register gate of the back end. The builder pads
-other branches past it: by 57 ps on main and by 85 ps in trial A. In trial
-A it also delays the engine, sequencer and back-end root gates by 15 to
-44 ps more than on main, against a later target inside the writer's
-branch. So the 31 to 41 ps come from the balancing target, not from a
-deeper tree. No single branch that sets that target was found. One
-experiment was judged on trial A's clock-tree database: 184 of its 372
-delay buffers were removed, each only where no register below it would
-fall under the earliest arrival. Insertion moved from 367.0 to 493.4 ps
-to 351.6 to 480.8 ps, but setup fell to -41.5 ps and hold to -29.5 ps
-before any repair. It was not taken further. The unpadded depth alone,
-about 406 ps at this stage (extraction read the release tree 25 to 30 ps earlier than this stage; the unpadded depth was not measured after extraction), is over the
+Without its delay buffers the deepest path is the same in both trees, 406
+to 409 ps, through a register gate of the back end. The builder pads other
+branches past it: by 57 ps on main and by 85 ps in trial A. In trial A it
+also delays the engine, sequencer and back-end root gates by 15 to 44 ps
+more than on main, against a later target inside the writer's branch. So
+the 31 to 41 ps come from the balancing target, not from a deeper tree. No
+single branch that sets that target was found. One experiment was judged
+on trial A's clock-tree database: 184 of its 372 delay buffers were
+removed, each only where no register below it would fall under the
+earliest arrival. Insertion moved from 367.0 to 493.4 ps to 351.6 to 480.8
+ps, but setup fell to -41.5 ps and hold to -29.5 ps before any repair. It
+was not taken further. The unpadded depth alone, about 406 ps at this
+stage (extraction read the release tree 25 to 30 ps earlier than this
+stage; the unpadded depth was not measured after extraction), is over the
 300 ps plan. So the insertion target needs a shallower structure (a trunk
 to each unit's region), not a retuned balance.
 
@@ -302,16 +304,16 @@ to each unit's region), not a retuned balance.
 =================
 
 The mutants check draws a new survivor from the changed wrapper:
-``ldm_sram_sb.sv`` line 27, the write enable of symbol buffer 7 (bank 1
-of layer 3) stuck at 1 at the macro pin. With the macro clock gated by
-``ce``, the mutant writes on every access of that buffer, reads
-included. The model reads before it writes, so each read still returns
-the stored RE. The word written lands on the address just read, and holds
-whatever the writer's data register for that bank has then. Per the architecture's section on symbol buffers,
-each address of a half is written once for each symbol stored there and
-read once by stage 1. The next symbol in that half rewrites every address
-that its stage 1 reads, before it reads them. So no output should show
-the mutant.
+``ldm_sram_sb.sv`` line 27, the write enable of symbol buffer 7 (bank 1 of
+layer 3) stuck at 1 at the macro pin. With the macro clock gated by
+``ce``, the mutant writes on every access of that buffer, reads included.
+The model reads before it writes, so each read still returns the stored
+RE. The word written lands on the address just read, and holds whatever
+the writer's data register for that bank has then. Per the architecture's
+section on symbol buffers, each address of a half is written once for each
+symbol stored there and read once by stage 1. The next symbol in that half
+rewrites every address that its stage 1 reads, before it reads them. So no
+output should show the mutant.
 
 This is reasoning, not a proof. No bench case was written for it, since
 none was found that reads an address twice without a write between. It

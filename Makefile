@@ -108,12 +108,12 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco.odb.inputs
 	$(OPENROAD) flow/scripts/eco.tcl |& tee $(LOGS)/5_3_eco.log
 	$(RECORD)
 
-$(STAMPS)/5_3_fix.odb.inputs: $(call previous,5_3_eco.odb) $(call previous,5_3_eco.spef) flow/scripts/fix.tcl flow/ldm/clock.tcl flow/ldm/eco.tcl $(SDC) $(SETUP) $(LIBRARY)
+$(STAMPS)/5_3_fix.odb.inputs: $(call previous,5_3_eco.odb) $(call previous,5_3_eco.spef) flow/scripts/fix.tcl flow/ldm/clock.tcl flow/ldm/eco.tcl flow/ldm/fix.tcl $(SDC) $(SETUP) $(LIBRARY)
 $(BUILD)/5_3_fix.odb: $(STAMPS)/5_3_fix.odb.inputs
 	$(OPENROAD) flow/scripts/fix.tcl |& tee $(LOGS)/5_3_fix.log
 	$(RECORD)
 
-$(STAMPS)/5_4_recover.odb.inputs: $(call previous,5_3_fix.odb) $(call previous,5_3_fix.spef) flow/scripts/recover.tcl flow/ldm/eco.tcl $(SDC) $(SETUP) $(LIBRARY)
+$(STAMPS)/5_4_recover.odb.inputs: $(call previous,5_3_fix.odb) $(call previous,5_3_fix.spef) flow/scripts/recover.tcl flow/ldm/eco.tcl flow/ldm/fix.tcl flow/ldm/clock.tcl $(SDC) $(SETUP) $(LIBRARY)
 $(BUILD)/5_4_recover.odb: $(STAMPS)/5_4_recover.odb.inputs
 	$(OPENROAD) flow/scripts/recover.tcl |& tee $(LOGS)/5_4_recover.log
 	$(RECORD)

@@ -462,15 +462,17 @@ check-views``; run 010: 1.1 less to 3.4 more, and 2.8 less to 1.3 more).
 
 The README's status section gives the state of the latest runs, and
 ``signoff/pending`` lists every open miss with its figure, its cause and
-the run that measured it. After run 012, the release, the items are the
-following.
+the run that measured it. After run 019, main's database, one item is
+open.
 
-* The insertion delay of ``core_clk`` (``clock_insertion``) is 325.9 to
-  439.5 ps at SS, above the planned 300 ps, and the SoC's tree must balance
-  it (section 9.2 gives it at each corner).
-* The SRAM clock pins sit behind one clock gate and most of their facing
-  registers behind two (``sram_gate_depth``); the SRAM leads of 25.2 to 49.2
-  ps at SS balance their arrivals.
+* The insertion delay of ``core_clk`` (``clock_insertion``) is 357.5 to
+  477.6 ps at SS (240.7 to 319.2 ps at FF), above the planned 300 ps, and
+  the SoC's tree must balance it. Section 9.2 gives release 1.0's figures
+  (run 012), 31 to 38 ps earlier, since run 019 gates each SRAM's clock.
+
+In release 1.0 the SRAM clock pins sat behind one clock gate and most of
+their facing registers behind two (``sram_gate_depth``). From run 019 on,
+the SRAMs and every facing register sit behind two.
 
 Hold at FF inside the block, 4.61 ps in run 010, is 5.96 ps in run 012 and
 keeps the 5 ps of section 3.1. The IR drop, 1.66% on VDD and 2.16% on

@@ -104,6 +104,15 @@ Table 3 gives the result.
   root gate whose arrival gives a lead of 25 to 55 ps over the registers
   that face it. After routing, the ECO moves the feed of any SRAM whose
   extracted lead left that band.
+* Every register on a port path is held near the mean arrival of all the
+  clock's registers at SS, against the 5% of the period that the port
+  budgets allow (R10). After the tree is built, and again in the ECO, a
+  port register more than 30 ps late moves onto the tree net of its own
+  branch, within 100 um, whose arrival brings it nearest the mean. The
+  flops behind no gate hang from one trunk of delay buffers, padded past
+  the mean, and a move to that trunk takes them back to it. In the ECO, a
+  port register more than 38 ps early, the first flop of a scan chain
+  included, gets clock buffers in front of its clock pin.
 
 =======================================================  ============  =======
 Tree (run 008 placement, SS, placement parasitics)       Insertion ps  Mean ps
@@ -141,17 +150,18 @@ flops in the SRAM tier hang from the writer's trunk on long fans. Gating
 each SRAM's clock by its access enable, with the SRAM strobes behind a
 register gate too, puts every SRAM and every facing register behind two
 gates and keeps setup, hold and the leads, for 31 to 41 ps more
-insertion delay at that stage; it is not on main (run 014's record).
-Runs 015 to 017 took it through the flow and sign-off. Three more changes
+insertion delay at that stage (run 014's record). Runs 015 to 017 took it
+through the flow and sign-off. Three more changes
 were needed on the way. The fix stage sizes the SRAM gates to ``ICGx4``
 SLVT, because behind ``ICGx2`` the SRAM clock pins read 70.2 ps at TT.
 Recovery trims SRAM leads in flavour. A driver with no larger size goes to
 a faster flavour. The gate depth is then equal, the leads are 46.0 to
 54.7 ps, and every check of the project passes but the insertion delay.
-Sign-off fails on one item, port skew: 48.1 ps against 44.45 ps, at
+Run 017's sign-off failed on one item, port skew: 48.1 ps against 44.45 ps, at
 ``eq_enable``, one of the 15 flops behind no gate, which the tree builder
-pads with delay buffers. The change stays off main, kept as a patch with
-its record, until a step holds the port registers near the mean arrival.
+pads with delay buffers. With the port-register steps above, run 019
+reads 43.6 ps of port skew and passes sign-off, and the gates are on
+main (record of runs 018 and 019).
 
 Both trees take about 406 ps at the clock-tree stage on their deepest path
 without the builder's delay buffers. The buffers then pad the other

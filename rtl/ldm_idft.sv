@@ -414,6 +414,14 @@ module ldm_idft
   logic [255:0] read_data;
   logic         read_source;
 
+  // The buffers' enable and write strobes load only in reset or while a
+  // strobe is or will be set, all four together, so that synthesis gives
+  // them one register-level gate and they sit at the gate depth of the
+  // SRAM clocks, which the access enable gates. A write is always an
+  // access, so every strobe is low whenever the load is skipped.
+  logic strobe_load;
+  assign strobe_load = rst | write_valid | (read_valid & ~symbol_stage) | drain_read | (|buffer_enable);
+
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic writes;
     logic reads;
@@ -424,12 +432,9 @@ module ldm_idft
     assign drains = drain_read & (drain_buffer == 1'(b));
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        buffer_enable[b] <= 1'b0;
-        buffer_write[b]  <= 1'b0;
-      end else begin
-        buffer_enable[b] <= writes | reads | drains;
-        buffer_write[b]  <= writes;
+      if (strobe_load) begin
+        buffer_enable[b] <= ~rst & (writes | reads | drains);
+        buffer_write[b]  <= ~rst & writes;
       end
     end
 

@@ -346,18 +346,23 @@ module ldm_input_writer
   assign inject_mask = ({38'd0, cfg.ecc_inject[16]} << cfg.ecc_inject[5:0])
                      ^ ({38'd0, cfg.ecc_inject[17]} << cfg.ecc_inject[13:8]);
 
+  // The SRAMs' enable and write strobes load only in reset or while a
+  // strobe is or will be set, all sixteen together, so that synthesis gives
+  // them one register-level gate and they sit at the gate depth of the
+  // SRAM clocks, which the access enable gates. A write is always an
+  // access, so every strobe is low whenever the load is skipped.
+  logic strobe_load;
+  assign strobe_load = rst | (|read_hit) | (|write_hit) | (|sb_ce);
+
   // buffer 2L + b is bank b of layer L, and stage-1 reads win
   for (genvar sb = 0; sb < 8; sb++) begin : g_port
     assign read_hit[sb]  = sb_rd_en & (sb_rd_layer == 2'(sb / 2));
     assign write_hit[sb] = w1_move & w1_store[sb / 2] & (w1_index[sb / 2][0] == 1'(sb % 2));
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        sb_ce[sb] <= 1'b0;
-        sb_we[sb] <= 1'b0;
-      end else begin
-        sb_ce[sb] <= read_hit[sb] | write_hit[sb];
-        sb_we[sb] <= write_hit[sb] & ~read_hit[sb];
+      if (strobe_load) begin
+        sb_ce[sb] <= ~rst & (read_hit[sb] | write_hit[sb]);
+        sb_we[sb] <= ~rst & write_hit[sb] & ~read_hit[sb];
       end
     end
 

@@ -54,6 +54,10 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 016    af6b0e8     recovery     +2.1       0           -          0         0      52,298 incl. macros
 017    f6439fb     recovery     +2.1       0           +8.8       0         0      52,298 incl. macros
 017    47e536e     sign-off     +2.1       0           +8.8       0         0      52,298 incl. macros
+018    24a50c8     recovery     +2.0       0           -          0         0      52,303 incl. macros
+018    f78fa54     sign-off     +2.0       0           +8.2       0         0      52,303 incl. macros
+019    02aedf5     recovery     +2.2       0           -          0         0      52,304 incl. macros
+019    51e45f9     sign-off     +2.1       0           +9.0       0         0      52,304 incl. macros
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); runs 005
@@ -76,6 +80,12 @@ the gate depth is equal and every own check but the insertion delay
 passes, but run 017's sign-off read SIGNOFF FAIL on port skew (48.1 ps
 against 44.45 ps), so the change was backed out of main and is kept as
 ``017_sram_gates.patch``; main's RTL and flow are again those of run 013.
+Run 018 added flow steps that hold port registers near the mean clock
+arrival, built from an empty build folder at twelve threads; its sign-off
+read SIGNOFF FAIL on port skew at the early end (48.2 ps). Run 019 reran
+run 018's build from the ECO with early port registers delayed
+(``018_port_registers.rst``). Its sign-off read SIGNOFF PASS and
+wrote ``signoff.csv``, and main's RTL, flow and views are now run 019's.
 Sign-off rows are the sign-off
 command's (run 008's had not finished, so its row holds the checks that
 had reported; from run 009 on, hold is at FF); the other rows are the flow's own timing, with DRC markers

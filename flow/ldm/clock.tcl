@@ -20,8 +20,12 @@ set sram_clock_lead 40.0
 set sram_lead_band  15.0
 
 # port registers are moved onto another leaf when further than this from
-# the mean register arrival, in ps
+# the mean register arrival at the slow corner, in ps; the leaf's driver is
+# at most port_reach um from the register and drives at most port_leaf_loads
+# pins
 set port_skew_target 30.0
+set port_reach       100.0
+set port_leaf_loads  24
 
 # ---------------------------------------------------------------------------
 # Unit root gates
@@ -293,7 +297,7 @@ proc detach_sram_clocks {} {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set pin    [$inst findITerm clk]
+    set pin [sram_tree_pin $inst]
     set driver ""
     foreach iterm [[$pin getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -307,6 +311,29 @@ proc detach_sram_clocks {} {
     $pin disconnect
   }
   utl::info FLW 41 "[llength $sram_clock_nets] SRAM clock pins taken off the tree"
+}
+
+# The pin that an SRAM's clock takes from the tree: the SRAM's own clock
+# pin, or the clock input of the gate that drives it alone.
+proc sram_gate {sram} {
+  set net [[$sram findITerm clk] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc sram_tree_pin {sram} {
+  set gate [sram_gate $sram]
+  if {$gate eq ""} {
+    return [$sram findITerm clk]
+  }
+  return [$gate findITerm CLK]
 }
 
 # the nets below a gate's output through the tree's buffers
@@ -399,7 +426,7 @@ proc attach_sram_clocks {} {
   set index 0
   foreach entry $sram_clock_nets {
     lassign $entry sram driver
-    set sram_pin [$sram findITerm clk]
+    set sram_pin [sram_tree_pin $sram]
     lassign [$sram_pin getAvgXY] found sram_x sram_y
     set facing [facing_registers $sram]
     set target [expr {[mean_arrival $facing] - $sram_clock_lead}]
@@ -410,8 +437,13 @@ proc attach_sram_clocks {} {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $sram_pin connect $net
-    set box [$sram getBBox]
-    set x [expr {$sram_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2 * $units : [$box xMax] + $units}]
+    set gate [sram_gate $sram]
+    if {$gate eq ""} {
+      set box [$sram getBBox]
+      set x [expr {$sram_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2 * $units : [$box xMax] + $units}]
+    } else {
+      set x [expr {$sram_x - 2 * $units}]
+    }
     $buffer setLocation $x $sram_y
     $buffer setPlacementStatus PLACED
     incr index
@@ -492,8 +524,16 @@ proc retune_sram_clocks {} {
     }
     set sram ""
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set sram [$iterm getInst]
+      set load [$iterm getInst]
+      if {[string match ICG* [[$load getMaster] getName]]} {
+        foreach gated [[[$load findITerm GCLK] getNet] getITerms] {
+          if {[[[$gated getInst] getMaster] isBlock]} {
+            set load [$gated getInst]
+          }
+        }
+      }
+      if {[[$load getMaster] isBlock]} {
+        set sram $load
       }
     }
     set facing [facing_registers $sram]
@@ -611,4 +651,282 @@ proc split_slow_leaves {} {
     }
   }
   utl::info FLW 49 "[dict size $slow] clock nets over $leaf_slew_limit ps at the register pins, $added leaf buffers added"
+}
+
+# ---------------------------------------------------------------------------
+# Port registers
+# ---------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival of all of a clock's
+# registers, and every register on a port path has to stay within 5% of
+# the period of that mean (R10). The tree builder pads each branch with
+# delay buffers up to its deepest sink, so a register on a padded branch
+# can end far past the mean: in run 017, eq_enable, a flop behind no gate,
+# arrived 48.1 ps after the mean at the slow corner. A port register
+# further than port_skew_target from the mean moves onto the tree net of
+# its own branch (below the same gate) whose estimated arrival brings it
+# nearest the mean, if that is within the target.
+
+# ports whose paths are no port paths: the clocks, and the test inputs,
+# which are held in each mode
+set port_skew_ignore {core_clk apb_clk scan_en test_mode}
+
+proc is_register_master {master} {
+  regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [$master getName]
+}
+
+# Registers that an input port reaches at a data, set or reset pin, or
+# that reach an output port, through gates.
+proc port_registers {} {
+  global port_skew_ignore
+  set block [ord::get_db_block]
+  set found [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $port_skew_ignore} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+
+  set seen [dict create]
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[is_register_master $master]} {
+        if {[[$iterm getMTerm] getName] ni {CLK SE SI}} {
+          dict set found [$inst getName] $inst
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend forward $next
+        }
+      }
+    }
+  }
+
+  set seen [dict create]
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[is_register_master $master]} {
+      dict set found [$inst getName] $inst
+      continue
+    }
+    foreach input [$inst getITerms] {
+      set next [$input getNet]
+      if {[$input isInputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+        dict set seen [$next getName] 1
+        lappend backward $next
+      }
+    }
+  }
+  dict values $found
+}
+
+# Rising clock arrival at a pin, midway between early and late as sign-off
+# takes it, at one corner, in ps.
+proc mid_arrival {pin corner {clock core_clk}} {
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $corner \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
+        lappend times [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $times] == 0} {
+    return ""
+  }
+  expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+}
+
+proc iterm_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# the net at the top of a register's branch: the gate's output, or the port
+proc branch_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Tree nets of a branch that can take one more register: driven by a
+# buffer, no gate, SRAM or more than port_leaf_loads pins below.
+proc leaf_candidates {root} {
+  global port_leaf_loads
+  set found {}
+  foreach net [tree_nets $root] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads 0
+    set open 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        set open 0
+      }
+      incr loads
+    }
+    if {$open && $loads < $port_leaf_loads} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Estimated arrival of a register moved onto a net: that of the registers
+# already on it, or else the driver's output and a short leaf wire.
+proc leaf_estimate {net corner x y} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register_master [[$iterm getInst] getMaster]]} {
+      set time [mid_arrival [iterm_pin $iterm] $corner]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+  }
+  set driver [net_driver $net]
+  lassign [$driver getAvgXY] found dx dy
+  set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($units)}]
+  if {[llength $times]} {
+    return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $distance]
+  }
+  set time [mid_arrival [iterm_pin $driver] $corner]
+  if {$time eq ""} {
+    return ""
+  }
+  list [expr {$time + 4.0 + 0.05 * $distance}] $distance
+}
+
+# At most trials rounds; each round after the first re-estimates the
+# parasitics from placement and measures the moves, so the ECO, which reads
+# extracted parasitics, runs one round and reports estimates.
+proc hold_port_registers {corner trials} {
+  global port_skew_target port_reach
+  sta::worst_slack_cmd max
+  set mean [expr {[sta::time_ui_sta [mean_clock_arrival core_clk $corner]] * 1e12}]
+  set registers [port_registers]
+
+  set far {}
+  set worst 0.0
+  foreach inst $registers {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set time [mid_arrival [iterm_pin $clock] $corner]
+    if {$time eq ""} {
+      continue
+    }
+    set worst [expr {max($worst, abs($time - $mean))}]
+    if {abs($time - $mean) > $port_skew_target} {
+      lappend far [list $inst $time {}]
+    }
+  }
+  utl::info FLW 90 [format "%d port registers, mean arrival %.1f ps at %s, furthest %.1f ps, %d over %.1f ps" \
+    [llength $registers] $mean $corner $worst [llength $far] $port_skew_target]
+
+  # a register still over the target after a measured round takes the
+  # next best net
+  for {set trial 0} {$trial < $trials && [llength $far]} {incr trial} {
+    set moved {}
+    foreach entry $far {
+      lassign $entry inst time tried
+      set clock [$inst findITerm CLK]
+      lassign [$clock getAvgXY] found x y
+      lappend tried [[$clock getNet] getName]
+      set best ""
+      set best_cost [expr {abs($time - $mean)}]
+      foreach net [leaf_candidates [branch_root [$clock getNet]]] {
+        if {[$net getName] in $tried} {
+          continue
+        }
+        set estimate [leaf_estimate $net $corner $x $y]
+        if {$estimate eq ""} {
+          continue
+        }
+        lassign $estimate arrival distance
+        if {$distance > $port_reach} {
+          continue
+        }
+        set cost [expr {abs($arrival - $mean) + 0.05 * $distance}]
+        if {$cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+          set best_arrival $arrival
+        }
+      }
+      if {$best eq "" || abs($best_arrival - $mean) > $port_skew_target} {
+        utl::warn FLW 91 [format "%s at %+.1f ps from the mean: no net in its branch within %.0f um brings it within %.1f ps" \
+          [$inst getName] [expr {$time - $mean}] $port_reach $port_skew_target]
+        continue
+      }
+      $clock disconnect
+      $clock connect $best
+      lappend moved [list $inst $time $tried]
+      if {$trial == $trials - 1} {
+        utl::info FLW 92 [format "%s moved to %s: estimated %+.1f ps from the mean, was %+.1f ps" [$inst getName] \
+          [$best getName] [expr {$best_arrival - $mean}] [expr {$time - $mean}]]
+      }
+    }
+    if {[llength $moved] == 0 || $trial == $trials - 1} {
+      break
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set far {}
+    foreach entry $moved {
+      lassign $entry inst before tried
+      set clock [$inst findITerm CLK]
+      set time [mid_arrival [iterm_pin $clock] $corner]
+      utl::info FLW 92 [format "%s moved to %s: %+.1f ps from the mean, was %+.1f ps" [$inst getName] \
+        [[$clock getNet] getName] [expr {$time - $mean}] [expr {$before - $mean}]]
+      if {abs($time - $mean) > $port_skew_target} {
+        lappend far [list $inst $time $tried]
+      }
+    }
+  }
 }

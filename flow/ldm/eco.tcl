@@ -82,106 +82,91 @@ proc place_port_buffers {} {
 }
 
 # ---------------------------------------------------------------------------
-# Post-route fixes on extracted parasitics
+# Early port registers
 # ---------------------------------------------------------------------------
-# The ECO repairs on global-route estimates for every net it touches, and
-# run 010's first build left 65 pins over the 320 ps slew limit at SS (two
-# INVx1 drivers of 18 loads each at 408 ps, which the ECO's repair_design
-# did not see) and 4.4 ps of hold at FF against the 5 ps kept for the SoC.
-# The fix stage reads the extracted parasitics, upsizes the driver of each
-# pin over its slew limit (its nets keep their wires, so the parasitics
-# stay valid), and repairs hold with a margin above the 5 ps. Its new
-# buffers' nets are timed on global-route estimates, which in run 010 read
-# about 2.5 ps more hold than their extracted wires (7 ps repaired, 4.61 ps
-# measured), so the margin is that of the ECO.
-set fix_hold_margin   10
-set fix_buffer_limit  2
-set fix_upsize_rounds 3
+# A scan input reaches the first flop of its chain at SI, which is timed in
+# the functional mode too, so sign-off counts that flop as a port register.
+# The tree step counts data, set and reset pins only, and in run 018 the
+# first flop of chain 1 (w1_index[19]) arrived 48.2 ps before the mean at
+# SS. After routing, a port register more than port_early_limit before the
+# mean gets clock buffers in front of its clock pin, taken as
+# port_delay_step ps each, enough to bring it within port_skew_target. The
+# limit stays close to sign-off's 44.45 ps, because each delayed register
+# moves its own paths (the deinterleaver's output registers sit 34 to
+# 37 ps early and launch to the output ports).
+set port_early_limit 38.0
+set port_delay_step  14.0
 
-# pins over their slew limit at any loaded corner
-proc slew_violators {} {
-  tee -quiet -variable report {report_check_types -max_slew -violators}
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+proc scan_head_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
     }
   }
-  if {[llength $pins] != [sta::max_slew_violation_count]} {
-    utl::error FLW 55 "read [llength $pins] slew violators, the timer counts [sta::max_slew_violation_count]"
-  }
-  return [lsort -unique $pins]
-}
-
-# the next stronger cell of the same function and flavour, or ""
-proc next_size {master} {
-  global place_dont_use
-  if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> stem drive strong flavour]} {
-    return ""
-  }
-  set best ""
-  set best_drive 1e9
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      set name [$candidate getName]
-      if {![regexp "^[string map {[ \\[ ] \\]} $stem]x(\\d+)f?_ASAP7_75t_$flavour\$" $name -> size]} {
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      set banned 0
-      foreach pattern $place_dont_use {
-        if {[string match $pattern $name]} {
-          set banned 1
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_register_master $master]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          dict set found [$inst getName] $inst
         }
-      }
-      if {!$banned && $size > $drive && $size < $best_drive} {
-        set best $name
-        set best_drive $size
+      } elseif {[string match BUF* [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }
-  return $best
+  dict values $found
 }
 
-proc upsize_slew_drivers {} {
-  global fix_upsize_rounds
-  set total 0
-  for {set round 1} {$round <= $fix_upsize_rounds} {incr round} {
-    set violators [slew_violators]
-    if {[llength $violators] == 0} {
-      break
-    }
-    set drivers [dict create]
-    foreach name $violators {
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        continue
-      }
-      if {[get_property $pin direction] eq "output"} {
-        set driver $pin
-      } else {
-        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-      }
-      if {$driver ne ""} {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-      }
-    }
-    set resized 0
-    foreach name [dict keys $drivers] {
-      set master [get_property [get_cells $name] ref_name]
-      set bigger [next_size $master]
-      if {$bigger eq ""} {
-        utl::warn FLW 56 "$name ($master) drives a slew violation and has no stronger size"
-        continue
-      }
-      replace_cell $name $bigger
-      utl::info FLW 57 "round $round: $name $master to $bigger"
-      incr resized
-    }
-    utl::info FLW 58 "round $round: [llength $violators] pins over their slew limit, $resized drivers upsized"
-    incr total $resized
-    if {$resized == 0} {
-      break
-    }
+proc delay_early_port_registers {corner} {
+  global port_skew_target port_early_limit port_delay_step clock_buffers
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+  sta::worst_slack_cmd max
+  set mean [expr {[sta::time_ui_sta [mean_clock_arrival core_clk $corner]] * 1e12}]
+
+  set registers [dict create]
+  foreach inst [concat [port_registers] [scan_head_registers]] {
+    dict set registers [$inst getName] $inst
   }
-  utl::info FLW 59 "[sta::max_slew_violation_count] pins over their slew limit after $total upsizes"
+  set delayed 0
+  set added 0
+  dict for {name inst} $registers {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set time [mid_arrival [iterm_pin $clock] $corner]
+    if {$time eq "" || $mean - $time <= $port_early_limit} {
+      continue
+    }
+    set count [expr {int(ceil(($mean - $time - $port_skew_target) / $port_delay_step))}]
+    lassign [$clock getAvgXY] found x y
+    set net [$clock getNet]
+    $clock disconnect
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $master port_delay_$added]
+      set output [odb::dbNet_create $block port_delay_net_$added]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $output
+      incr added
+    }
+    $clock connect $net
+    incr delayed
+    utl::info FLW 93 [format "%s at %+.1f ps from the mean: %d clock buffers added" $name [expr {$time - $mean}] $count]
+  }
+  utl::info FLW 94 "[dict size $registers] port registers and scan heads, $delayed delayed by $added clock buffers"
 }

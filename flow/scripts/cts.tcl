@@ -39,6 +39,7 @@ set ::clock_tree_built 1
 read_constraints sdc/ldm_func.sdc
 free_test_inputs
 attach_sram_clocks
+hold_port_registers slow 3
 
 detailed_placement
 estimate_parasitics -placement

@@ -56,6 +56,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 retune_sram_clocks
 split_slow_leaves
+hold_port_registers slow 1
+delay_early_port_registers slow
 place_port_buffers
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations

@@ -7,6 +7,7 @@ source flow/lib/load.tcl
 source flow/lib/report.tcl
 source flow/ldm/clock.tcl
 source flow/ldm/eco.tcl
+source flow/ldm/fix.tcl
 
 set_thread_count $threads
 read_timing_libraries {slow fast}
@@ -41,6 +42,7 @@ foreach inst [$block getInsts] {
 # Slews first, on the extracted wires; then hold, whose new buffers are the
 # only nets with estimated parasitics.
 global_route -start_incremental
+size_sram_gates
 upsize_slew_drivers
 repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $fix_buffer_limit
 set_placement_padding -global -left 1 -right 1

@@ -6,6 +6,8 @@ source flow/ldm/setup.tcl
 source flow/lib/load.tcl
 source flow/lib/report.tcl
 source flow/ldm/eco.tcl
+source flow/ldm/fix.tcl
+source flow/ldm/clock.tcl
 
 set_thread_count $threads
 read_timing_libraries slow
@@ -107,23 +109,112 @@ foreach threshold $recovery_thresholds {
 # ---------------------------------------------------------------------------
 # Slew guard
 # ---------------------------------------------------------------------------
-# A swap weakens the driver, so a swapped cell whose output edge now breaks
-# the libraries' 320 ps limit at SS goes back.
-set slew_back 0
+# A swap weakens the driver, so a swapped cell that drives a pin over the
+# libraries' 320 ps limit at SS goes back. The limit is read at every pin
+# of the net, loads too: a long wire slows the edge after the driver, and
+# a guard on the driver's output alone let a swapped BUFx2 through at
+# 307.8 ps there and 329.4 ps at a load (run 015, before this guard).
+set swapped_now [dict create]
 foreach entry $all_swapped {
-  lassign $entry inst target original
-  if {[[$inst getMaster] getName] ne $target} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max] > 320} {
-      replace_cell [$inst getName] $original
-      incr slew_back
-      break
+  dict set swapped_now [[lindex $entry 0] getName] $entry
+}
+set slew_back 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set back 0
+  foreach name [slew_drivers [slew_violators]] {
+    if {![dict exists $swapped_now $name]} {
+      continue
+    }
+    lassign [dict get $swapped_now $name] inst target original
+    if {[[$inst getMaster] getName] eq $target} {
+      replace_cell $name $original
+      incr back
     }
   }
+  incr slew_back $back
+  if {$back == 0} {
+    break
+  }
 }
-utl::info FLW 64 "slew guard: $slew_back cells back"
+utl::info FLW 64 "slew guard: $slew_back cells back, [sta::max_slew_violation_count] pins over their slew limit"
+
+# ---------------------------------------------------------------------------
+# SRAM clock leads
+# ---------------------------------------------------------------------------
+# The ECO's retune moves an SRAM's feed on an estimate of the new wire,
+# which can miss: in run 015 it moved symbol buffer 0 from a feed at
+# 245.5 ps to one at 248.4 ps where one 20 ps later was wanted, and left a
+# lead of 60.9 ps at SS. A lead outside the band is trimmed here in
+# flavour, which needs no new routing: the SRAM's clock buffer, then its
+# gate, go one flavour slower (SLVT, LVT, RVT) while the lead is above the
+# band, or faster while it is below, and never back the other way.
+proc flavour_step {master slower} {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  if {$slower} {
+    set next [dict get {SL L L R R {}} $flavour]
+  } else {
+    set next [dict get {R L L SL SL {}} $flavour]
+  }
+  if {$next eq "" || [[ord::get_db] findMaster $stem$next] eq "NULL"} {
+    return ""
+  }
+  return $stem$next
+}
+
+set lead_low  [expr {$sram_clock_lead - $sram_lead_band}]
+set lead_high [expr {$sram_clock_lead + $sram_lead_band}]
+set trimmed 0
+sta::worst_slack_cmd max
+foreach buffer [$block getInsts] {
+  if {![string match sram_clkbuf_* [$buffer getName]]} {
+    continue
+  }
+  set cells [list $buffer]
+  set sram ""
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[string match ICG* [[$load getMaster] getName]]} {
+      lappend cells $load
+      foreach gated [[[$load findITerm GCLK] getNet] getITerms] {
+        if {[[[$gated getInst] getMaster] isBlock]} {
+          set sram [$gated getInst]
+        }
+      }
+    } elseif {[[$load getMaster] isBlock]} {
+      set sram $load
+    }
+  }
+  if {$sram eq ""} {
+    utl::error FLW 77 "[$buffer getName] clocks no SRAM"
+  }
+  set facing [facing_registers $sram]
+  set before [sram_lead $sram $facing]
+  set lead $before
+  set slower [expr {$lead > $lead_high}]
+  set steps {}
+  foreach cell $cells {
+    while {$slower ? $lead > $lead_high : $lead < $lead_low} {
+      set next [flavour_step [[$cell getMaster] getName] $slower]
+      if {$next eq ""} {
+        break
+      }
+      replace_cell [$cell getName] $next
+      lappend steps "[$cell getName] to $next"
+      sta::worst_slack_cmd max
+      set lead [sram_lead $sram $facing]
+    }
+  }
+  if {[llength $steps] > 0} {
+    incr trimmed
+    utl::info FLW 78 [format "%s lead %.1f ps, %.1f ps after %s" [$sram getName] $before $lead [join $steps {, }]]
+  }
+  if {$lead > $lead_high || $lead < $lead_low} {
+    utl::warn FLW 79 [format "%s lead %.1f ps is outside %.0f to %.0f ps" [$sram getName] $lead $lead_low $lead_high]
+  }
+}
+utl::info FLW 80 "$trimmed SRAM clock leads trimmed in flavour"
 
 # ---------------------------------------------------------------------------
 # Final pass

@@ -296,7 +296,7 @@ def check_engine(jobs, drained, label, required=None):
 
 def test_engine(build_dir):
     executable = build("tb_idft", [RTL / name for name in ENGINE]
-                       + [HERE / "fakeram7_256x256.sv", HERE / "tb_idft.sv"], build_dir)
+                       + [HERE.parent / "front" / "ICGx1_ASAP7_75t_R.sv", HERE / "fakeram7_256x256.sv", HERE / "tb_idft.sv"], build_dir)
     failures = 0
     runs = [
         ("random, drain_ready high", [engine_job(n, "random") for n in ldm_model.SIZES],
@@ -350,7 +350,7 @@ def test_four_state(build_dir):
     executable = build_dir / "tb_idft_icarus"
     command = ["iverilog", "-g2012", "-o", str(executable)]
     command += [str(RTL / name) for name in ENGINE]
-    command += [str(HERE / "fakeram7_256x256.sv"), str(HERE / "tb_idft.sv")]
+    command += [str(HERE.parent / "front" / "ICGx1_ASAP7_75t_R.sv"), str(HERE / "fakeram7_256x256.sv"), str(HERE / "tb_idft.sv")]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         print("four-state: Icarus could not compile the engine")

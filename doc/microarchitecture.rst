@@ -170,6 +170,25 @@ padding, not a deeper tree, makes run 017's tree 31 to 41 ps later. The
 unpadded depth alone is over the 300 ps plan (record of runs 015 to 017,
 section 5.2).
 
+Run 021 tried a third structure at the clock-tree stage, on run 019's
+placed database. The builder builds only the trees below the unit root
+gates and the APB clock, with no delay buffers; the root buffer drives
+the root gates and one leaf buffer for the flops behind no gate; each
+register-gate clone drives its flops directly; and the flow pads each
+branch with ``BUFx4`` SLVT buffers, from the root down, to the latest
+measured arrival. Insertion fell from 386 to 493 ps to 313 to 411 ps at
+that stage, with setup at +0.59 ps and 2,293 hold buffers instead of
+3,996, but the deepest path takes 395 ps before any padding: the unit
+trees of the builder run 145 to 190 um of wire from the root gates at
+the pin to their roots and leave leaf wires of up to 100 um. The tree is
+not routed, and main keeps run 019's (record of run 021). A tree of the
+project's own down to each leaf is not built. From the trial's trunk
+segments (0.50 to 0.69 ps a micron with their buffers), the farthest
+register, 388 um from the clock pin, would take about 330 ps at the
+clock-tree stage in any tree with two gate levels, about 315 ps after
+extraction: an estimate, which puts the plan's 300 ps below what this
+floorplan allows.
+
 2 Sequencer and input writer
 ============================
 

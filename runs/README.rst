@@ -58,6 +58,8 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 018    f78fa54     sign-off     +2.0       0           +8.2       0         0      52,303 incl. macros
 019    02aedf5     recovery     +2.2       0           -          0         0      52,304 incl. macros
 019    51e45f9     sign-off     +2.1       0           +9.0       0         0      52,304 incl. macros
+020    f85023b     recovery     +2.2       0           -          0         0      52,304 incl. macros
+021    f85023b+    clock tree   +0.59      0           +4.9       -         -      51,124 incl. macros
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); runs 005
@@ -86,6 +88,12 @@ read SIGNOFF FAIL on port skew at the early end (48.2 ps). Run 019 reran
 run 018's build from the ECO with early port registers delayed
 (``018_port_registers.rst``). Its sign-off read SIGNOFF PASS and
 wrote ``signoff.csv``, and main's RTL, flow and views are now run 019's.
+Run 020 built main (f85023b) from an empty build folder at twelve
+threads: every database equals run 019's byte for byte
+(``020_rebuild.rst``). Run 021 is a trial of a clock tree that the flow
+balances by measured arrival, f85023b with ``021_own_balance.patch``
+(``f85023b+``), judged at the clock tree and not routed
+(``021_own_balance.rst``).
 Sign-off rows are the sign-off
 command's (run 008's had not finished, so its row holds the checks that
 had reported; from run 009 on, hold is at FF); the other rows are the flow's own timing, with DRC markers

@@ -185,9 +185,9 @@ not routed, and main keeps run 019's (record of run 021). A tree of the
 project's own down to each leaf is not built. From the trial's trunk
 segments (0.50 to 0.69 ps a micron with their buffers), the farthest
 register, 388 um from the clock pin, would take about 330 ps at the
-clock-tree stage in any tree with two gate levels, about 315 ps after
-extraction: an estimate, which puts the plan's 300 ps below what this
-floorplan allows.
+clock-tree stage in a tree with two gate levels and default-width clock
+wires, about 315 ps after extraction: an estimate, by which the plan's
+300 ps also needs wider trunk wires, which are not tried.
 
 2 Sequencer and input writer
 ============================

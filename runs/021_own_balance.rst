@@ -137,8 +137,8 @@ its earliest after extraction than at this stage. With the same
 difference, the trial tree would read about 380 to 395 ps at its latest
 after extraction. That is an estimate; it was not routed.
 
-A floor for any tree on this floorplan can be estimated from the
-trial's own segments. The repair buffers and tree roots on the writer's
+A floor for a tree with clock wires of the default width can be
+estimated from the trial's own segments. The repair buffers and tree roots on the writer's
 and back end's trunks (``BUFx16f`` and ``BUFx12f`` SLVT, 70 to 104 um
 apart) took 0.50 to 0.69 ps a micron, cell included. The registers lie
 up to 388 um (Manhattan) from the clock pin, 369 um at the 99.9th
@@ -147,9 +147,11 @@ register gate into its flops take about 117 ps on the deepest path. At
 0.55 ps a micron that gives about 330 ps at the clock-tree stage for the
 farthest register with no leaf wire and no balancing loss, or about
 315 ps with run 019's 16 ps from this stage to extraction. This is an
-estimate from placement parasitics, not a built tree: it puts the
-300 ps plan below what this floorplan and corner allow with the clock
-pin on the north edge and two gate levels.
+estimate from placement parasitics, not a built tree: with the clock
+pin on the north edge, two gate levels and default-width wires it puts
+the 300 ps plan below reach. Wider trunk wires (a non-default rule of
+double width) would lower the delay a micron; they were not estimated
+or tried.
 
 4 Outcome
 =========
@@ -164,8 +166,9 @@ misses its targets at the clock-tree stage is not routed, so main keeps run 019'
 the unit trees that the builder makes below the root gates; a tree of
 the project's own down to each leaf (trunk, branch points and leaves
 placed by the flow) is the structure that remains untried. By the estimate in
-section 3, even such a tree would read about 315 ps after extraction at
-the farthest register.
+section 3, such a tree with default-width wires would still read about
+315 ps after extraction at the farthest register, so it would need wider
+trunk wires too.
 
 5 Not checked
 =============

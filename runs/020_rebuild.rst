@@ -85,7 +85,29 @@ each driver's lines coloured by its arrival from blue (early) to red
 (late), SRAM clock pins as black squares. The latest driver output is
 at 469.5 ps.
 
-4 Sign-off help
+4 The ECO's arrival estimates
+=============================
+
+The ECO of run 019 (equal in run 020) moved 18 port registers onto other
+tree nets and delayed three with two ``BUFx4`` SLVT buffers each, by
+estimates that had not been measured. An own reading of the final
+database at SS with its SPEF (arrival midway between early and late,
+against sign-off's mean of 382.7 ps) gives:
+
+- the four writer registers moved onto other register-gate clones' nets:
+  within 0.7 ps of their estimates;
+- the other fourteen, moved onto the trunk of the flops behind no gate,
+  delay-buffer nets and the sequencer's tree: -4.3 to +14.9 ps off their
+  estimates, later by 10 to 15 ps for six (``eq_enable`` +21.6 ps for
+  an estimate of +6.7, ``u_core_reset.release_meta[1]`` +35.7 for
+  +20.8);
+- the delayed registers: from -44.5, -44.8 and -48.3 ps to -3.5, -3.9
+  and -7.8 ps, so a buffer adds about 20 ps, not the 14 ps taken.
+
+All stay within the 44.45 ps limit. The estimates are left as they are
+in main's flow, which made run 019.
+
+5 Sign-off help
 ===============
 
 The sign-off command's closing notes now say that a block's timing
@@ -98,7 +120,7 @@ report loads one corner and one mode a session and reads the extracted
 SPEF in each.
 ``signoff/pending`` holds no row whose reason starts with 'tool:'.
 
-5 Not checked
+6 Not checked
 =============
 
 - The sign-off command and the project's checks did not run on run

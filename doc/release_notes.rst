@@ -9,14 +9,27 @@ Glenboro-LDM release notes
 1 Release 1.0
 =============
 
-Release 1.0 is run 012. Its flow built synthesis to GDS from a clean
-checkout of e306524 with an empty build folder, on twelve threads, and its
-sign-off ran on dc0c750, which adds this build's views and the sign-off
-step's correction and changes no flow input: ``signoff run
-signoff/ldm.toml --release`` read SIGNOFF PASS, 30 checks passed and none
-open. Its record (``runs/012_release.rst``, section 1) gives the steps in
-order, and the README's section Release 1.0 gives every target against
-that run's figures.
+Release 1.0 is run 012, made in three steps, which its record gives in
+order (`run 012's record <../runs/012_release.rst>`__, section 1).
+
+1. A clean clone of e306524 with an empty build folder ran ``THREADS=12
+   SIGNOFF_JOBS=12 make signoff``. It built every stage from synthesis to
+   GDS and the hand-off views in 2 h 31 min on twelve cores. Its sign-off
+   step then stopped without running a check, because the sign-off command
+   refuses ``--record`` together with ``--release``.
+2. dc0c750 committed this build's views, which the sign-off command
+   compares with the rebuilt ones, and the sign-off step's correction. No
+   flow input changed, and ``make -n signoff`` on dc0c750 listed no flow
+   stage.
+3. ``make signoff`` on dc0c750, in the same build folder, ran ``signoff run
+   signoff/ldm.toml --release``, which read SIGNOFF PASS with 30 checks
+   passed and none open. Its 23 recorded figures were within 2% of
+   ``runs/signoff.csv``, which then held run 010's record. The project's
+   checks that followed passed but for the clock check (section 3), so the
+   make ended with an error.
+
+Run 013 built the same database again on 2545f7d, equal byte for byte, and
+recorded its figures. The figures of the release are these:
 
 - Timing, sign-off at each corner and mode: setup +2.2 ps at SS, hold
   +5.96 ps at FF and +26.6 ps at SS; signal slew 0.315 ns at SS (limit
@@ -37,7 +50,8 @@ that run's figures.
 ``build/views``, each corner in a session of its own (integration notes,
 section 9). The small views are committed in ``views/`` and compared with
 the rebuilt ones by the sign-off command; the large ones are rebuilt and
-listed with their size and SHA-256 in ``views/ldm_manifest.txt``.
+listed with their size and SHA-256 in ``views/ldm_manifest.txt``. Table 1
+lists the views.
 
 ============================  ============================================================
 View                          Contents
@@ -63,7 +77,8 @@ others ``_min``
 ==============
 
 Each miss stands in ``signoff/pending`` with its figure and cause, and in
-the README's Table 1. The sign-off command itself lists nothing open.
+the README's Table 1. The sign-off command itself lists nothing open. Table 2
+gives the misses of the release.
 
 =====================  ==========================================  ===========================
 Miss                   Figure (run 012)                            Target
@@ -124,7 +139,8 @@ Flow and tests
   first beat after a core reset in the cycle of the specification, section
   7.2, and a directed rounding case catches the mutant of the IDFT partial
   products. The Vt mix, idle ratio (with the power of each unit), views
-  and recovery reports were added.
+  and recovery reports were added. Section 4.1 gives the test of the
+  rebuilds.
 
 Since run 010
   The fix stage repairs hold with a 10 ps margin instead of 7 ps
@@ -132,3 +148,53 @@ Since run 010
   off, and with it off the netlist is the same as before. ``make signoff``
   runs the sign-off command with ``--release`` alone, and ``make record``
   writes ``runs/signoff.csv`` in a run of its own.
+
+4.1 Rebuilds
+------------
+
+A stage reruns when the content of its inputs changes, as the README's
+section 5.1 describes. The scheme was shown on a copy of a complete build
+folder of the current RTL, whose lists were first recorded with ``make
+stamps-adopt``. Table 3 gives the outputs whose commands ``make -n final``
+then printed after each change. Every edit was reverted before the next
+row. The build files took their new dates in random order. With the earlier
+date-based Makefile, the new dates of the third row listed all 16 stage
+commands.
+
+==============================================================  ==========================================
+Change before ``make -n final``                                 Outputs listed
+==============================================================  ==========================================
+None                                                            none
+``touch`` on ``rtl/ldm.sv``, the setup, CTS script and SDC      none
+New dates on every tracked file and every build file            none
+Build folder named through the ``build`` link                   none
+Global-route M3 adjustment 0.35 to 0.30                         ``5_1_grt.odb`` to ``6_final.gds``, 8
+The same, with ``make -n route``                                ``5_1_grt.odb``, ``5_2_route.odb``
+``sram_clock_lead`` in ``flow/ldm/clock.tcl``, 40 to 30 ps      ``4_cts.odb`` to ``6_final.gds``, 9
+``REPAIR_TNS=50`` in the environment                            ``3_place.odb`` to ``6_final.gds``, 10
+``clock_period`` in ``flow/ldm/setup.tcl``, 889 to 890          ``1_synth.v`` to ``6_final.gds``, 16
+Each edit reverted                                              none
+==============================================================  ==========================================
+
+From an empty build folder, ``THREADS=2 make ci-flow`` built
+``1_synth.v`` to ``3_3_scan_chains.odb`` in 9 minutes 36 seconds, and a
+second ``make ci-flow`` ran no stage. Its netlist was identical to that of
+the copied build. ``make check-floorplan`` passed on that folder, and
+``make check-floorplan-fault`` failed its three damaged cases as it must.
+
+5 Changes after release 1.0
+===========================
+
+Main is at run 019, which is not a release. Against release 1.0 it adds
+three changes:
+
+- the SRAM clock gates, an RTL change after freeze;
+- the SRAM gate sizing, lead trimming and slew-guard steps of runs 015 to
+  017;
+- steps that hold the port registers near the mean clock arrival (runs
+  018 and 019).
+
+With them the SRAMs and every register that faces them sit behind the same
+two gates, so the SRAM gate depth of section 3 is met. Run 019's sign-off
+with ``--record`` read SIGNOFF PASS, and its figures are in the README's
+Table 1. The clock insertion delay stays open.

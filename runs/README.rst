@@ -6,6 +6,9 @@
 Run records
 ================
 
+1 Runs
+======
+
 Each run that decided something has a record in this folder. Table 1 lists
 them with the stage each reached. Slacks are at the slow corner with the
 specification's derates and uncertainty; a dash marks a figure that the
@@ -77,27 +80,88 @@ which read SIGNOFF PASS and wrote ``signoff.csv``. Run 014 holds two
 trials of equal gate depth at the SRAMs, each 2545f7d with the patch of
 the same name in this folder (``2545f7d+``), judged at the clock tree and,
 for trial A, at global route. Runs 015 to 017 took trial A through the
-flow and sign-off on main's branch of history (``017_sram_gates.rst``):
-the gate depth is equal and every own check but the insertion delay
-passes, but run 017's sign-off read SIGNOFF FAIL on port skew (48.1 ps
-against 44.45 ps), so the change was backed out of main and is kept as
-``017_sram_gates.patch``; main's RTL and flow are again those of run 013.
+flow and sign-off on main's branch of history (`run 017's record
+<017_sram_gates.rst>`__): the gate depth is equal and every own check but
+the insertion delay passes, but run 017's sign-off read SIGNOFF FAIL on
+port skew (48.1 ps against 44.45 ps), so the change was backed out of main
+and is kept as ``017_sram_gates.patch``; main's RTL and flow are again
+those of run 013.
 Run 018 added flow steps that hold port registers near the mean clock
 arrival, built from an empty build folder at twelve threads; its sign-off
 read SIGNOFF FAIL on port skew at the early end (48.2 ps). Run 019 reran
-run 018's build from the ECO with early port registers delayed
-(``018_port_registers.rst``). Its sign-off read SIGNOFF PASS and
-wrote ``signoff.csv``, and main's RTL, flow and views are now run 019's.
-Run 020 built main (f85023b) from an empty build folder at twelve
-threads: every database equals run 019's byte for byte
-(``020_rebuild.rst``). Run 021 is a trial of a clock tree that the flow
-balances by measured arrival, f85023b with ``021_own_balance.patch``
-(``f85023b+``), judged at the clock tree and not routed
-(``021_own_balance.rst``).
+run 018's build from the ECO with early port registers delayed (`the
+record of runs 018 and 019 <018_port_registers.rst>`__). Its stages up to
+detailed routing are those that run 018 built at twelve threads from an
+empty folder, and the ECO and the later stages were rerun in a copy of
+that folder, so run 019 is not a release. Its sign-off read SIGNOFF PASS
+and wrote ``signoff.csv``, and main's RTL, flow and views are now run
+019's. Run 020 built main (f85023b) from an empty build folder at twelve
+threads: every database equals run 019's byte for byte, and its record
+adds the flow's timing report and the clock tree of main's database (`run
+020's record <020_rebuild.rst>`__). Run 021 is a trial of a clock tree
+that the flow balances by measured arrival, f85023b with
+``021_own_balance.patch`` (``f85023b+``), judged at the clock tree and not
+routed (`run 021's record <021_own_balance.rst>`__).
 Sign-off rows are the sign-off
 command's (run 008's had not finished, so its row holds the checks that
 had reported; from run 009 on, hold is at FF); the other rows are the flow's own timing, with DRC markers
 from the router.
 
-``008_views.rst`` records the hand-off views written from run 008's final
-database and their comparison with flat timing.
+`The record of run 008's views <008_views.rst>`__ gives the hand-off
+views written from run 008's final database and their comparison with
+flat timing.
+
+Run 017, the SRAM clock gates, is not on main. On 47e536e it read gate
+depth 2 at every SRAM and facing register, SRAM leads of 46.0 to 54.7 ps,
+setup +2.13 ps, hold +8.79 ps at FF, clock slew 48.9 ps at TT, IR drop
+1.46% (VDD) and 1.76% (VSS) and an idle ratio of 6.55%. Its port skew of
+48.1 ps, over 44.45 ps, was its one sign-off failure.
+
+2 Clock insertion delay
+=======================
+
+The insertion delay of ``core_clk`` is 357.5 to 477.6 ps at SS in run 019
+against the planned 300 ps, and ``signoff/pending`` gives its cause. Three
+attempts have not closed it:
+
+1. SLVT tree cells, cloned register gates and a root buffer at the pin
+   took the tree from 458 to 632 ps to 358 to 482 ps at the clock-tree
+   stage on run 008's placement (microarchitecture, section 1.1). Without
+   the builder's delay buffers its deepest path takes about 406 ps there,
+   and the buffers pad the other branches past it (`run 017's record
+   <017_sram_gates.rst>`__, section 5.2).
+2. Removing the delay buffers wherever no register falls under the
+   earliest arrival took the latest register from 493.4 to 480.8 ps and
+   setup to -41.5 ps on run 017's clock-tree database. It was rejected.
+3. Run 021 lets the builder build only inside each unit and pads the
+   branches by measured arrival. It reads 313.4 to 411.1 ps at the
+   clock-tree stage against run 019's 386.2 to 493.4 ps, with better setup
+   and fewer hold buffers. It is not routed, since it misses 300 ps there.
+
+What limits all three is the depth below the root gates at the north-edge
+clock pin. The builder's unit trees take 395 ps on the deepest path of run
+021 before any balancing. A tree of the project's own down to each leaf is
+not built. An estimate from run 021's trunk segments puts a tree with
+default-width clock wires at about 315 ps after extraction for the
+farthest register, 388 um from the clock pin (`run 021's record
+<021_own_balance.rst>`__, section 3).
+
+3 SRAM gate depth
+=================
+
+The gate depth at the SRAMs took four attempts:
+
+1. Run 011, the synthesis setting ``sram_facing_ungated``, added 45 ps of
+   insertion delay and clock slew of 67.4 ps at TT (`run 011's record
+   <011_gate_depth.rst>`__). The setting stays off.
+2. Run 014 B ungated the facing flops alone. It failed setup at the clock
+   tree (-129 ps, `run 014's record <014_gate_depth_trials.rst>`__).
+3. Runs 015 to 017 gate each SRAM's clock by its access enable (`run 017's
+   record <017_sram_gates.rst>`__). Sign-off failed on port skew, 48.1 ps
+   at ``eq_enable``, a flop behind no gate that the tree pads, and the
+   change was backed out.
+4. Runs 018 and 019 add the port-register steps (`the record of runs 018
+   and 019 <018_port_registers.rst>`__). Run 018 failed on port skew at the
+   early end, 48.2 ps at the first flop of a scan chain. Run 019 delays the
+   early registers in the ECO and passes, so the SRAMs and every facing
+   register sit behind two gates.

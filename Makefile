@@ -22,7 +22,7 @@ OUTPUTS = $(addprefix $(BUILD)/,1_synth.v 2_floorplan.odb 3_1_scan.odb 3_2_place
   3_3_scan_chains.odb 3_4_resize.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \
   5_2_route.spef 5_3_eco.odb 5_3_eco.spef 5_3_fix.odb 5_3_fix.spef 5_4_recover.odb 6_final.odb 6_final.spef 6_final.gds)
 
-.PHONY: synth floorplan scan place cts route final signoff record stamps-adopt ci-flow check-floorplan check-floorplan-fault check-reset-x check-vt check-utilization check-latency check-scan check-clock model cases ci clean
+.PHONY: synth floorplan scan place cts route final signoff record stamps-adopt ci-flow check-floorplan check-floorplan-fault check-reset-x check-sb-ports check-sb-ports-fault check-vt check-utilization check-latency check-scan check-clock model cases ci clean
 
 # A stage that fails leaves no output, so that a half-written database is
 # never taken for a built one.
@@ -187,6 +187,17 @@ check-floorplan-fault: $(BUILD)/3_3_scan_chains.odb
 check-reset-x: $(BUILD)/1_synth.v
 	scripts/checks/reset_x.sh rtl
 	NETLIST=$(BUILD)/1_synth.v scripts/checks/reset_x.sh netlist
+
+# The bench runs with the symbol-buffer port check bound into the writer.
+# The fault case makes the writer see stage 1 a cycle late, which must fail.
+check-sb-ports:
+	mkdir -p $(LOGS)
+	scripts/checks/sb_ports.sh |& tee $(LOGS)/check_sb_ports.log
+
+check-sb-ports-fault:
+	mkdir -p $(LOGS)
+	! DAMAGE=reading scripts/checks/sb_ports.sh test=workload |& tee $(LOGS)/check_sb_ports_fault.log
+	grep -q "read and written in one cycle" $(LOGS)/check_sb_ports_fault.log
 
 check-vt: $(BUILD)/6_final.odb
 	$(OPENROAD) -db $< scripts/checks/vt_mix.tcl

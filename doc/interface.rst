@@ -138,3 +138,9 @@ LLR back-pressure                    A beat is held until ``llr_ready``. The dra
 Core reset during an LLR beat        ``llr_valid`` falls in the reset cycle. The beat is lost
                                      with the rest of the slot.
 ===================================  ===========================================================
+
+The first row is checked in simulation. A check bound into the writer stops
+the testbench in any cycle outside reset in which a stage-1 read and a store
+hit the same symbol buffer, because the RTL would drop that store without a
+sign at the ports (verification document, section 8, Symbol-buffer port
+check).

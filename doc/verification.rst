@@ -258,3 +258,70 @@ whose synthesis renamed and merged registers (run 006), and passes on run
 registers and took the rest over 64 random runs of 20,000 cycles. The scan shift simulation passes through all 17 chains
 of both final netlists, and the four-state reset simulation passes on both
 synthesized netlists.
+
+8 Symbol-buffer port check
+==========================
+
+The specification (section 2.3, Buffer ownership) states that the writer
+writes no beat while stage 1 reads the symbol buffers. The RTL gives a
+stage-1 read the port over a store to the same buffer in the same cycle, and
+the store is then dropped with no sign at the ports. ``tb/ldm_sb_port_check.sv`` is bound into the
+input writer and checks, at every rising edge of the writer's clock outside
+the writer's reset, that no buffer has a read hit and a write hit together.
+A collision stops the simulation with ``$error``, and the message names the
+buffer, its layer and bank, and the time.
+
+The sign-off command's design check counts a ``bind`` in the testbench as a
+place where the bench reaches inside the design, so the check is not among
+the bench files in ``design.json``. With it listed there, ``signoff run
+signoff/ldm.toml --only design`` failed with this line::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/ldm_sb_port_check.sv:27 bind ldm_input_writer
+
+and ``--only bench`` passed all 16 items with the check built in. The check
+therefore runs from ``make check-sb-ports``, which builds the top-level
+testbench and the check with Verilator on the RTL that ``design.json``
+lists, the kit's SRAM models with each write replacing the word, and the
+clock-gate model of the front unit bench. It runs the twelve runs of the
+bench side by side and passes when each ends with ``BENCH PASS`` and no
+error. On the current RTL all twelve pass in about 70 s, build included, and
+the check prints nothing. ``make ci`` runs it and its fault case, and ``make
+signoff`` runs it with the project's other checks. Verilator drops a
+``bind`` whose target module is missing without a warning, so the fault case
+is also what shows that the check is in place.
+
+The fault case, ``make check-sb-ports-fault``, copies the RTL into
+``build/sb_ports/reading`` and passes the writer's registered copy of
+``stage1_active`` through one more flop, so that the writer sees stage 1 a
+cycle late and can store a beat in the first read cycle. The workload run
+must fail with the check's message. It printed::
+
+    [2308000] %Error: ldm_sb_port_check.sv:18: Assertion failed in ldm_tb.dut.u_writer.u_sb_port_check.unnamedblk1: symbol buffer 1 (layer 0, bank 1) read and written in one cycle at 2308.289 ns, store dropped
+    sb_ports: test=workload fails, see build/sb_ports/reading/run.test=workload.log
+    sb_ports: FAIL: 1 of 1 runs failed
+
+The same damaged copy was also run through ``signoff run signoff/ldm.toml
+--only bench``, once with the check listed in the bench files and once
+without it. Table 5 compares the first failure of each run.
+
+==========================  ====================================  ===========================================
+Run                         With the check                        Without the check
+==========================  ====================================  ===========================================
+``workload``                buffer 1 at 2,308.289 ns              LLR beat 3,904 wrong at 28,461.557 ns
+``sizes``                   buffer 1 at 1,205.040 ns              LLR beat 352 wrong at 3,340.195 ns
+``codeblocks``              buffer 1 at 2,307.400 ns              LLR beat 1,642 wrong at 16,901.001 ns
+``slots``                   buffer 0 at 1,238.822 ns              LLR beat 313 wrong at 4,272.756 ns
+``backpressure``            buffer 0 at 1,238.822 ns              LLR beat 313 wrong at 4,289.647 ns
+``core_reset_even``         buffer 0 at 2,275.396 ns              LLR beat 60 wrong at 9,226.264 ns
+``core_reset_odd``          buffer 3 at 6,884.861 ns              pass
+``apb_reset_even``          buffer 0 at 539.179 ns                LLR beat 60 wrong at 1,044.797 ns
+``apb_reset_odd``           buffer 0 at 569.405 ns                LLR beat 60 wrong at 1,075.023 ns
+``reject``                  buffer 5 at 939.229 ns                LLR beat 46 wrong at 1,821.783 ns
+``ecc``                     buffer 0 at 714.312 ns                LLR beat 60 wrong at 1,219.930 ns
+``overflow``                pass                                  pass
+==========================  ====================================  ===========================================
+
+The LLR compare alone catches this fault in ten runs, but later and without
+naming the cycle. In the ``core_reset_odd`` run only four LLR beats of the
+traffic slot are compared before the core reset, and only the check fails
+it. In the ``overflow`` run no store meets a read even with the fault.

@@ -47,6 +47,8 @@ mkdir -p build/signoff-ci
 # ---------------------------------------------------------------------------
 step model        python3 model/ldm_model.py
 step function     function_checks
+step sb-ports     make check-sb-ports
+step sb-ports-fault make check-sb-ports-fault
 
 # ---------------------------------------------------------------------------
 # Flow through placement

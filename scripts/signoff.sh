@@ -47,6 +47,7 @@ grep -E '^SIGNOFF ' "$logs/signoff_signoff.log" | tail -1
 # Own checks
 # ---------------------------------------------------------------------------
 check reset_x     make check-reset-x
+check sb_ports    make check-sb-ports
 check latency     make check-latency
 check vt_mix      make check-vt
 check utilization make check-utilization

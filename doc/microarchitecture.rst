@@ -189,10 +189,55 @@ clock-tree stage in a tree with two gate levels and default-width clock
 wires, about 315 ps after extraction: an estimate, by which the plan's
 300 ps also needs wider trunk wires, which are not tried.
 
+1.2 Clock distribution budget
+-----------------------------
+
+The distribution is planned from the clock pin down, for the farthest
+register: 388 um (Manhattan) from the pin in run 019's placement, of which
+338 um are trunk and 50 um local wire. The trunk is ungated and runs on M6
+and M7 with repeaters. The unit root gates stand at its branch points, and
+below each one level of local buffers drives the register gates. Table 4
+gives the budget of that path at SS with SLVT tree cells.
+
+=====================================================  ==============  =====================================
+Stage                                                  Delay ps        Source
+=====================================================  ==============  =====================================
+Root buffer at the clock pin                           29.9            run 021, measured cell
+Trunk, 338 um at 0.24 to 0.26 ps/um                    81 to 88        run 022, routed and extracted
+Root gate at the branch point                          38.3            run 021, measured cell
+One local buffer level                                 29 to 34        run 021, measured cells
+Local wire, 50 um at 0.50 to 0.69 ps/um                25 to 35        run 021, cells included
+Register gate into its flops                           55              run 021, measured cell and leaf
+Total                                                  258 to 280
+=====================================================  ==============  =====================================
+
+The trunk rate comes from a routed trial segment (run 022). Chains of
+``BUFx12f`` SLVT repeaters 140 um apart, routed on M6 and M7 and
+extracted with the platform's rules, take 0.24 ps a micron along M6 and
+0.24 along M7 with their cells, and ``BUFx16f`` repeaters 0.25 to 0.26.
+At 100 um the rate is 0.26 to 0.28 ps a micron, and at 180 um the slew at
+a repeater reaches 60 ps. The local wire keeps run 021's figure, which
+includes that trial's buffers, so the local stage is counted twice over
+rather than under.
+
+The sum is 258 to 280 ps, so the 300 ps of the clock plan can be reached
+on this outline with the clock pin at the middle of the north edge, and it
+stays the target. The 20 to 42 ps that are left cover what the segment
+does not hold: the branch buffers that split the trunk, bends and detours
+around the SRAMs, and neighbouring wires.
+
+Wider trunk wires earn nothing here. The kit allows M6 and M7 widths of
+0.032, 0.16 and 0.288 um and more (the technology's width table), and its
+rule deck forbids even multiples of 0.032 um, so a double-width wire
+breaks the rules. On the routed segment, wires of 0.064 and 0.16 um
+extracted to the same resistance as the default width (698 ohm over
+60 um of M6) and the same delay. The trunk's non-default rule therefore
+doubles the spacing on M5 to M7 and keeps the default width.
+
 2 Sequencer and input writer
 ============================
 
-Table 4 lists the signals between the sequencer and the writer.
+Table 5 lists the signals between the sequencer and the writer.
 
 =================  ======  ==================================================================
 Signal             From    Meaning
@@ -226,7 +271,7 @@ it takes every beat. It sums ``err`` and takes the largest magnitude of I and Q 
 bits, so that -32,768 gives 32,768) over the stored REs of each active layer
 of the symbol.
 
-Table 5 lists the stages of the writer. A beat that is taken moves one stage
+Table 6 lists the stages of the writer. A beat that is taken moves one stage
 per cycle. ``eq_ready`` is a flop, low while both the input and the spill
 register hold a beat, and gated by ``eq_enable`` (section 1). The decision to take a beat uses registered terms only,
 and ``stage1_active`` and ``half_free[half_next]`` are registered one cycle
@@ -314,7 +359,7 @@ the butterfly input registers to the stored result.
 ----------------------
 
 A core takes the inputs of one butterfly on consecutive cycles and returns
-one output slot per cycle. Table 6 gives the work of each cycle for a radix-5
+one output slot per cycle. Table 7 gives the work of each cycle for a radix-5
 butterfly, counted from the cycle in which its last input (x0) is on
 ``in_points``. Radix 3, 4 and 2 use the same slot cycles with fewer slots.
 

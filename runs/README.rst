@@ -63,6 +63,7 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 019    51e45f9     sign-off     +2.1       0           +9.0       0         0      52,304 incl. macros
 020    f85023b     recovery     +2.2       0           -          0         0      52,304 incl. macros
 021    f85023b+    clock tree   +0.59      0           +4.9       -         -      51,124 incl. macros
+022    (scratch)   segment      -          -           -          0         0      -
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); runs 005
@@ -101,7 +102,10 @@ adds the flow's timing report and the clock tree of main's database (`run
 020's record <020_rebuild.rst>`__). Run 021 is a trial of a clock tree
 that the flow balances by measured arrival, f85023b with
 ``021_own_balance.patch`` (``f85023b+``), judged at the clock tree and not
-routed (`run 021's record <021_own_balance.rst>`__).
+routed (`run 021's record <021_own_balance.rst>`__). Run 022 routes
+repeater chains in a scratch block to measure a clock trunk's delay a
+micron for the clock distribution budget (`run 022's record
+<022_trunk_segment.rst>`__).
 Sign-off rows are the sign-off
 command's (run 008's had not finished, so its row holds the checks that
 had reported; from run 009 on, hold is at FF); the other rows are the flow's own timing, with DRC markers

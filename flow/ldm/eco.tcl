@@ -12,6 +12,75 @@ set eco_hold_margin  10
 set eco_buffer_limit 10
 
 # ---------------------------------------------------------------------------
+# Routed sessions
+# ---------------------------------------------------------------------------
+# Port budgets count from the register nearest the mean clock arrival,
+# found while the constraints are read, so the parasitics come first.
+proc read_routed_timing {spef} {
+  global platform clock_wire_layer signal_layers clock_layers place_dont_use
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_constraints sdc/ldm_func.sdc
+  free_test_inputs
+
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_dont_use $place_dont_use
+}
+
+# master and location of every cell, by name
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+proc unchanged {inst places} {
+  set name [$inst getName]
+  expr {[dict exists $places $name] && [dict get $places $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}
+}
+
+# Nets on new, resized or moved cells lose their wires; returns their count.
+proc release_changed_nets {places} {
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[unchanged $inst $places]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  dict size $touched
+}
+
+# Left in place, the old wires of untouched nets kept the router from
+# reaching pins next to new cells (DRT-1231), so every signal net is routed
+# again along its guides.
+proc release_signal_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Leakage recovery
 # ---------------------------------------------------------------------------
 # Cells move toward RVT in rounds, those with the most setup slack first.

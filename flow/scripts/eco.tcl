@@ -25,17 +25,7 @@ global_connect
 
 read_timing_libraries {slow fast}
 
-# Port budgets count from the register nearest the mean clock arrival,
-# found while the constraints are read, so the parasitics come first.
-read_spef $build/5_2_route.spef
-set ::clock_tree_built 1
-read_constraints sdc/ldm_func.sdc
-free_test_inputs
-
-source $platform/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $place_dont_use
+read_routed_timing $build/5_2_route.spef
 
 set block [ord::get_db_block]
 
@@ -45,10 +35,7 @@ set block [ord::get_db_block]
 report_stage 5_3_eco_before
 report_worst_slack -min
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [cell_places]
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -65,41 +52,10 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffe
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-# Nets on new, resized or moved cells lose their wires and are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 50 "[dict size $touched] nets rerouted by the ECO"
-
+# Nets on new, resized or moved cells are routed again.
+utl::info FLW 50 "[release_changed_nets $before] nets rerouted by the ECO"
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
-
-# Left in place, the old wires of untouched nets kept the router from
-# reaching pins next to the new cells (DRT-1231), so every signal net is
-# routed again along its guides.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
+release_signal_wires
 detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 

@@ -62,6 +62,28 @@ proc output_slack {inst} {
   return $slack
 }
 
+# Swapped cells with negative slack take their own flavour back, pass by
+# pass, and with until_met only while a path fails; returns how many went
+# back.
+proc revert_failing {swapped passes {until_met 0}} {
+  set reverted 0
+  for {set pass 0} {$pass < $passes && (!$until_met || [sta::worst_slack_cmd max] < 0)} {incr pass} {
+    set back 0
+    foreach entry $swapped {
+      lassign $entry inst target original
+      if {[[$inst getMaster] getName] eq $target && [output_slack $inst] < 0} {
+        replace_cell [$inst getName] $original
+        incr back
+      }
+    }
+    incr reverted $back
+    if {$back == 0} {
+      break
+    }
+  }
+  return $reverted
+}
+
 # ---------------------------------------------------------------------------
 # Rounds
 # ---------------------------------------------------------------------------
@@ -85,21 +107,7 @@ foreach threshold $recovery_thresholds {
   # Swapped cells that now sit on a failing path go back. Only cells with
   # slack above the threshold were swapped, so none was on a failing path
   # before.
-  set reverted 0
-  for {set pass 0} {$pass < 6} {incr pass} {
-    set back 0
-    foreach entry $swapped {
-      lassign $entry inst target original
-      if {[[$inst getMaster] getName] eq $target && [output_slack $inst] < 0} {
-        replace_cell [$inst getName] $original
-        incr back
-      }
-    }
-    incr reverted $back
-    if {$back == 0} {
-      break
-    }
-  }
+  set reverted [revert_failing $swapped 6]
   lappend all_swapped {*}$swapped
   utl::info FLW 61 [format "threshold %d ps: %d cells to RVT, %d back, setup slack %.1f ps, TNS %.2f ns" \
     $threshold [llength $swapped] $reverted [expr {[sta::worst_slack_cmd max] * 1e12}] \
@@ -222,21 +230,7 @@ utl::info FLW 80 "$trimmed SRAM clock leads trimmed in flavour"
 # A later round can slow a path that an earlier round's cells sit on, so
 # every cell swapped in any round goes back while it has negative slack.
 set before_final [sta::worst_slack_cmd max]
-set reverted 0
-for {set pass 0} {$pass < 10 && [sta::worst_slack_cmd max] < 0} {incr pass} {
-  set back 0
-  foreach entry $all_swapped {
-    lassign $entry inst target original
-    if {[[$inst getMaster] getName] eq $target && [output_slack $inst] < 0} {
-      replace_cell [$inst getName] $original
-      incr back
-    }
-  }
-  incr reverted $back
-  if {$back == 0} {
-    break
-  }
-}
+set reverted [revert_failing $all_swapped 10 1]
 utl::info FLW 62 [format "final pass: %d cells back, setup slack %.1f ps before, %.1f ps after, TNS %.2f ns" \
   $reverted [expr {$before_final * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}] \
   [expr {[sta::total_negative_slack_cmd max] * 1e9}]]

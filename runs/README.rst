@@ -64,6 +64,7 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 020    f85023b     recovery     +2.2       0           -          0         0      52,304 incl. macros
 021    f85023b+    clock tree   +0.59      0           +4.9       -         -      51,124 incl. macros
 022    (scratch)   segment      -          -           -          0         0      -
+024    749844a     recovery     +2.2       0           -          0         0      52,304 incl. macros
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); runs 005
@@ -105,7 +106,10 @@ that the flow balances by measured arrival, f85023b with
 routed (`run 021's record <021_own_balance.rst>`__). Run 022 routes
 repeater chains in a scratch block to measure a clock trunk's delay a
 micron for the clock distribution budget (`run 022's record
-<022_trunk_segment.rst>`__).
+<022_trunk_segment.rst>`__). Run 024 rebuilt main's flow from an empty
+folder up to leakage recovery and traced the recovery log's intermediate
+readings of -474.6 and -508.2 ps to stale entries of the timer's
+incremental worst slack (`run 024's record <024_recovery_readings.rst>`__).
 Sign-off rows are the sign-off
 command's (run 008's had not finished, so its row holds the checks that
 had reported; from run 009 on, hold is at FF); the other rows are the flow's own timing, with DRC markers

@@ -30,8 +30,8 @@ set port_leaf_loads  24
 # ---------------------------------------------------------------------------
 # Unit root gates
 # ---------------------------------------------------------------------------
-# The root gate of each unit is placed in a row just inside the north edge,
-# next to its clock pin, so that a gated branch starts at the root. The
+# The APB root gate is placed in a row just inside the north edge, next to
+# its clock pin, so that its gated branch starts at the root. The
 # flop that drives its enable, with any repair buffers behind it, is placed
 # beside it. The RTL instantiates the smallest gate, whose output slew at
 # the slow corner is about 120 ps into the first tree buffers, so each is
@@ -46,7 +46,7 @@ proc place_root_gates {} {
   set pitch [expr {2 * $row_height}]
   set count 0
 
-  foreach clock {core_clk apb_clk} {
+  foreach clock {apb_clk} {
     set pin [[$block findBTerm $clock] getBBox]
     set x   [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y   [expr {[$core yMax] - 4 * $row_height}]
@@ -120,10 +120,22 @@ proc insert_root_buffer {clock} {
 # ---------------------------------------------------------------------------
 # Synthesis gives each register enable one gate, up to 130 flops across a
 # unit. Each gate is cloned for every group of at most clone_size flops in a
-# tile, placed at the group's centre, so that it drives its flops as a leaf.
-set register_gate_cell ICGx2_ASAP7_75t_$clock_tag
+# tile, placed at the group's centre, so that it drives its flops as a leaf
+# with no tree below it. Its size follows the group: up to 8 flops, up to
+# 16, and more.
+set register_gate_cell  ICGx2_ASAP7_75t_$clock_tag
+set register_gate_sizes [list 8 ICGx2_ASAP7_75t_$clock_tag 16 ICGx3_ASAP7_75t_$clock_tag 1000 ICGx4_ASAP7_75t_$clock_tag]
 set clone_size 24
 set clone_tile 25.0
+
+proc register_gate_master {flops} {
+  global register_gate_sizes
+  foreach {most cell} $register_gate_sizes {
+    if {$flops <= $most} {
+      return [[ord::get_db] findMaster $cell]
+    }
+  }
+}
 
 proc clone_register_gates {} {
   global register_gate_cell clone_size clone_tile
@@ -162,10 +174,12 @@ proc clone_register_gates {} {
 
     set index 0
     foreach group $groups {
+      set sized [register_gate_master [llength $group]]
       if {$index == 0} {
         set gate $inst
+        $gate swapMaster $sized
       } else {
-        set gate [odb::dbInst_create $block $master "[$inst getName]_clone$index"]
+        set gate [odb::dbInst_create $block $sized "[$inst getName]_clone$index"]
         set net  [odb::dbNet_create $block "[$output getName]_clone$index"]
         $net setSigType CLOCK
         foreach term {CLK ENA SE} {
@@ -186,7 +200,336 @@ proc clone_register_gates {} {
       incr index
     }
   }
-  utl::info FLW 44 "$gates register gates in $register_gate_cell, $clones clones added"
+  utl::info FLW 44 "$gates register gates sized to their flops, $clones clones added"
+}
+
+# ---------------------------------------------------------------------------
+# Root-gate clones
+# ---------------------------------------------------------------------------
+# Each unit root gate on core_clk is cloned for every root_tile square of
+# its loads (register gates and flops) and for every SRAM gate. Each clone
+# takes the unit's enable and test_mode nets and stands at the centre of
+# its loads, where the trunk ends.
+set root_tile 60.0
+set macro_halo         3.0
+
+# nearest point outside every macro and its halo, in database units
+proc legal_point {x y} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set halo  [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left   [expr {[$box xMin] - $halo}]
+    set right  [expr {[$box xMax] + $halo}]
+    set bottom [expr {[$box yMin] - $halo}]
+    set top    [expr {[$box yMax] + $halo}]
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set moves [list [expr {$x - $left}] $left $y [expr {$right - $x}] $right $y \
+        [expr {$y - $bottom}] $x $bottom [expr {$top - $y}] $x $top]
+      set best 1e30
+      foreach {cost nx ny} $moves {
+        if {$cost < $best} {
+          set best $cost
+          set point [list $nx $ny]
+        }
+      }
+      lassign $point x y
+    }
+  }
+  list [expr {round($x)}] [expr {round($y)}]
+}
+
+# members are {item x y}; k-means into k groups, empty ones dropped
+proc kmeans_groups {members k} {
+  set members [lsort -integer -index 1 [lsort -integer -index 2 $members]]
+  set count [llength $members]
+  set centres {}
+  for {set i 0} {$i < $k} {incr i} {
+    lappend centres [lrange [lindex $members [expr {int(($i + 0.5) * $count / $k)}]] 1 2]
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set groups [lrepeat $k {}]
+    foreach member $members {
+      lassign $member item x y
+      set best 0
+      set best_distance 1e30
+      set index 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset groups $best [concat [lindex $groups $best] [list $member]]
+    }
+    set moved {}
+    foreach group $groups centre $centres {
+      if {[llength $group] == 0} {
+        lappend moved $centre
+        continue
+      }
+      lappend moved [list [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group])}] \
+        [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / double([llength $group])}]]
+    }
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
+  }
+  lmap group $groups {expr {[llength $group] ? $group : [continue]}}
+}
+
+# the fewest k-means groups with every member within reach um of its centre
+proc kmeans_clusters {members reach} {
+  set limit [expr {$reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  for {set k 1} {$k <= [llength $members]} {incr k [expr {max(1, $k / 4)}]} {
+    set groups [kmeans_groups $members $k]
+    set widest 0
+    foreach group $groups {
+      set cx [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group])}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / double([llength $group])}]
+      foreach member $group {
+        set widest [expr {max($widest, abs([lindex $member 1] - $cx) + abs([lindex $member 2] - $cy))}]
+      }
+    }
+    if {$widest <= $limit} {
+      return $groups
+    }
+  }
+}
+
+# members are {item x y}; one group for each occupied square of size um
+proc tile_clusters {members size} {
+  set span [expr {$size * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set tiles [dict create]
+  foreach member $members {
+    dict lappend tiles "[expr {int([lindex $member 1] / $span)}] [expr {int([lindex $member 2] / $span)}]" $member
+  }
+  dict values $tiles
+}
+
+# An SRAM gate gets a root-gate clone of its own, whose arrival the SRAM's
+# lead is tuned by.
+proc sram_gate_of {iterm} {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clone_root_gates {clock} {
+  global root_gate_cell root_tile
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $root_gate_cell]
+  set clones 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match u_*_gate.u_icg [$inst getName]] || [[[$inst findITerm CLK] getNet] getName] ni [list $clock ${clock}_root]} {
+      continue
+    }
+    $inst swapMaster $master
+    set output [[$inst findITerm GCLK] getNet]
+    set members {}
+    set srams {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {[sram_gate_of $iterm]} {
+          lappend srams [list [list $iterm $x $y]]
+        } else {
+          lappend members [list $iterm $x $y]
+        }
+      }
+    }
+    set groups [concat [tile_clusters $members $root_tile] $srams]
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block $master "[$inst getName]_clone$index"]
+        set net  [odb::dbNet_create $block "[$output getName]_clone$index"]
+        $net setSigType CLOCK
+        foreach term {CLK ENA SE} {
+          [$gate findITerm $term] connect [[$inst findITerm $term] getNet]
+        }
+        [$gate findITerm GCLK] connect $net
+        foreach member $group {
+          set iterm [lindex $member 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr clones
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / double([llength $group])}]
+      $gate setLocation {*}[legal_point $x $y]
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+    utl::info FLW 48 "[$inst getName]: [llength $members] loads in [expr {[llength $groups] - [llength $srams]}] clusters, [llength $srams] SRAM gates"
+  }
+  utl::info FLW 49 "$clones root-gate clones added on $clock"
+}
+
+# ---------------------------------------------------------------------------
+# Leaves
+# ---------------------------------------------------------------------------
+# Below each root gate one level of leaf buffers, each at the centre of the
+# loads within leaf_reach um, takes the place of the builder's tree, which
+# put three buffer levels below a gate. Register gates and flops get leaves
+# of their own, so that the flops, a gate shallower, can be padded.
+set leaf_cell  BUFx12f_ASAP7_75t_$clock_tag
+set leaf_reach 22.0
+
+proc build_leaves {clock} {
+  global leaf_cell leaf_reach
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $leaf_cell]
+  set leaves 0
+  foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match u_*_gate.u_icg* [$gate getName]] || [[[$gate findITerm CLK] getNet] getName] ne "${clock}_root"} {
+      continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    set gates {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          lappend gates [list $iterm $x $y]
+        } else {
+          lappend flops [list $iterm $x $y]
+        }
+      }
+    }
+    set groups {}
+    foreach members [list $gates $flops] {
+      if {[llength $members]} {
+        lappend groups {*}[kmeans_clusters $members $leaf_reach]
+      }
+    }
+    foreach group $groups {
+      set buffer [odb::dbInst_create $block $master clkleaf_$leaves]
+      set leaf   [odb::dbNet_create $block clkleaf_net_$leaves]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      foreach member $group {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / double([llength $group])}]
+      $buffer setLocation {*}[legal_point $x $y]
+      $buffer setPlacementStatus PLACED
+      incr leaves
+    }
+  }
+  utl::info FLW 51 "$leaves leaf buffers below the root gates of $clock"
+}
+
+# ---------------------------------------------------------------------------
+# Trunk
+# ---------------------------------------------------------------------------
+# The root buffer drives a repeater chain to each of trunk_hubs hubs along
+# the north edge, grouped by the root gates' x, and each hub a chain to
+# every root gate (and the leaf of the flops behind no gate) of its group.
+# Chains run horizontally first and then down, since the SRAM columns leave
+# the channels free from the top. Repeaters stand at most
+# trunk_step um apart, near the lowest delay a micron of a routed trial
+# segment. The kit's width table and rule deck allow no wire of twice the
+# width on M6 and M7, so the trunk's rule doubles the spacing only.
+set trunk_cell BUFx12f_ASAP7_75t_$clock_tag
+set hub_cell   BUFx16f_ASAP7_75t_$clock_tag
+set trunk_step 130.0
+set trunk_hubs 8
+
+# a chain of repeaters from a driver's output net to a load pin
+proc trunk_chain {net x0 y0 iterm name} {
+  global trunk_cell trunk_step trunk_repeaters
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $trunk_cell]
+  set step   [expr {$trunk_step * [$block getDbUnitsPerMicron]}]
+  lassign [$iterm getAvgXY] found x y
+  set across [expr {abs($x - $x0)}]
+  set length [expr {$across + abs($y - $y0)}]
+  set count  [expr {max(1, int(ceil($length / $step)))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set along [expr {$i * $length / double($count)}]
+    if {$along <= $across} {
+      set px [expr {$x0 + ($x > $x0 ? $along : -$along)}]
+      set py $y0
+    } else {
+      set px $x
+      set py [expr {$y0 + ($y > $y0 ? 1 : -1) * ($along - $across)}]
+    }
+    set repeater [odb::dbInst_create $block $master ${name}_$i]
+    set next [odb::dbNet_create $block ${name}_net_$i]
+    $next setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $next
+    $repeater setLocation {*}[legal_point $px $py]
+    $repeater setPlacementStatus PLACED
+    assign_ndr -ndr clock_trunk -net [$next getName]
+    set net $next
+    incr trunk_repeaters
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc build_trunk {clock} {
+  global hub_cell trunk_hubs trunk_repeaters
+  set block [ord::get_db_block]
+  set root [$block findNet ${clock}_root]
+  lassign [[[$block findInst clkroot_$clock] findITerm Y] getAvgXY] found root_x root_y
+  create_ndr -name clock_trunk -spacing {M5 0.048 M6 0.064 M7 0.064}
+  set trunk_repeaters 0
+
+  set members {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend members [list $iterm $x $root_y]
+    }
+  }
+  set groups [kmeans_groups $members $trunk_hubs]
+  set index 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group])}]
+    set y $root_y
+    set hub [odb::dbInst_create $block [[ord::get_db] findMaster $hub_cell] trunk_hub_$index]
+    set net [odb::dbNet_create $block trunk_hub_net_$index]
+    $net setSigType CLOCK
+    [$hub findITerm Y] connect $net
+    lassign [legal_point $x $y] hub_x hub_y
+    $hub setLocation $hub_x $hub_y
+    $hub setPlacementStatus PLACED
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    trunk_chain $root $root_x $root_y [$hub findITerm A] trunk_${index}
+    set branch 0
+    foreach member $group {
+      trunk_chain $net $hub_x $hub_y [lindex $member 0] trunk_${index}_$branch
+      incr branch
+    }
+    incr index
+  }
+  utl::info FLW 50 "[llength $members] branch points on $index hubs of $clock, $trunk_repeaters repeaters"
 }
 
 # ---------------------------------------------------------------------------
@@ -453,7 +796,7 @@ proc attach_sram_clocks {} {
     set candidates {}
     foreach tree_net [tree_nets [[[$block findInst $gate] findITerm $output] getNet]] {
       set feed [net_driver $tree_net]
-      if {$feed eq ""} {
+      if {$feed eq "" || [string match clkpad_* [[$feed getInst] getName]]} {
         continue
       }
       lassign [$feed getAvgXY] found x y
@@ -499,6 +842,23 @@ proc attach_sram_clocks {} {
     if {$changed == 0} {
       break
     }
+  }
+
+  # an early SRAM takes pads in front of its own root-gate clone
+  global pad_step
+  set padded 0
+  foreach entry $entries {
+    lassign $entry sram buffer facing
+    set feed [[net_driver [[$buffer findITerm A] getNet]] getInst]
+    set count [expr {int(round(([sram_lead $sram $facing] - $sram_clock_lead) / $pad_step))}]
+    if {[string match u_*_gate.u_icg* [$feed getName]] && $count > 0} {
+      insert_pads [$feed findITerm CLK] $count
+      incr padded $count
+    }
+  }
+  if {$padded} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
   }
 
   foreach entry $entries {
@@ -793,7 +1153,8 @@ proc leaf_candidates {root} {
   set found {}
   foreach net [tree_nets $root] {
     set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] \
+        || [string match clkpad_* [[$driver getInst] getName]]} {
       continue
     }
     set loads 0
@@ -927,6 +1288,282 @@ proc hold_port_registers {corner trials} {
       if {abs($time - $mean) > $port_skew_target} {
         lappend far [list $inst $time $tried]
       }
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Builder nets and balancing by measured arrival
+# ---------------------------------------------------------------------------
+# The tree builder balances gated branches against each other with chains of
+# delay buffers, by its own delay estimates, and pads them 57 to 85 ps past
+# the deepest path (runs 013 and 017). So it builds only the trees below the
+# unit root gates and the APB clock's nets. The root buffer drives the unit
+# root gates and one leaf buffer for the flops behind no gate, each register
+# gate drives its flops directly, and pad_clock_tree then delays each branch
+# by its measured arrival, from the root down.
+#
+# The builder takes the register gates for macros and groups them by fours
+# within 333 um, so that a leaf buffer drove gates 100 um away (35 to 53 ps
+# of wire and cell at the deepest path of a trial). They are grouped as the
+# builder groups flops instead: ten within 50 um.
+set gate_cluster_size     10
+set gate_cluster_diameter 50
+set pad_cell  BUFx4_ASAP7_75t_$clock_tag
+set pad_step  21.5
+
+proc builder_nets {} {
+  set block [ord::get_db_block]
+  set nets [list apb_clk]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {[string match u_*_gate.u_icg* [$inst getName]]} {
+      lappend nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  return $nets
+}
+
+# the flops behind no gate get a leaf buffer of their own on the root net
+proc free_flops_leaf {clock} {
+  global clock_buffers
+  set block [ord::get_db_block]
+  set net   [$block findNet ${clock}_root]
+  set members {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register_master [[$iterm getInst] getMaster]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend members [list $iterm $x $y]
+    }
+  }
+  if {[llength $members] == 0} {
+    return
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] clkfree_$clock]
+  set leaf   [odb::dbNet_create $block ${clock}_free]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach member $members {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 95 "[llength $members] flops behind no gate on leaf buffer clkfree_$clock"
+}
+
+# the clock cells below a net: buffers and gates, by their input pin
+proc clock_children {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# latest register arrival below each clock cell, in ps, into the array
+# named by var, keyed by instance name; returns the latest below the net
+proc latest_below {net var} {
+  upvar #0 $var latest
+  set worst ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      set output [clock_output $inst]
+      set time ""
+      if {$output ne "NULL"} {
+        set time [latest_below $output $var]
+      }
+      set latest([$inst getName]) $time
+    } elseif {[is_register_master $master]} {
+      set time [clock_arrival [iterm_pin $iterm]]
+    } else {
+      continue
+    }
+    if {$time ne "" && ($worst eq "" || $time > $worst)} {
+      set worst $time
+    }
+  }
+  return $worst
+}
+
+# count pad buffers in front of a clock cell's input pin, beside it
+proc insert_pads {iterm count} {
+  global pad_cell pad_count
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $pad_cell]
+  lassign [$iterm getAvgXY] found x y
+  for {set i 0} {$i < $count} {incr i} {
+    set net    [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master clkpad_$pad_count]
+    set new    [odb::dbNet_create $block clkpad_net_$pad_count]
+    $new setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $new
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr pad_count
+  }
+}
+
+proc pad_branch {iterm applied target} {
+  global pad_step pad_latest pad_added
+  set inst [$iterm getInst]
+  set time $pad_latest([$inst getName])
+  if {$time eq ""} {
+    return
+  }
+  set count [expr {int(floor(($target - $time - $applied) / $pad_step))}]
+  if {$count > 0 && ![info exists ::pad_protected([$inst getName])]} {
+    insert_pads $iterm $count
+    set applied [expr {$applied + $count * $pad_step}]
+    incr pad_added $count
+  }
+  set output [clock_output $inst]
+  if {$output ne "NULL"} {
+    foreach child [clock_children $output] {
+      pad_branch $child $applied $target
+    }
+  }
+}
+
+# The nets inside a pad chain feed no SRAM and take no moved register,
+# which would slow the chain's small buffers: in a trial, a chain net that
+# fed two SRAM buffers and took moved port registers put 45 ps on the
+# writer's registers below it.
+#
+# mean delay of the pad buffers at the slow corner, in ps
+proc pad_delay {} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkpad_* [$inst getName]]} {
+      set in  [clock_arrival [get_pins [$inst getName]/A]]
+      set out [clock_arrival [get_pins [$inst getName]/Y]]
+      if {$in ne "" && $out ne ""} {
+        lappend times [expr {$out - $in}]
+      }
+    }
+  }
+  if {[llength $times] == 0} {
+    return ""
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# The first round takes the latest register as the target. Each round
+# measures the arrivals with placement parasitics and the pad buffers'
+# delay, and pads every branch whose latest register is a pad's delay or
+# more under the target.
+proc pad_clock_tree {clock rounds} {
+  global pad_latest pad_added pad_count pad_step
+  if {![info exists pad_count]} {
+    set pad_count 0
+  }
+  set root [[ord::get_db_block] findNet ${clock}_root]
+  set target ""
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    array unset pad_latest
+    set latest [latest_below $root pad_latest]
+    if {$target eq ""} {
+      set target $latest
+    }
+    set measured [pad_delay]
+    if {$measured ne ""} {
+      set pad_step $measured
+    }
+    set pad_added 0
+    foreach child [clock_children $root] {
+      pad_branch $child 0.0 $target
+    }
+    utl::info FLW 96 [format "round %d: latest register at %.1f ps, target %.1f ps, pad delay %.1f ps, %d pad buffers added" \
+      $round $latest $target $pad_step $pad_added]
+    if {$pad_added == 0} {
+      break
+    }
+  }
+}
+
+# No pad goes above a root gate that feeds an SRAM, so that the SRAM keeps
+# the trunk's arrival while its facing registers are padded below the gate.
+# In a trial with pads above every gate, eight SRAMs led their facing
+# registers by -104 to -38 ps.
+proc protect_sram_branches {} {
+  global sram_clock_nets
+  array unset ::pad_protected
+  set block [ord::get_db_block]
+  foreach entry $sram_clock_nets {
+    set inst [$block findInst [lindex [lindex $entry 1] 0]]
+    while {$inst ne "NULL" && ![info exists ::pad_protected([$inst getName])]} {
+      set ::pad_protected([$inst getName]) 1
+      set input [$inst findITerm CLK]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm A]
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set driver [net_driver [$input getNet]]
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+    }
+  }
+}
+
+# register arrivals of a clock: earliest, mean, latest, in ps
+proc report_register_arrivals {clock} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register_master [$inst getMaster]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set time [clock_arrival [iterm_pin $iterm] $clock]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set times [lsort -real $times]
+  utl::info FLW 97 [format "%s: %d registers, arrival %.1f to %.1f ps, mean %.1f ps" $clock [llength $times] \
+    [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
+# The tree builder moves a gate that drives a listed net to the centre of
+# its loads. The unit root gates stay at the clock pin.
+proc hold_root_gates {status} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_*_gate.u_icg* [$inst getName]]} {
+      $inst setPlacementStatus $status
     }
   }
 }

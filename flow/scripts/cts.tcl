@@ -25,12 +25,24 @@ set_dont_use $place_dont_use
 place_root_gates
 insert_root_buffer core_clk
 clone_register_gates
+clone_root_gates core_clk
+detach_sram_clocks
+build_leaves core_clk
+free_flops_leaf core_clk
+build_trunk core_clk
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-detach_sram_clocks
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets apb_clk \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
+report_register_arrivals core_clk
+if {[info exists ::env(TREE_DB)]} {
+  write_db $::env(TREE_DB)
+  exit
+}
+protect_sram_branches
+pad_clock_tree core_clk 5
+report_register_arrivals core_clk
 
 # Port budgets count from the mean arrival at the registers once the tree
 # exists, so the constraints are read again with propagated clocks.

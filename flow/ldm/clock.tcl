@@ -992,8 +992,8 @@ proc split_slow_leaves {} {
       set size  [expr {int(ceil($count / ceil($count / double($leaf_size))))}]
       for {set first 0} {$first < $count} {incr first $size} {
         set group [lrange $members $first [expr {$first + $size - 1}]]
-        set buffer [odb::dbInst_create $block $master clkleaf_$added]
-        set leaf   [odb::dbNet_create $block clkleaf_net_$added]
+        set buffer [odb::dbInst_create $block $master clksplit_$added]
+        set leaf   [odb::dbNet_create $block clksplit_net_$added]
         $leaf setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $leaf

@@ -76,118 +76,72 @@ sequencer    0           33               about 250
 none         15          0                enable flops and reset synchronizers
 ===========  ==========  ===============  ===========================================
 
-The tree builder balances every branch to the latest one by delay buffers,
-so the insertion delay is that of the deepest path. On run 008's tree that
-path was the port and its wire (75 ps), two trunk buffers, the root gate, a
-chain of delay buffers, six levels of a binary tree across the unit's
-region, a register gate and its leaf, 458 to 632 ps at SS with placement
-parasitics. The plan of the architecture gives 300 ps.
+The tree is built by the clock stage of the flow (``flow/scripts/cts.tcl``
+with ``flow/ldm/clock.tcl``) from the clock pin down, as the budget of
+section 1.2 plans it. Every tree cell is an SLVT cell.
 
-The tree is now built as follows. Each step was measured on run 008's
-placed database at the clock-tree stage (SS, placement parasitics), and
-Table 3 gives the result.
+* A ``BUFx12f`` root buffer stands beside the ``core_clk`` pin.
+* Each register gate of synthesis is cloned for every group of at most 24
+  of its flops within a 25 um tile, sized to the group and placed at its
+  centre, so that it drives its flops as a leaf.
+* Each unit root gate is cloned for every 60 um square of its loads
+  (register gates and flops behind no register gate), and once more for
+  each SRAM gate below it, and each clone stands at the centre of its
+  loads. A clone takes the unit's registered enable and ``test_mode``
+  like the original; sign-off's ``equiv`` check proves the final netlist,
+  clones included, equal to the synthesised one, with each register's
+  clock. The writer's ``eq_`` port
+  registers on the west edge and its registers in the SRAM channels
+  therefore hang from root gates of their own.
+* Below each root gate, one level of ``BUFx12f`` leaf buffers, each at the
+  centre of the loads within 22 um (k-means), drives the register gates and
+  flops; register gates and flops have separate leaves. The flops behind no
+  gate have one leaf buffer on the root net.
+* The trunk: the root buffer drives a chain of ``BUFx12f`` repeaters, at
+  most 130 um apart, to each of eight ``BUFx16f`` hubs along the north edge,
+  grouped by the root gates' x position, and each hub a chain to each root
+  gate of its group, along the edge and then down the channels. The trunk
+  nets take a non-default rule of double spacing on M5 to M7 (section 1.2
+  gives why not double width). The tree builder builds only the APB
+  clock's tree.
+* Each branch is then padded with ``BUFx4`` buffers, from the root down, to
+  the arrival of the latest register, measured with placement parasitics,
+  each pad's delay read from the cells already placed. No pad goes above a
+  root gate that feeds an SRAM gate.
+* The SRAM clock pins are taken off before the tree is built and then fed
+  by a buffer beside the pin from a net below their own root-gate clone,
+  chosen for a lead of 25 to 55 ps over the registers that face them; an
+  SRAM that is still early takes pads in front of its own clone. The fix
+  stage sizes the SRAM gates to ``ICGx4`` and recovery trims a lead outside
+  the band in flavour, which needs no new routing.
+* After routing, the ECO splits each clock net whose register pins read
+  more than 60 ps of slew at SS into leaf buffers of at most 16 flops in a
+  20 um tile.
 
-* Tree buffers and every gate are SLVT cells. They are about 2% of the
-  cells, against the 35% SLVT allowance.
-* The port drives one buffer beside its pin, so that its wire no longer
-  loads the port's driving cell.
-* The root gates stay beside the clock pin, with their enable flops next to
-  them. Moved to the centre of their flops, their trunks became long
-  buffered wires and the insertion did not fall.
-* Each register gate is cloned for every group of at most 24 of its flops
-  within a 25 um tile and placed at the group's centre, so that it drives
-  its flops as a leaf. This keeps the flops behind a register gate, such as
-  the multiplier and SRAM-facing registers, at the depth of the leaves of
-  the flops without one.
-* The SRAM clock pins are taken off before the tree is built. Each then gets
-  a buffer of its own beside its pin, fed from the tree net below the same
-  root gate whose arrival gives a lead of 25 to 55 ps over the registers
-  that face it. After routing, the ECO moves the feed of any SRAM whose
-  extracted lead left that band.
-* Every register on a port path is held near the mean arrival of all the
-  clock's registers at SS, against the 5% of the period that the port
-  budgets allow (R10). After the tree is built, and again in the ECO, a
-  port register more than 30 ps late moves onto the tree net of its own
-  branch, within 100 um, whose arrival brings it nearest the mean. The
-  flops behind no gate hang from one trunk of delay buffers, padded past
-  the mean, and a move to that trunk takes them back to it. In the ECO, a
-  port register more than 38 ps early, the first flop of a scan chain
-  included, gets clock buffers in front of its clock pin.
+With the branches padded to one arrival, the port registers stay near the
+mean arrival without further steps: the flow reports them against 30 ps
+after the tree is built and again in the ECO (message FLW-0090), and the
+earlier steps that moved port registers onto other clock nets or delayed
+them by clock buffers are no longer in the flow.
 
-=======================================================  ============  =======
-Tree (run 008 placement, SS, placement parasitics)       Insertion ps  Mean ps
-=======================================================  ============  =======
-LVT buffers and gates, one gate for each enable          458 to 632    531
-SLVT buffers and gates, register gates cloned            379 to 528    440
-As above, root gates at the centre of their flops        398 to 519    447
-SLVT, clones, root buffer at the clock pin               358 to 482    400
-=======================================================  ============  =======
+Table 3 gives the tree against run 019's at the clock-tree stage, on one
+placement (record of run 023, variant D).
 
-The last row is still 180 ps over the plan. Its deepest path carries four
-delay buffers (75 ps) that balance the back end against the writer, and a
-repair buffer on a 60 um wire to a leaf that the binary tree placed far
-from its cluster (74 ps). A tree of that depth needs a trunk of its own to
-each unit's region, balanced by hand, which is not built yet.
+========================================  ================  ================
+Figure (SS, placement parasitics)         Run 019's tree    Trunk tree
+========================================  ================  ================
+Register arrivals (ps)                    386.2 to 493.4    325.5 to 370.0
+Port registers over 30 ps (furthest)      274 (47.5 ps)     0 (23.6 ps)
+Hold buffers                              3,996             3,464
+Clock cells other than register gates     4,858             2,754
+========================================  ================  ================
 
-The SRAM clock pins sit behind their unit's root gate alone, and most of
-the registers that face them behind the root gate and a register-level
-gate of synthesis, so the depth is unequal; the SRAM leads take up the
-difference in arrival. The synthesis setting ``sram_facing_ungated`` was
-meant to keep the facing flops' enable multiplexers so that they sit at
-the SRAMs' depth. Yosys's ``clockgate`` converts nothing in a module that
-is selected only in part, so the setting leaves every flop of a module
-that holds a facing flop without a register gate: 3,737 flops, where
-1,006 facing flops have one. Run 011 measured it as a trial through the
-whole flow: the depth is equal and setup, slews and the SRAM leads hold,
-for 7,129 more cells (+1.3% of cell area) and 45 ps more insertion delay
-on the final database (357 to 484 ps at SS). The setting stays off.
-
-Run 014 tried two more structures at the clock-tree stage. With the
-selection corrected, so that only the facing flops lose their gates, the
-depth is equal but setup fails at that stage (-129 ps on an SRAM read
-capture flop) and insertion rises by 60 to 80 ps, as the ungated facing
-flops in the SRAM tier hang from the writer's trunk on long fans. Gating
-each SRAM's clock by its access enable, with the SRAM strobes behind a
-register gate too, puts every SRAM and every facing register behind two
-gates and keeps setup, hold and the leads, for 31 to 41 ps more
-insertion delay at that stage (run 014's record). Runs 015 to 017 took it
-through the flow and sign-off. Three more changes
-were needed on the way. The fix stage sizes the SRAM gates to ``ICGx4``
-SLVT, because behind ``ICGx2`` the SRAM clock pins read 70.2 ps at TT.
-Recovery trims SRAM leads in flavour. A driver with no larger size goes to
-a faster flavour. The gate depth is then equal, the leads are 46.0 to
-54.7 ps, and every check of the project passes but the insertion delay.
-Run 017's sign-off failed on one item, port skew: 48.1 ps against 44.45 ps, at
-``eq_enable``, one of the 15 flops behind no gate, which the tree builder
-pads with delay buffers. With the port-register steps above, run 019
-reads 43.6 ps of port skew and passes sign-off, and the gates are on
-main (record of runs 018 and 019).
-
-Both trees take about 406 ps at the clock-tree stage on their deepest path
-without the builder's delay buffers. The buffers then pad the other
-branches past it: 57 ps on the release tree and 85 ps on run 017's. That
-padding, not a deeper tree, makes run 017's tree 31 to 41 ps later. The
-unpadded depth alone is over the 300 ps plan (record of runs 015 to 017,
-section 5.2).
-
-Run 021 tried a third structure at the clock-tree stage, on run 019's
-placed database. The builder builds only the trees below the unit root
-gates and the APB clock, with no delay buffers; the root buffer drives
-the root gates and one leaf buffer for the flops behind no gate; each
-register-gate clone drives its flops directly; and the flow pads each
-branch with ``BUFx4`` SLVT buffers, from the root down, to the latest
-measured arrival. Insertion fell from 386 to 493 ps to 313 to 411 ps at
-that stage, with setup at +0.59 ps and 2,293 hold buffers instead of
-3,996, but the deepest path takes 395 ps before any padding: the unit
-trees of the builder run 145 to 190 um of wire from the root gates at
-the pin to their roots and leave leaf wires of up to 100 um. The tree is
-not routed, and main keeps run 019's (record of run 021). A tree of the
-project's own down to each leaf is not built. From the trial's trunk
-segments (0.50 to 0.69 ps a micron with their buffers), the farthest
-register, 388 um from the clock pin, would take about 330 ps at the
-clock-tree stage in a tree with two gate levels and default-width clock
-wires, about 315 ps after extraction: an estimate, by which the plan's
-300 ps also needs wider trunk wires, which are not tried.
+The earlier trees are described in the run records (runs 008 to 021): the
+tree builder's tree below root gates at the pin, balanced by delay
+buffers, reached 357.5 to 477.6 ps after extraction (run 019), and the
+builder's unit trees without delay buffers 313.4 to 411.1 ps at the
+clock-tree stage (run 021). Section 1.3 gives the routed figures of the
+trunk tree.
 
 1.2 Clock distribution budget
 -----------------------------

@@ -64,6 +64,8 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 020    f85023b     recovery     +2.2       0           -          0         0      52,304 incl. macros
 021    f85023b+    clock tree   +0.59      0           +4.9       -         -      51,124 incl. macros
 022    (scratch)   segment      -          -           -          0         0      -
+023 D  350352e     clock tree   -3.46      -0.014      -          -         -      51,244 incl. macros
+023 D  b4a73fa     global rt.   -0.19      -           -12.97     0         -      -
 024    749844a     recovery     +2.2       0           -          0         0      52,304 incl. macros
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
@@ -106,7 +108,12 @@ that the flow balances by measured arrival, f85023b with
 routed (`run 021's record <021_own_balance.rst>`__). Run 022 routes
 repeater chains in a scratch block to measure a clock trunk's delay a
 micron for the clock distribution budget (`run 022's record
-<022_trunk_segment.rst>`__). Run 024 rebuilt main's flow from an empty
+<022_trunk_segment.rst>`__). Run 023 builds a tree of the project's own
+from the clock pin down, a trunk with root-gate clones at its branch
+points, in four variants on the trial branch merged into main with run
+025, and takes variant D through detailed routing (`run 023's record
+<023_clock_trunk.rst>`__); its build folder was lost with its machine
+during the fix stage. Run 024 rebuilt main's flow from an empty
 folder up to leakage recovery and traced the recovery log's intermediate
 readings of -474.6 and -508.2 ps to stale entries of the timer's
 incremental worst slack (`run 024's record <024_recovery_readings.rst>`__).

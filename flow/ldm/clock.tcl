@@ -19,19 +19,15 @@ set clock_wire_layer  M5
 set sram_clock_lead 40.0
 set sram_lead_band  15.0
 
-# port registers are moved onto another leaf when further than this from
-# the mean register arrival at the slow corner, in ps; the leaf's driver is
-# at most port_reach um from the register and drives at most port_leaf_loads
-# pins
+# port registers are reported against this spread from the mean register
+# arrival at the slow corner, in ps
 set port_skew_target 30.0
-set port_reach       100.0
-set port_leaf_loads  24
 
 # ---------------------------------------------------------------------------
 # Unit root gates
 # ---------------------------------------------------------------------------
-# The root gate of each unit is placed in a row just inside the north edge,
-# next to its clock pin, so that a gated branch starts at the root. The
+# The APB root gate is placed in a row just inside the north edge, next to
+# its clock pin, so that its gated branch starts at the root. The
 # flop that drives its enable, with any repair buffers behind it, is placed
 # beside it. The RTL instantiates the smallest gate, whose output slew at
 # the slow corner is about 120 ps into the first tree buffers, so each is
@@ -46,12 +42,12 @@ proc place_root_gates {} {
   set pitch [expr {2 * $row_height}]
   set count 0
 
-  foreach clock {core_clk apb_clk} {
+  foreach clock {apb_clk} {
     set pin [[$block findBTerm $clock] getBBox]
     set x   [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y   [expr {[$core yMax] - 4 * $row_height}]
 
-    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    foreach inst [insts_by_name] {
       if {![string match u_*_gate.u_icg [$inst getName]]} {
         continue
       }
@@ -116,14 +112,78 @@ proc insert_root_buffer {clock} {
 }
 
 # ---------------------------------------------------------------------------
+# Groups of clock loads
+# ---------------------------------------------------------------------------
+# A group is a list of {iterm x y}, in database units.
+
+# the block's instances in name order, so that every run makes the same
+# clones and names
+proc insts_by_name {} {
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]
+}
+
+proc group_centre {group} {
+  set count [expr {double([llength $group])}]
+  list [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / $count}]
+}
+
+proc move_group {group net} {
+  foreach member $group {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# a clone of a clock gate, on the gate's inputs, driving the group
+proc clone_gate {inst master index group} {
+  set block  [ord::get_db_block]
+  set output [[$inst findITerm GCLK] getNet]
+  set gate [odb::dbInst_create $block $master "[$inst getName]_clone$index"]
+  set net  [odb::dbNet_create $block "[$output getName]_clone$index"]
+  $net setSigType CLOCK
+  foreach term {CLK ENA SE} {
+    [$gate findITerm $term] connect [[$inst findITerm $term] getNet]
+  }
+  [$gate findITerm GCLK] connect $net
+  move_group $group $net
+  return $gate
+}
+
+# a buffer on a clock net, driving the group from a net of its own
+proc buffer_group {master name net_name input group} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net    [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  move_group $group $net
+  return $buffer
+}
+
+# ---------------------------------------------------------------------------
 # Register gates
 # ---------------------------------------------------------------------------
 # Synthesis gives each register enable one gate, up to 130 flops across a
 # unit. Each gate is cloned for every group of at most clone_size flops in a
-# tile, placed at the group's centre, so that it drives its flops as a leaf.
-set register_gate_cell ICGx2_ASAP7_75t_$clock_tag
+# tile, placed at the group's centre, so that it drives its flops as a leaf
+# with no tree below it. Its size follows the group: up to 8 flops, up to
+# 16, and more.
+set register_gate_cell  ICGx2_ASAP7_75t_$clock_tag
+set register_gate_sizes [list 8 ICGx2_ASAP7_75t_$clock_tag 16 ICGx3_ASAP7_75t_$clock_tag 1000 ICGx4_ASAP7_75t_$clock_tag]
 set clone_size 24
 set clone_tile 25.0
+
+proc register_gate_master {flops} {
+  global register_gate_sizes
+  foreach {most cell} $register_gate_sizes {
+    if {$flops <= $most} {
+      return [[ord::get_db] findMaster $cell]
+    }
+  }
+}
 
 proc clone_register_gates {} {
   global register_gate_cell clone_size clone_tile
@@ -162,31 +222,326 @@ proc clone_register_gates {} {
 
     set index 0
     foreach group $groups {
+      set sized [register_gate_master [llength $group]]
       if {$index == 0} {
         set gate $inst
+        $gate swapMaster $sized
       } else {
-        set gate [odb::dbInst_create $block $master "[$inst getName]_clone$index"]
-        set net  [odb::dbNet_create $block "[$output getName]_clone$index"]
-        $net setSigType CLOCK
-        foreach term {CLK ENA SE} {
-          [$gate findITerm $term] connect [[$inst findITerm $term] getNet]
-        }
-        [$gate findITerm GCLK] connect $net
-        foreach member $group {
-          set iterm [lindex $member 0]
-          $iterm disconnect
-          $iterm connect $net
-        }
+        set gate [clone_gate $inst $sized $index $group]
         incr clones
       }
-      set x [expr {round([tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / double([llength $group]))}]
-      $gate setLocation $x $y
+      lassign [group_centre $group] x y
+      $gate setLocation [expr {round($x)}] [expr {round($y)}]
       $gate setPlacementStatus PLACED
       incr index
     }
   }
-  utl::info FLW 44 "$gates register gates in $register_gate_cell, $clones clones added"
+  utl::info FLW 44 "$gates register gates sized to their flops, $clones clones added"
+}
+
+# ---------------------------------------------------------------------------
+# Root-gate clones
+# ---------------------------------------------------------------------------
+# Each unit root gate on core_clk is cloned for every root_tile square of
+# its loads (register gates and flops) and for every SRAM gate. Each clone
+# takes the unit's enable and test_mode nets and stands at the centre of
+# its loads, where the trunk ends.
+set root_tile 60.0
+set macro_halo         3.0
+
+# nearest point outside every macro and its halo, in database units
+proc legal_point {x y} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set halo  [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left   [expr {[$box xMin] - $halo}]
+    set right  [expr {[$box xMax] + $halo}]
+    set bottom [expr {[$box yMin] - $halo}]
+    set top    [expr {[$box yMax] + $halo}]
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set moves [list [expr {$x - $left}] $left $y [expr {$right - $x}] $right $y \
+        [expr {$y - $bottom}] $x $bottom [expr {$top - $y}] $x $top]
+      set best 1e30
+      foreach {cost nx ny} $moves {
+        if {$cost < $best} {
+          set best $cost
+          set point [list $nx $ny]
+        }
+      }
+      lassign $point x y
+    }
+  }
+  list [expr {round($x)}] [expr {round($y)}]
+}
+
+# members are {item x y}; k-means into k groups, empty ones dropped
+proc kmeans_groups {members k} {
+  set members [lsort -integer -index 1 [lsort -integer -index 2 $members]]
+  set count [llength $members]
+  set centres {}
+  for {set i 0} {$i < $k} {incr i} {
+    lappend centres [lrange [lindex $members [expr {int(($i + 0.5) * $count / $k)}]] 1 2]
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set groups [lrepeat $k {}]
+    foreach member $members {
+      lassign $member item x y
+      set best 0
+      set best_distance 1e30
+      set index 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset groups $best [concat [lindex $groups $best] [list $member]]
+    }
+    set moved {}
+    foreach group $groups centre $centres {
+      if {[llength $group] == 0} {
+        lappend moved $centre
+        continue
+      }
+      lappend moved [list [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group])}] \
+        [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / double([llength $group])}]]
+    }
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
+  }
+  lmap group $groups {expr {[llength $group] ? $group : [continue]}}
+}
+
+# the fewest k-means groups with every member within reach um of its centre
+proc kmeans_clusters {members reach} {
+  set limit [expr {$reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  for {set k 1} {$k <= [llength $members]} {incr k [expr {max(1, $k / 4)}]} {
+    set groups [kmeans_groups $members $k]
+    set widest 0
+    foreach group $groups {
+      set cx [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group])}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / double([llength $group])}]
+      foreach member $group {
+        set widest [expr {max($widest, abs([lindex $member 1] - $cx) + abs([lindex $member 2] - $cy))}]
+      }
+    }
+    if {$widest <= $limit} {
+      return $groups
+    }
+  }
+}
+
+# members are {item x y}; one group for each occupied square of size um
+proc tile_clusters {members size} {
+  set span [expr {$size * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set tiles [dict create]
+  foreach member $members {
+    dict lappend tiles "[expr {int([lindex $member 1] / $span)}] [expr {int([lindex $member 2] / $span)}]" $member
+  }
+  dict values $tiles
+}
+
+# An SRAM gate gets a root-gate clone of its own, whose arrival the SRAM's
+# lead is tuned by.
+proc sram_gate_of {iterm} {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clone_root_gates {clock} {
+  global root_gate_cell root_tile
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $root_gate_cell]
+  set clones 0
+  foreach inst [insts_by_name] {
+    if {![string match u_*_gate.u_icg [$inst getName]] || [[[$inst findITerm CLK] getNet] getName] ni [list $clock ${clock}_root]} {
+      continue
+    }
+    $inst swapMaster $master
+    set output [[$inst findITerm GCLK] getNet]
+    set members {}
+    set srams {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {[sram_gate_of $iterm]} {
+          lappend srams [list [list $iterm $x $y]]
+        } else {
+          lappend members [list $iterm $x $y]
+        }
+      }
+    }
+    set groups [concat [tile_clusters $members $root_tile] $srams]
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [clone_gate $inst $master $index $group]
+        incr clones
+      }
+      $gate setLocation {*}[legal_point {*}[group_centre $group]]
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+    utl::info FLW 48 "[$inst getName]: [llength $members] loads in [expr {[llength $groups] - [llength $srams]}] clusters, [llength $srams] SRAM gates"
+  }
+  utl::info FLW 49 "$clones root-gate clones added on $clock"
+}
+
+# ---------------------------------------------------------------------------
+# Leaves
+# ---------------------------------------------------------------------------
+# Below each root gate one level of leaf buffers, each at the centre of the
+# loads within leaf_reach um, takes the place of the builder's tree, which
+# put three buffer levels below a gate. Register gates and flops get leaves
+# of their own, so that the flops, a gate shallower, can be padded.
+set leaf_cell  BUFx12f_ASAP7_75t_$clock_tag
+set leaf_reach 22.0
+
+proc build_leaves {clock} {
+  global leaf_cell leaf_reach
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $leaf_cell]
+  set leaves 0
+  foreach gate [insts_by_name] {
+    if {![string match u_*_gate.u_icg* [$gate getName]] || [[[$gate findITerm CLK] getNet] getName] ne "${clock}_root"} {
+      continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    set gates {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          lappend gates [list $iterm $x $y]
+        } else {
+          lappend flops [list $iterm $x $y]
+        }
+      }
+    }
+    set groups {}
+    foreach members [list $gates $flops] {
+      if {[llength $members]} {
+        lappend groups {*}[kmeans_clusters $members $leaf_reach]
+      }
+    }
+    foreach group $groups {
+      set buffer [buffer_group $master clkleaf_$leaves clkleaf_net_$leaves $net $group]
+      $buffer setLocation {*}[legal_point {*}[group_centre $group]]
+      $buffer setPlacementStatus PLACED
+      incr leaves
+    }
+  }
+  utl::info FLW 51 "$leaves leaf buffers below the root gates of $clock"
+}
+
+# ---------------------------------------------------------------------------
+# Trunk
+# ---------------------------------------------------------------------------
+# The root buffer drives a repeater chain to each of trunk_hubs hubs along
+# the north edge, grouped by the root gates' x, and each hub a chain to
+# every root gate (and the leaf of the flops behind no gate) of its group.
+# Chains run horizontally first and then down, since the SRAM columns leave
+# the channels free from the top. Repeaters stand at most
+# trunk_step um apart, near the lowest delay a micron of a routed trial
+# segment. The kit's width table and rule deck allow no wire of twice the
+# width on M6 and M7, so the trunk's rule doubles the spacing only.
+set trunk_cell BUFx12f_ASAP7_75t_$clock_tag
+set hub_cell   BUFx16f_ASAP7_75t_$clock_tag
+set trunk_step 130.0
+set trunk_hubs 8
+
+# a chain of repeaters from a driver's output net to a load pin
+proc trunk_chain {net x0 y0 iterm name} {
+  global trunk_cell trunk_step trunk_repeaters
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $trunk_cell]
+  set step   [expr {$trunk_step * [$block getDbUnitsPerMicron]}]
+  lassign [$iterm getAvgXY] found x y
+  set across [expr {abs($x - $x0)}]
+  set length [expr {$across + abs($y - $y0)}]
+  set count  [expr {max(1, int(ceil($length / $step)))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set along [expr {$i * $length / double($count)}]
+    if {$along <= $across} {
+      set px [expr {$x0 + ($x > $x0 ? $along : -$along)}]
+      set py $y0
+    } else {
+      set px $x
+      set py [expr {$y0 + ($y > $y0 ? 1 : -1) * ($along - $across)}]
+    }
+    set repeater [odb::dbInst_create $block $master ${name}_$i]
+    set next [odb::dbNet_create $block ${name}_net_$i]
+    $next setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $next
+    $repeater setLocation {*}[legal_point $px $py]
+    $repeater setPlacementStatus PLACED
+    assign_ndr -ndr clock_trunk -net [$next getName]
+    set net $next
+    incr trunk_repeaters
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc build_trunk {clock} {
+  global hub_cell trunk_hubs trunk_repeaters
+  set block [ord::get_db_block]
+  set root [$block findNet ${clock}_root]
+  lassign [[[$block findInst clkroot_$clock] findITerm Y] getAvgXY] found root_x root_y
+  create_ndr -name clock_trunk -spacing {M5 0.048 M6 0.064 M7 0.064}
+  set trunk_repeaters 0
+
+  set members {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend members [list $iterm $x $root_y]
+    }
+  }
+  set groups [kmeans_groups $members $trunk_hubs]
+  set index 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group])}]
+    set y $root_y
+    set hub [odb::dbInst_create $block [[ord::get_db] findMaster $hub_cell] trunk_hub_$index]
+    set net [odb::dbNet_create $block trunk_hub_net_$index]
+    $net setSigType CLOCK
+    [$hub findITerm Y] connect $net
+    lassign [legal_point $x $y] hub_x hub_y
+    $hub setLocation $hub_x $hub_y
+    $hub setPlacementStatus PLACED
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    trunk_chain $root $root_x $root_y [$hub findITerm A] trunk_${index}
+    set branch 0
+    foreach member $group {
+      trunk_chain $net $hub_x $hub_y [lindex $member 0] trunk_${index}_$branch
+      incr branch
+    }
+    incr index
+  }
+  utl::info FLW 50 "[llength $members] branch points on $index hubs of $clock, $trunk_repeaters repeaters"
 }
 
 # ---------------------------------------------------------------------------
@@ -453,7 +808,7 @@ proc attach_sram_clocks {} {
     set candidates {}
     foreach tree_net [tree_nets [[[$block findInst $gate] findITerm $output] getNet]] {
       set feed [net_driver $tree_net]
-      if {$feed eq ""} {
+      if {$feed eq "" || [string match clkpad_* [[$feed getInst] getName]]} {
         continue
       }
       lassign [$feed getAvgXY] found x y
@@ -501,91 +856,28 @@ proc attach_sram_clocks {} {
     }
   }
 
+  # an early SRAM takes pads in front of its own root-gate clone
+  global pad_step
+  set padded 0
+  foreach entry $entries {
+    lassign $entry sram buffer facing
+    set feed [[net_driver [[$buffer findITerm A] getNet]] getInst]
+    set count [expr {int(round(([sram_lead $sram $facing] - $sram_clock_lead) / $pad_step))}]
+    if {[string match u_*_gate.u_icg* [$feed getName]] && $count > 0} {
+      insert_pads [$feed findITerm CLK] $count
+      incr padded $count
+    }
+  }
+  if {$padded} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+
   foreach entry $entries {
     lassign $entry sram buffer facing
     utl::info FLW 42 [format "%s clock from %s, lead %.1f ps" [$sram getName] \
       [[[$buffer findITerm A] getNet] getName] [sram_lead $sram $facing]]
   }
-}
-
-# After routing, an SRAM whose lead left the band moves its buffer's input
-# to the tree net below the same gate whose extracted arrival is off by as
-# much the other way.
-proc retune_sram_clocks {} {
-  global sram_clock_lead sram_lead_band
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  sta::worst_slack_cmd max
-  set moved 0
-
-  foreach buffer [$block getInsts] {
-    if {![string match sram_clkbuf_* [$buffer getName]]} {
-      continue
-    }
-    set sram ""
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-      set load [$iterm getInst]
-      if {[string match ICG* [[$load getMaster] getName]]} {
-        foreach gated [[[$load findITerm GCLK] getNet] getITerms] {
-          if {[[[$gated getInst] getMaster] isBlock]} {
-            set load [$gated getInst]
-          }
-        }
-      }
-      if {[[$load getMaster] isBlock]} {
-        set sram $load
-      }
-    }
-    set facing [facing_registers $sram]
-    set lead [sram_lead $sram $facing]
-    if {abs($lead - $sram_clock_lead) <= $sram_lead_band} {
-      continue
-    }
-
-    # root of the branch: the gate above the feed
-    set feed_net [[$buffer findITerm A] getNet]
-    set feed [net_driver $feed_net]
-    set feed_arrival [clock_arrival [get_pins [[$feed getInst] getName]/[[$feed getMTerm] getName]]]
-    set root $feed
-    while {[string match BUF* [[[$root getInst] getMaster] getName]]} {
-      set above [net_driver [[[$root getInst] findITerm A] getNet]]
-      if {$above eq ""} {
-        break
-      }
-      set root $above
-    }
-    set want [expr {$feed_arrival + $lead - $sram_clock_lead}]
-
-    lassign [[$buffer findITerm A] getAvgXY] found x y
-    set best ""
-    set best_cost [expr {abs($lead - $sram_clock_lead)}]
-    foreach tree_net [tree_nets [$root getNet]] {
-      set driver [net_driver $tree_net]
-      if {$driver eq "" || $tree_net eq $feed_net} {
-        continue
-      }
-      lassign [$driver getAvgXY] found dx dy
-      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($units)}]
-      set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-      if {$arrival eq "" || $distance > 80} {
-        continue
-      }
-      set cost [expr {abs($arrival + 0.3 * $distance - $want) + 0.05 * $distance}]
-      if {$cost < $best_cost} {
-        set best $tree_net
-        set best_cost $cost
-      }
-    }
-    if {$best ne ""} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $best
-      incr moved
-      utl::info FLW 46 [format "%s lead %.1f ps, feed moved to %s" [$sram getName] $lead [$best getName]]
-    } else {
-      utl::warn FLW 47 [format "%s lead %.1f ps, no better feed within 80 um" [$sram getName] $lead]
-    }
-  }
-  utl::info FLW 48 "$moved SRAM clock feeds moved after routing"
 }
 
 # ---------------------------------------------------------------------------
@@ -632,19 +924,9 @@ proc split_slow_leaves {} {
       set size  [expr {int(ceil($count / ceil($count / double($leaf_size))))}]
       for {set first 0} {$first < $count} {incr first $size} {
         set group [lrange $members $first [expr {$first + $size - 1}]]
-        set buffer [odb::dbInst_create $block $master clkleaf_$added]
-        set leaf   [odb::dbNet_create $block clkleaf_net_$added]
-        $leaf setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $leaf
-        foreach member $group {
-          set iterm [lindex $member 0]
-          $iterm disconnect
-          $iterm connect $leaf
-        }
-        set x [expr {round([tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / double([llength $group]))}]
-        $buffer setLocation $x $y
+        set buffer [buffer_group $master clksplit_$added clksplit_net_$added $net $group]
+        lassign [group_centre $group] x y
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
         $buffer setPlacementStatus PLACED
         incr added
       }
@@ -658,13 +940,11 @@ proc split_slow_leaves {} {
 # ---------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival of all of a clock's
 # registers, and every register on a port path has to stay within 5% of
-# the period of that mean (R10). The tree builder pads each branch with
-# delay buffers up to its deepest sink, so a register on a padded branch
-# can end far past the mean: in run 017, eq_enable, a flop behind no gate,
-# arrived 48.1 ps after the mean at the slow corner. A port register
-# further than port_skew_target from the mean moves onto the tree net of
-# its own branch (below the same gate) whose estimated arrival brings it
-# nearest the mean, if that is within the target.
+# the period of that mean (R10): 44.45 ps at sign-off, 30 ps planned at the
+# clock-tree stage. The tree's branches are padded to one arrival, so the
+# port registers are measured and reported, not moved. A scan input reaches
+# the first flop of its chain at SI, which is timed in the functional mode
+# too, so those flops count as port registers.
 
 # ports whose paths are no port paths: the clocks, and the test inputs,
 # which are held in each mode
@@ -775,158 +1055,301 @@ proc iterm_pin {iterm} {
   get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-# the net at the top of a register's branch: the gate's output, or the port
-proc branch_root {net} {
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return $net
+proc scan_head_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
     }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
-}
-
-# Tree nets of a branch that can take one more register: driven by a
-# buffer, no gate, SRAM or more than port_leaf_loads pins below.
-proc leaf_candidates {root} {
-  global port_leaf_loads
-  set found {}
-  foreach net [tree_nets $root] {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set loads 0
-    set open 1
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [string match ICG* [$master getName]]} {
-        set open 0
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_register_master $master]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          dict set found [$inst getName] $inst
+        }
+      } elseif {[string match BUF* [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
       }
-      incr loads
     }
-    if {$open && $loads < $port_leaf_loads} {
-      lappend found $net
+  }
+  dict values $found
+}
+
+# port registers and scan heads against the mean register arrival
+proc report_port_registers {corner} {
+  global port_skew_target
+  sta::worst_slack_cmd max
+  set mean [expr {[sta::time_ui_sta [mean_clock_arrival core_clk $corner]] * 1e12}]
+  set registers [dict create]
+  foreach inst [concat [port_registers] [scan_head_registers]] {
+    dict set registers [$inst getName] $inst
+  }
+  set over 0
+  set other 0
+  set worst 0.0
+  dict for {name inst} $registers {
+    set clock [$inst findITerm CLK]
+    set time ""
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      set time [mid_arrival [iterm_pin $clock] $corner]
+    }
+    if {$time eq ""} {
+      incr other
+      continue
+    }
+    set worst [expr {max($worst, abs($time - $mean))}]
+    if {abs($time - $mean) > $port_skew_target} {
+      incr over
+      utl::info FLW 91 [format "%s at %+.1f ps from the mean" $name [expr {$time - $mean}]]
+    }
+  }
+  utl::info FLW 90 [format "%d port registers and scan heads on core_clk (%d on no core_clk tree), mean arrival %.1f ps at %s, furthest %.1f ps, %d over %.1f ps" \
+    [expr {[dict size $registers] - $other}] $other $mean $corner $worst $over $port_skew_target]
+}
+
+# ---------------------------------------------------------------------------
+# Balancing by measured arrival
+# ---------------------------------------------------------------------------
+# The tree builder builds only the APB clock's tree. On core_clk, the
+# root buffer, trunk, root gates, leaf buffers and register gates are
+# placed above, the flops behind no gate get one leaf buffer on the root
+# net, and pad_clock_tree then delays each branch by its measured arrival,
+# from the root down, with pad_cell buffers.
+set pad_cell  BUFx4_ASAP7_75t_$clock_tag
+set pad_step  21.5
+
+# the flops behind no gate get a leaf buffer of their own on the root net
+proc free_flops_leaf {clock} {
+  global clock_buffers
+  set block [ord::get_db_block]
+  set net   [$block findNet ${clock}_root]
+  set members {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register_master [[$iterm getInst] getMaster]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend members [list $iterm $x $y]
+    }
+  }
+  if {[llength $members] == 0} {
+    return
+  }
+  set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+  set buffer [buffer_group $master clkfree_$clock ${clock}_free $net $members]
+  lassign [group_centre $members] x y
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 95 "[llength $members] flops behind no gate on leaf buffer clkfree_$clock"
+}
+
+# the clock cells below a net: buffers and gates, by their input pin
+proc clock_children {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      lappend found $iterm
     }
   }
   return $found
 }
 
-# Estimated arrival of a register moved onto a net: that of the registers
-# already on it, or else the driver's output and a short leaf wire.
-proc leaf_estimate {net corner x y} {
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set times {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_register_master [[$iterm getInst] getMaster]]} {
-      set time [mid_arrival [iterm_pin $iterm] $corner]
-      if {$time ne ""} {
-        lappend times $time
-      }
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
     }
   }
-  set driver [net_driver $net]
-  lassign [$driver getAvgXY] found dx dy
-  set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($units)}]
-  if {[llength $times]} {
-    return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $distance]
-  }
-  set time [mid_arrival [iterm_pin $driver] $corner]
-  if {$time eq ""} {
-    return ""
-  }
-  list [expr {$time + 4.0 + 0.05 * $distance}] $distance
+  return "NULL"
 }
 
-# At most trials rounds; each round after the first re-estimates the
-# parasitics from placement and measures the moves, so the ECO, which reads
-# extracted parasitics, runs one round and reports estimates.
-proc hold_port_registers {corner trials} {
-  global port_skew_target port_reach
-  sta::worst_slack_cmd max
-  set mean [expr {[sta::time_ui_sta [mean_clock_arrival core_clk $corner]] * 1e12}]
-  set registers [port_registers]
-
-  set far {}
-  set worst 0.0
-  foreach inst $registers {
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+# latest register arrival below each clock cell, in ps, into the array
+# named by var, keyed by instance name; returns the latest below the net
+proc latest_below {net var} {
+  upvar #0 $var latest
+  set worst ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    set time [mid_arrival [iterm_pin $clock] $corner]
-    if {$time eq ""} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      set output [clock_output $inst]
+      set time ""
+      if {$output ne "NULL"} {
+        set time [latest_below $output $var]
+      }
+      set latest([$inst getName]) $time
+    } elseif {[is_register_master $master]} {
+      set time [clock_arrival [iterm_pin $iterm]]
+    } else {
       continue
     }
-    set worst [expr {max($worst, abs($time - $mean))}]
-    if {abs($time - $mean) > $port_skew_target} {
-      lappend far [list $inst $time {}]
+    if {$time ne "" && ($worst eq "" || $time > $worst)} {
+      set worst $time
     }
   }
-  utl::info FLW 90 [format "%d port registers, mean arrival %.1f ps at %s, furthest %.1f ps, %d over %.1f ps" \
-    [llength $registers] $mean $corner $worst [llength $far] $port_skew_target]
+  return $worst
+}
 
-  # a register still over the target after a measured round takes the
-  # next best net
-  for {set trial 0} {$trial < $trials && [llength $far]} {incr trial} {
-    set moved {}
-    foreach entry $far {
-      lassign $entry inst time tried
-      set clock [$inst findITerm CLK]
-      lassign [$clock getAvgXY] found x y
-      lappend tried [[$clock getNet] getName]
-      set best ""
-      set best_cost [expr {abs($time - $mean)}]
-      foreach net [leaf_candidates [branch_root [$clock getNet]]] {
-        if {[$net getName] in $tried} {
-          continue
-        }
-        set estimate [leaf_estimate $net $corner $x $y]
-        if {$estimate eq ""} {
-          continue
-        }
-        lassign $estimate arrival distance
-        if {$distance > $port_reach} {
-          continue
-        }
-        set cost [expr {abs($arrival - $mean) + 0.05 * $distance}]
-        if {$cost < $best_cost} {
-          set best $net
-          set best_cost $cost
-          set best_arrival $arrival
-        }
-      }
-      if {$best eq "" || abs($best_arrival - $mean) > $port_skew_target} {
-        utl::warn FLW 91 [format "%s at %+.1f ps from the mean: no net in its branch within %.0f um brings it within %.1f ps" \
-          [$inst getName] [expr {$time - $mean}] $port_reach $port_skew_target]
-        continue
-      }
-      $clock disconnect
-      $clock connect $best
-      lappend moved [list $inst $time $tried]
-      if {$trial == $trials - 1} {
-        utl::info FLW 92 [format "%s moved to %s: estimated %+.1f ps from the mean, was %+.1f ps" [$inst getName] \
-          [$best getName] [expr {$best_arrival - $mean}] [expr {$time - $mean}]]
+# count pad buffers in front of a clock cell's input pin, beside it
+proc insert_pads {iterm count} {
+  global pad_cell pad_count
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $pad_cell]
+  lassign [$iterm getAvgXY] found x y
+  for {set i 0} {$i < $count} {incr i} {
+    set net    [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master clkpad_$pad_count]
+    set new    [odb::dbNet_create $block clkpad_net_$pad_count]
+    $new setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $new
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr pad_count
+  }
+}
+
+proc pad_branch {iterm applied target} {
+  global pad_step pad_latest pad_added
+  set inst [$iterm getInst]
+  set time $pad_latest([$inst getName])
+  if {$time eq ""} {
+    return
+  }
+  set count [expr {int(floor(($target - $time - $applied) / $pad_step))}]
+  if {$count > 0 && ![info exists ::pad_protected([$inst getName])]} {
+    insert_pads $iterm $count
+    set applied [expr {$applied + $count * $pad_step}]
+    incr pad_added $count
+  }
+  set output [clock_output $inst]
+  if {$output ne "NULL"} {
+    foreach child [clock_children $output] {
+      pad_branch $child $applied $target
+    }
+  }
+}
+
+# The nets inside a pad chain feed no SRAM and take no moved register,
+# which would slow the chain's small buffers: in a trial, a chain net that
+# fed two SRAM buffers and took moved port registers put 45 ps on the
+# writer's registers below it.
+#
+# mean delay of the pad buffers at the slow corner, in ps
+proc pad_delay {} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkpad_* [$inst getName]]} {
+      set in  [clock_arrival [get_pins [$inst getName]/A]]
+      set out [clock_arrival [get_pins [$inst getName]/Y]]
+      if {$in ne "" && $out ne ""} {
+        lappend times [expr {$out - $in}]
       }
     }
-    if {[llength $moved] == 0 || $trial == $trials - 1} {
-      break
-    }
+  }
+  if {[llength $times] == 0} {
+    return ""
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# The first round takes the latest register as the target. Each round
+# measures the arrivals with placement parasitics and the pad buffers'
+# delay, and pads every branch whose latest register is a pad's delay or
+# more under the target.
+proc pad_clock_tree {clock rounds} {
+  global pad_latest pad_added pad_count pad_step
+  if {![info exists pad_count]} {
+    set pad_count 0
+  }
+  set root [[ord::get_db_block] findNet ${clock}_root]
+  set target ""
+  for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set far {}
-    foreach entry $moved {
-      lassign $entry inst before tried
-      set clock [$inst findITerm CLK]
-      set time [mid_arrival [iterm_pin $clock] $corner]
-      utl::info FLW 92 [format "%s moved to %s: %+.1f ps from the mean, was %+.1f ps" [$inst getName] \
-        [[$clock getNet] getName] [expr {$time - $mean}] [expr {$before - $mean}]]
-      if {abs($time - $mean) > $port_skew_target} {
-        lappend far [list $inst $time $tried]
-      }
+    array unset pad_latest
+    set latest [latest_below $root pad_latest]
+    if {$target eq ""} {
+      set target $latest
+    }
+    set measured [pad_delay]
+    if {$measured ne ""} {
+      set pad_step $measured
+    }
+    set pad_added 0
+    foreach child [clock_children $root] {
+      pad_branch $child 0.0 $target
+    }
+    utl::info FLW 96 [format "round %d: latest register at %.1f ps, target %.1f ps, pad delay %.1f ps, %d pad buffers added" \
+      $round $latest $target $pad_step $pad_added]
+    if {$pad_added == 0} {
+      break
     }
   }
+}
+
+# No pad goes above a root gate that feeds an SRAM, so that the SRAM keeps
+# the trunk's arrival while its facing registers are padded below the gate.
+# In a trial with pads above every gate, eight SRAMs led their facing
+# registers by -104 to -38 ps.
+proc protect_sram_branches {} {
+  global sram_clock_nets
+  array unset ::pad_protected
+  set block [ord::get_db_block]
+  foreach entry $sram_clock_nets {
+    set inst [$block findInst [lindex [lindex $entry 1] 0]]
+    while {$inst ne "NULL" && ![info exists ::pad_protected([$inst getName])]} {
+      set ::pad_protected([$inst getName]) 1
+      set input [$inst findITerm CLK]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm A]
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set driver [net_driver [$input getNet]]
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+    }
+  }
+}
+
+# register arrivals of a clock: earliest, mean, latest, in ps
+proc report_register_arrivals {clock} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register_master [$inst getMaster]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set time [clock_arrival [iterm_pin $iterm] $clock]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set times [lsort -real $times]
+  utl::info FLW 97 [format "%s: %d registers, arrival %.1f to %.1f ps, mean %.1f ps" $clock [llength $times] \
+    [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }

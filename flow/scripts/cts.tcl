@@ -22,15 +22,30 @@ set_dont_use $place_dont_use
 # ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------
+# core_clk: root buffer at the pin, register gates cloned to their flops,
+# unit root gates cloned at their load clusters and SRAM gates, one level
+# of leaf buffers, and a trunk of repeaters from the root buffer through
+# hubs on the north edge to every root gate (flow/ldm/clock.tcl). The tree
+# builder builds apb_clk alone. Branches are then padded to the latest
+# register's arrival, except above the SRAM gates, whose leads are set when
+# the SRAMs are attached.
 place_root_gates
 insert_root_buffer core_clk
 clone_register_gates
+clone_root_gates core_clk
+detach_sram_clocks
+build_leaves core_clk
+free_flops_leaf core_clk
+build_trunk core_clk
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-detach_sram_clocks
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets apb_clk \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
+report_register_arrivals core_clk
+protect_sram_branches
+pad_clock_tree core_clk 5
+report_register_arrivals core_clk
 
 # Port budgets count from the mean arrival at the registers once the tree
 # exists, so the constraints are read again with propagated clocks.
@@ -39,7 +54,7 @@ set ::clock_tree_built 1
 read_constraints sdc/ldm_func.sdc
 free_test_inputs
 attach_sram_clocks
-hold_port_registers slow 3
+report_port_registers slow
 
 detailed_placement
 estimate_parasitics -placement

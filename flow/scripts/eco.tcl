@@ -41,10 +41,8 @@ set before [cell_places]
 # Repair
 # ---------------------------------------------------------------------------
 global_route -start_incremental
-retune_sram_clocks
 split_slow_leaves
-hold_port_registers slow 1
-delay_early_port_registers slow
+report_port_registers slow
 place_port_buffers
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns -max_iterations $setup_repair_iterations

@@ -149,13 +149,12 @@ utl::info FLW 64 "slew guard: $slew_back cells back, [sta::max_slew_violation_co
 # ---------------------------------------------------------------------------
 # SRAM clock leads
 # ---------------------------------------------------------------------------
-# The ECO's retune moves an SRAM's feed on an estimate of the new wire,
-# which can miss: in run 015 it moved symbol buffer 0 from a feed at
-# 245.5 ps to one at 248.4 ps where one 20 ps later was wanted, and left a
-# lead of 60.9 ps at SS. A lead outside the band is trimmed here in
-# flavour, which needs no new routing: the SRAM's clock buffer, then its
-# gate, go one flavour slower (SLVT, LVT, RVT) while the lead is above the
-# band, or faster while it is below, and never back the other way.
+# The clock stage sets each SRAM's lead with placement parasitics, and
+# extraction can move it out of the band. A lead outside the band is
+# trimmed here in flavour, which needs no new routing: the SRAM's clock
+# buffer, then its gate, go one flavour slower (SLVT, LVT, RVT) while the
+# lead is above the band, or faster while it is below, and never back the
+# other way.
 proc flavour_step {master slower} {
   if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
     return ""

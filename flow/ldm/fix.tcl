@@ -134,6 +134,54 @@ proc upsize_slew_drivers {} {
 }
 
 # ---------------------------------------------------------------------------
+# Tie nets
+# ---------------------------------------------------------------------------
+# A tie cell has one size, and a tie net that reaches loads far apart
+# breaks the slew limit: the sequencer's root gate has its enable tied
+# high, and its clones across the block shared one TIEHIx1 (run 025's
+# first sign-off: six ENA pins at 0.53 ns against 0.32 ns). Each load of
+# such a net but the nearest gets a tie cell of its own beside it.
+proc split_tie_nets {} {
+  set block [ord::get_db_block]
+  set nets 0
+  set added 0
+  foreach name [slew_drivers [slew_violators]] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    lassign [$output getAvgXY] found tx ty
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [expr {abs($x - $tx) + abs($y - $ty)}] $iterm $x $y]
+      }
+    }
+    foreach load [lrange [lsort -real -index 0 $loads] 1 end] {
+      lassign $load distance iterm x y
+      set tie [odb::dbInst_create $block $master tiesplit_$added]
+      set net [odb::dbNet_create $block tiesplit_net_$added]
+      [$tie findITerm [[$output getMTerm] getName]] connect $net
+      $iterm disconnect
+      $iterm connect $net
+      $tie setLocation [expr {round($x)}] [expr {round($y)}]
+      $tie setPlacementStatus PLACED
+      incr added
+    }
+    incr nets
+  }
+  utl::info FLW 68 "$nets tie nets over their slew limit, $added tie cells added"
+}
+
+# ---------------------------------------------------------------------------
 # SRAM clock gates
 # ---------------------------------------------------------------------------
 # The gate in front of each SRAM drives the macro's clock pin alone, and

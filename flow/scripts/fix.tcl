@@ -30,6 +30,7 @@ set before [cell_places]
 # only nets with estimated parasitics.
 global_route -start_incremental
 size_sram_gates
+split_tie_nets
 upsize_slew_drivers
 repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $fix_buffer_limit
 set_placement_padding -global -left 1 -right 1

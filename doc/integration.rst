@@ -109,7 +109,7 @@ check. ``test_mode`` and ``scan_en`` are constant in each mode (section 7).
 The port delays count from the clock pin of one register near the mean
 arrival, which ``at_mean_arrival`` of the sign-off tool's SDC library picks
 when the constraints are read. The registers on port paths are to sit
-within 44.5 ps (5% of the period) of the mean arrival, which sign-off
+within 44.45 ps (5% of the period) of the mean arrival, which sign-off
 checks as port skew. The Liberty views were written from these
 constraints in one session for each corner, with no driving cell on the
 clock ports, and section 9.2 describes how a SoC that times them sets its
@@ -457,18 +457,40 @@ next to it. On run 012's database (the release) every port agrees within
 more than flat timing, and hold from 2.8 ps less to 1.0 ps more (``make
 check-views``; run 010: 1.1 less to 3.4 more, and 2.8 less to 1.3 more).
 
+9.5 Clock insertion delay
+-------------------------
+
+The SoC balances its tree against the arrival that the views give. Table
+14 gives the ``core_clk`` arrival at the register that the port delays
+count from (``ldm_*_arrival.tcl``, late, without derates) and the spread
+of all register arrivals from the project's clock check, on run 025's
+final database (the trunk tree, on main from 02ae1de) against run 019's
+(release 1.0's structure with gated SRAM clocks). The clock check reads
+SS and FF only.
+
+======  =====================  =====================  =====================  =====================
+Corner  Views' register,       Views' register,       Register arrivals,     Register arrivals,
+        run 019                run 025                run 019                run 025
+======  =====================  =====================  =====================  =====================
+SS      381.2 ps               298.0 ps               357.5 to 477.6 ps      292.8 to 370.2 ps
+TT      299.8 ps               230.1 ps               -                      -
+FF      257.8 ps               192.0 ps               240.7 to 319.2 ps      188.0 to 248.0 ps
+======  =====================  =====================  =====================  =====================
+
 10 Open items
 =============
 
 The README's status section gives the state of the latest runs, and
 ``signoff/pending`` lists every open miss with its figure, its cause and
-the run that measured it. After run 019, main's database, one item is
-open.
+the run that measured it. After run 025, main's database, two of the
+project's targets are open.
 
-* The insertion delay of ``core_clk`` (``clock_insertion``) is 357.5 to
-  477.6 ps at SS (240.7 to 319.2 ps at FF), above the planned 300 ps, and
-  the SoC's tree must balance it. Section 9.2 gives release 1.0's figures
-  (run 012), 31 to 38 ps earlier, since run 019 gates each SRAM's clock.
+* The insertion delay of ``core_clk`` (``clock_insertion``) is 292.8 to
+  370.2 ps at SS (188.0 to 248.0 ps at FF), above the planned 300 ps, and
+  the SoC's tree must balance it (section 9.5). Run 019 read 357.5 to
+  477.6 ps.
+* The hold buffers (``hold_buffers``), 4,691, are above the plan of half
+  of run 019's count. They cost area and leakage only.
 
 In release 1.0 the SRAM clock pins sat behind one clock gate and most of
 their facing registers behind two (``sram_gate_depth``). From run 019 on,

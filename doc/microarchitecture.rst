@@ -188,6 +188,27 @@ extracted to the same resistance as the default width (698 ohm over
 60 um of M6) and the same delay. The trunk's non-default rule therefore
 doubles the spacing on M5 to M7 and keeps the default width.
 
+1.3 Routed tree
+---------------
+
+On run 025's final database, extracted at SS, the trunk tree reaches the
+registers in 292.8 to 370.2 ps (mean 324.1 ps) and the SRAM clock pins in
+262.6 to 295.0 ps; at FF in 188.0 to 248.0 ps. The SRAM leads are 41.5 to
+54.8 ps at SS and the gate depth is equal. The register that the port
+budgets count from arrives at 298.0 ps at SS (run 019: 381.2 ps).
+
+Without the pads above it, every register reaches its clock within
+297.4 ps, so the tree itself meets the 300 ps of section 1.2, and the
+pads take it past: they are sized at the clock-tree stage on estimated
+parasitics, each branch to the latest register there, and routing speeds
+the branches unequally. A clock-wire estimate from M6 in place of M5
+moved the latest routed register by only 1.6 ps (run 026), so the pads
+are to be balanced on the extracted database, with the SRAM leads held. The latest register at the final database, a flop behind
+no gate, also gains a leaf-split buffer that the ECO adds for slew after
+the pads are sized. The 300 ps target is therefore still missed by
+70.2 ps, and ``signoff/pending`` keeps it with these figures (record of
+run 025).
+
 2 Sequencer and input writer
 ============================
 

@@ -185,16 +185,48 @@ the copied build. ``make check-floorplan`` passed on that folder, and
 5 Changes after release 1.0
 ===========================
 
-Main is at run 019, which is not a release. Against release 1.0 it adds
-three changes:
+Main is at run 025, which is not a release: its flow ran from one build
+folder on 02ae1de, not from a clean checkout. Against release 1.0 it adds
+these changes:
 
-- the SRAM clock gates, an RTL change after freeze;
-- the SRAM gate sizing, lead trimming and slew-guard steps of runs 015 to
-  017;
-- steps that hold the port registers near the mean clock arrival (runs
-  018 and 019).
+- the SRAM clock gates, an RTL change after freeze, with the SRAM gate
+  sizing, lead trimming and slew-guard steps of runs 015 to 017, so that
+  the SRAMs and every register that faces them sit behind the same two
+  gates (section 3);
+- a clock tree of the project's own (runs 023 and 025): a root buffer at
+  the pin, a trunk of repeaters through eight hubs on the north edge to
+  root-gate clones at the register clusters and at each SRAM gate, one
+  level of leaf buffers, and pads that balance the branches by measured
+  arrival; the tree builder builds only the APB clock's tree;
+- the steps that held port registers near the mean arrival (runs 018 and
+  019: moves onto other clock nets, delay buffers on single flops) and the
+  ECO's SRAM feed retune, which run 019 needed, are out of the flow again,
+  since with the new tree they moved and delayed nothing (run 023).
 
-With them the SRAMs and every register that faces them sit behind the same
-two gates, so the SRAM gate depth of section 3 is met. Run 019's sign-off
-with ``--record`` read SIGNOFF PASS, and its figures are in the README's
-Table 1. The clock insertion delay stays open.
+Table 4 gives the figures that these changes move. Release 1.0's are
+run 012's; run 019's are main's before the new tree. Run 025's sign-off
+with ``--record`` (on 909c903) read SIGNOFF PASS with 29 checks passed,
+and its figures are in the README's Table 1 and its record.
+
+======================================  ======================  ======================  ======================
+Figure                                  Release 1.0 (run 012)   Run 019                 Run 025
+======================================  ======================  ======================  ======================
+core_clk insertion at SS (extracted)    325.9 to 439.5 ps       357.5 to 477.6 ps       292.8 to 370.2 ps
+core_clk insertion at FF (extracted)    -                       240.7 to 319.2 ps       188.0 to 248.0 ps
+Views' register arrival at SS           -                       381.2 ps                298.0 ps
+Port-register skew (limit 44.45 ps)     42.1 ps                 43.6 ps                 27.6 ps
+SRAM gate depth                         unequal                 equal                   equal
+Hold buffers, final database            -                       4,592                   4,691
+Clock-tree stage: clock cells other     -                       4,858                   2,754
+than register gates
+Idle ratio (limit 15%)                  6.94%                   6.68%                   11.12%
+Standard-cell power, workload, TT       -                       50.29 mW                46.01 mW
+Vt mix LVT / RVT / SLVT                 15.2 / 77.6 / 7.3%      15.3 / 77.4 / 7.3%      15.4 / 79.5 / 5.1%
+Utilization after fill                  53.0%                   52.9%                   52.0%
+======================================  ======================  ======================  ======================
+
+The idle ratio rises because the trunk and the pads above the root gates
+run ungated, where run 019's root gates stood at the pin: in the idle
+window the clock group takes 4.60 mW of run 025's 6.40 mW (macros
+included). The clock insertion delay and the hold-buffer count stay open
+(``signoff/pending``).

@@ -67,6 +67,10 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 023 D  350352e     clock tree   -3.46      -0.014      -          -         -      51,244 incl. macros
 023 D  b4a73fa     global rt.   -0.19      -           -12.97     0         -      -
 024    749844a     recovery     +2.2       0           -          0         0      52,304 incl. macros
+025    02ae1de     recovery     +2.1       0           -          0         0      51,393 incl. macros
+025    ebba781     recovery     +2.1       0           -          0         0      51,393 incl. macros
+025    909c903     sign-off     +2.1       0           +6.3       0         0      51,393 incl. macros
+026    ebba781+    route        -          -           -          0         0      -
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); runs 005
@@ -117,6 +121,14 @@ during the fix stage. Run 024 rebuilt main's flow from an empty
 folder up to leakage recovery and traced the recovery log's intermediate
 readings of -474.6 and -508.2 ps to stale entries of the timer's
 incremental worst slack (`run 024's record <024_recovery_readings.rst>`__).
+Run 025 takes run 023's tree D through the whole flow on
+main and signs it off with ``--record`` (`run 025's record
+<025_trunk_tree.rst>`__): its first sign-off failed on six slew pins,
+the root-gate clones' shared tie net, which a fix-stage step now splits,
+and the second, on the fix stage rebuilt, read SIGNOFF PASS.
+Run 026 is a trial of run 025's clock stage with its wires estimated from M6, ebba781 with
+``026_clock_wire_m6.patch``, taken to detailed routing only (`run 026's
+record <026_clock_wire_m6.rst>`__).
 Sign-off rows are the sign-off
 command's (run 008's had not finished, so its row holds the checks that
 had reported; from run 009 on, hold is at FF); the other rows are the flow's own timing, with DRC markers

@@ -26,90 +26,10 @@ set port_skew_target 30.0
 # ---------------------------------------------------------------------------
 # Unit root gates
 # ---------------------------------------------------------------------------
-# The APB root gate is placed in a row just inside the north edge, next to
-# its clock pin, so that its gated branch starts at the root. The
-# flop that drives its enable, with any repair buffers behind it, is placed
-# beside it. The RTL instantiates the smallest gate, whose output slew at
-# the slow corner is about 120 ps into the first tree buffers, so each is
-# sized up here.
+# The RTL instantiates the smallest gate, whose output slew at the slow
+# corner is about 120 ps into the first tree buffers, so each unit root
+# gate is sized up to this cell.
 set root_gate_cell ICGx4_ASAP7_75t_$clock_tag
-proc place_root_gates {} {
-  global root_gate_cell
-  set block [ord::get_db_block]
-  set core  [$block getCoreArea]
-  set row_height [[lindex [$block getRows] 0] getBBox]
-  set row_height [$row_height dy]
-  set pitch [expr {2 * $row_height}]
-  set count 0
-
-  foreach clock {apb_clk} {
-    set pin [[$block findBTerm $clock] getBBox]
-    set x   [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y   [expr {[$core yMax] - 4 * $row_height}]
-
-    foreach inst [insts_by_name] {
-      if {![string match u_*_gate.u_icg [$inst getName]]} {
-        continue
-      }
-      set root [[[$inst findITerm CLK] getNet] getName]
-      if {$root ne $clock} {
-        continue
-      }
-      replace_cell [$inst getName] $root_gate_cell
-      set gate_x [expr {$x + ($count % 4 - 2) * 4 * $pitch}]
-      set gate_y [expr {$y - ($count / 4) * $pitch}]
-      $inst setLocation $gate_x $gate_y
-      $inst setPlacementStatus PLACED
-      incr count
-
-      # enable flop and its buffers
-      set net [[$inst findITerm ENA] getNet]
-      set step 1
-      while {$net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-          }
-        }
-        if {$driver eq "" || ![string match {[BS][UD]*} [[$driver getMaster] getName]]} {
-          break
-        }
-        $driver setLocation [expr {$gate_x + $step * $pitch}] [expr {$gate_y - $row_height}]
-        $driver setPlacementStatus PLACED
-        incr step
-        if {![string match BUF* [[$driver getMaster] getName]]} {
-          break
-        }
-        set net [[$driver findITerm A] getNet]
-      }
-    }
-  }
-  utl::info FLW 40 "$count unit root gates placed at their clock pins"
-}
-
-# ---------------------------------------------------------------------------
-# Root buffer
-# ---------------------------------------------------------------------------
-# The port drives one buffer beside its pin. Driven straight into the tree,
-# its wire took 60 to 75 ps behind the port's driving cell.
-proc insert_root_buffer {clock} {
-  global clock_root_buffer
-  set block [ord::get_db_block]
-  set port_net [$block findNet $clock]
-  set root     [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkroot_$clock]
-  set root_net [odb::dbNet_create $block ${clock}_root]
-  $root_net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $root_net
-  }
-  [$root findITerm A] connect $port_net
-  [$root findITerm Y] connect $root_net
-  set pin [[$block findBTerm $clock] getBBox]
-  $root setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$pin yMin] - 3000}]
-  $root setPlacementStatus PLACED
-}
 
 # ---------------------------------------------------------------------------
 # Groups of clock loads
@@ -166,15 +86,9 @@ proc buffer_group {master name net_name input group} {
 # ---------------------------------------------------------------------------
 # Register gates
 # ---------------------------------------------------------------------------
-# Synthesis gives each register enable one gate, up to 130 flops across a
-# unit. Each gate is cloned for every group of at most clone_size flops in a
-# tile, placed at the group's centre, so that it drives its flops as a leaf
-# with no tree below it. Its size follows the group: up to 8 flops, up to
-# 16, and more.
-set register_gate_cell  ICGx2_ASAP7_75t_$clock_tag
+# A register gate's size follows its group: up to 8 flops, up to 16, and
+# more.
 set register_gate_sizes [list 8 ICGx2_ASAP7_75t_$clock_tag 16 ICGx3_ASAP7_75t_$clock_tag 1000 ICGx4_ASAP7_75t_$clock_tag]
-set clone_size 24
-set clone_tile 25.0
 
 proc register_gate_master {flops} {
   global register_gate_sizes
@@ -185,69 +99,10 @@ proc register_gate_master {flops} {
   }
 }
 
-proc clone_register_gates {} {
-  global register_gate_cell clone_size clone_tile
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $register_gate_cell]
-  set gates 0
-  set clones 0
-
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_*_gate.u_icg [$inst getName]]} {
-      continue
-    }
-    $inst swapMaster $master
-    incr gates
-    set output [[$inst findITerm GCLK] getNet]
-
-    # groups by tile
-    set tiles [dict create]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      dict lappend tiles "[expr {int($x / $units / $clone_tile)}] [expr {int($y / $units / $clone_tile)}]" [list $iterm $x $y]
-    }
-    set groups {}
-    dict for {key members} $tiles {
-      set members [lsort -integer -index 1 $members]
-      set count   [llength $members]
-      set size    [expr {int(ceil($count / ceil($count / double($clone_size))))}]
-      for {set first 0} {$first < $count} {incr first $size} {
-        lappend groups [lrange $members $first [expr {$first + $size - 1}]]
-      }
-    }
-
-    set index 0
-    foreach group $groups {
-      set sized [register_gate_master [llength $group]]
-      if {$index == 0} {
-        set gate $inst
-        $gate swapMaster $sized
-      } else {
-        set gate [clone_gate $inst $sized $index $group]
-        incr clones
-      }
-      lassign [group_centre $group] x y
-      $gate setLocation [expr {round($x)}] [expr {round($y)}]
-      $gate setPlacementStatus PLACED
-      incr index
-    }
-  }
-  utl::info FLW 44 "$gates register gates sized to their flops, $clones clones added"
-}
-
 # ---------------------------------------------------------------------------
-# Root-gate clones
+# Clusters and legal points
 # ---------------------------------------------------------------------------
-# Each unit root gate on core_clk is cloned for every root_tile square of
-# its loads (register gates and flops) and for every SRAM gate. Each clone
-# takes the unit's enable and test_mode nets and stands at the centre of
-# its loads, where the trunk ends.
-set root_tile 60.0
-set macro_halo         3.0
+set macro_halo 3.0
 
 # nearest point outside every macro and its halo, in database units
 proc legal_point {x y} {
@@ -366,110 +221,13 @@ proc sram_gate_of {iterm} {
   return 0
 }
 
-proc clone_root_gates {clock} {
-  global root_gate_cell root_tile
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $root_gate_cell]
-  set clones 0
-  foreach inst [insts_by_name] {
-    if {![string match u_*_gate.u_icg [$inst getName]] || [[[$inst findITerm CLK] getNet] getName] ni [list $clock ${clock}_root]} {
-      continue
-    }
-    $inst swapMaster $master
-    set output [[$inst findITerm GCLK] getNet]
-    set members {}
-    set srams {}
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        if {[sram_gate_of $iterm]} {
-          lappend srams [list [list $iterm $x $y]]
-        } else {
-          lappend members [list $iterm $x $y]
-        }
-      }
-    }
-    set groups [concat [tile_clusters $members $root_tile] $srams]
-    set index 0
-    foreach group $groups {
-      if {$index == 0} {
-        set gate $inst
-      } else {
-        set gate [clone_gate $inst $master $index $group]
-        incr clones
-      }
-      $gate setLocation {*}[legal_point {*}[group_centre $group]]
-      $gate setPlacementStatus PLACED
-      incr index
-    }
-    utl::info FLW 48 "[$inst getName]: [llength $members] loads in [expr {[llength $groups] - [llength $srams]}] clusters, [llength $srams] SRAM gates"
-  }
-  utl::info FLW 49 "$clones root-gate clones added on $clock"
-}
-
 # ---------------------------------------------------------------------------
-# Leaves
+# Trunk chains
 # ---------------------------------------------------------------------------
-# Below each root gate one level of leaf buffers, each at the centre of the
-# loads within leaf_reach um, takes the place of the builder's tree, which
-# put three buffer levels below a gate. Register gates and flops get leaves
-# of their own, so that the flops, a gate shallower, can be padded.
-set leaf_cell  BUFx12f_ASAP7_75t_$clock_tag
-set leaf_reach 22.0
-
-proc build_leaves {clock} {
-  global leaf_cell leaf_reach
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $leaf_cell]
-  set leaves 0
-  foreach gate [insts_by_name] {
-    if {![string match u_*_gate.u_icg* [$gate getName]] || [[[$gate findITerm CLK] getNet] getName] ne "${clock}_root"} {
-      continue
-    }
-    set net [[$gate findITerm GCLK] getNet]
-    set gates {}
-    set flops {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-          lappend gates [list $iterm $x $y]
-        } else {
-          lappend flops [list $iterm $x $y]
-        }
-      }
-    }
-    set groups {}
-    foreach members [list $gates $flops] {
-      if {[llength $members]} {
-        lappend groups {*}[kmeans_clusters $members $leaf_reach]
-      }
-    }
-    foreach group $groups {
-      set buffer [buffer_group $master clkleaf_$leaves clkleaf_net_$leaves $net $group]
-      $buffer setLocation {*}[legal_point {*}[group_centre $group]]
-      $buffer setPlacementStatus PLACED
-      incr leaves
-    }
-  }
-  utl::info FLW 51 "$leaves leaf buffers below the root gates of $clock"
-}
-
-# ---------------------------------------------------------------------------
-# Trunk
-# ---------------------------------------------------------------------------
-# The root buffer drives a repeater chain to each of trunk_hubs hubs along
-# the north edge, grouped by the root gates' x, and each hub a chain to
-# every root gate (and the leaf of the flops behind no gate) of its group.
-# Chains run horizontally first and then down, since the SRAM columns leave
-# the channels free from the top. Repeaters stand at most
-# trunk_step um apart, near the lowest delay a micron of a routed trial
-# segment. The kit's width table and rule deck allow no wire of twice the
-# width on M6 and M7, so the trunk's rule doubles the spacing only.
+# Repeaters stand at most trunk_step um apart, near the lowest delay a
+# micron of a routed trial segment.
 set trunk_cell BUFx12f_ASAP7_75t_$clock_tag
-set hub_cell   BUFx16f_ASAP7_75t_$clock_tag
 set trunk_step 130.0
-set trunk_hubs 8
 
 # a chain of repeaters from a driver's output net to a load pin
 proc trunk_chain {net x0 y0 iterm name} {
@@ -503,45 +261,6 @@ proc trunk_chain {net x0 y0 iterm name} {
   }
   $iterm disconnect
   $iterm connect $net
-}
-
-proc build_trunk {clock} {
-  global hub_cell trunk_hubs trunk_repeaters
-  set block [ord::get_db_block]
-  set root [$block findNet ${clock}_root]
-  lassign [[[$block findInst clkroot_$clock] findITerm Y] getAvgXY] found root_x root_y
-  create_ndr -name clock_trunk -spacing {M5 0.048 M6 0.064 M7 0.064}
-  set trunk_repeaters 0
-
-  set members {}
-  foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend members [list $iterm $x $root_y]
-    }
-  }
-  set groups [kmeans_groups $members $trunk_hubs]
-  set index 0
-  foreach group $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group])}]
-    set y $root_y
-    set hub [odb::dbInst_create $block [[ord::get_db] findMaster $hub_cell] trunk_hub_$index]
-    set net [odb::dbNet_create $block trunk_hub_net_$index]
-    $net setSigType CLOCK
-    [$hub findITerm Y] connect $net
-    lassign [legal_point $x $y] hub_x hub_y
-    $hub setLocation $hub_x $hub_y
-    $hub setPlacementStatus PLACED
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    trunk_chain $root $root_x $root_y [$hub findITerm A] trunk_${index}
-    set branch 0
-    foreach member $group {
-      trunk_chain $net $hub_x $hub_y [lindex $member 0] trunk_${index}_$branch
-      incr branch
-    }
-    incr index
-  }
-  utl::info FLW 50 "[llength $members] branch points on $index hubs of $clock, $trunk_repeaters repeaters"
 }
 
 # ---------------------------------------------------------------------------
@@ -641,33 +360,6 @@ proc mean_arrival {cells} {
 # ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
-# The tree builder gives macros a tree of their own. The SRAM clock pins are
-# taken off before the tree is built. Afterwards each gets a buffer of its
-# own beside its pin, fed from the tree net below the same gate whose
-# arrival gives the lead over the registers that face it.
-proc detach_sram_clocks {} {
-  global sram_clock_nets
-  set sram_clock_nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set pin [sram_tree_pin $inst]
-    set driver ""
-    foreach iterm [[$pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      }
-    }
-    if {$driver eq ""} {
-      utl::error FLW 43 "the clock of [$inst getName] has no driving gate"
-    }
-    lappend sram_clock_nets [list $inst $driver]
-    $pin disconnect
-  }
-  utl::info FLW 41 "[llength $sram_clock_nets] SRAM clock pins taken off the tree"
-}
-
 # The pin that an SRAM's clock takes from the tree: the SRAM's own clock
 # pin, or the clock input of the gate that drives it alone.
 proc sram_gate {sram} {
@@ -748,9 +440,7 @@ proc net_driver {net} {
   return ""
 }
 
-# Feed arrival plus the buffer and its wire is first taken as 25 ps and
-# 0.3 ps a micron, then corrected for each SRAM by what the last trial gave.
-# All SRAMs are tried together, so each trial costs one estimate.
+# the untried feed nearest the target, by estimated arrival and distance
 proc pick_feed {entry} {
   lassign $entry sram buffer facing target candidates offset tried
   set best ""
@@ -767,117 +457,6 @@ proc pick_feed {entry} {
     }
   }
   return $best
-}
-
-proc attach_sram_clocks {} {
-  global sram_clock_nets sram_clock_lead sram_lead_band clock_buffers
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-
-  set entries {}
-  set index 0
-  foreach entry $sram_clock_nets {
-    lassign $entry sram driver
-    set sram_pin [sram_tree_pin $sram]
-    lassign [$sram_pin getAvgXY] found sram_x sram_y
-    set facing [facing_registers $sram]
-    set target [expr {[mean_arrival $facing] - $sram_clock_lead}]
-
-    # buffer beside the pin, just off the macro's edge
-    set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
-    set net    [odb::dbNet_create $block sram_clk_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $sram_pin connect $net
-    set gate [sram_gate $sram]
-    if {$gate eq ""} {
-      set box [$sram getBBox]
-      set x [expr {$sram_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2 * $units : [$box xMax] + $units}]
-    } else {
-      set x [expr {$sram_x - 2 * $units}]
-    }
-    $buffer setLocation $x $sram_y
-    $buffer setPlacementStatus PLACED
-    incr index
-
-    # feeds below the same gate
-    lassign $driver gate output
-    set candidates {}
-    foreach tree_net [tree_nets [[[$block findInst $gate] findITerm $output] getNet]] {
-      set feed [net_driver $tree_net]
-      if {$feed eq "" || [string match clkpad_* [[$feed getInst] getName]]} {
-        continue
-      }
-      lassign [$feed getAvgXY] found x y
-      set distance [expr {(abs($x - $sram_x) + abs($y - $sram_y)) / double($units)}]
-      set arrival [clock_arrival [get_pins [[$feed getInst] getName]/[[$feed getMTerm] getName]]]
-      if {$arrival ne ""} {
-        lappend candidates [list $tree_net $arrival $distance]
-      }
-    }
-    lappend entries [list $sram $buffer $facing $target $candidates 25.0 {}]
-  }
-
-  for {set trial 0} {$trial < 4} {incr trial} {
-    set changed 0
-    set updated {}
-    foreach entry $entries {
-      lassign $entry sram buffer facing target candidates offset tried
-      if {$trial > 0} {
-        set lead [sram_lead $sram $facing]
-        if {abs($lead - $sram_clock_lead) <= $sram_lead_band} {
-          lappend updated $entry
-          continue
-        }
-        lassign [lindex $tried end] tree_net arrival distance
-        set offset [expr {[clock_arrival [sram_clock_pin $sram]] - $arrival - 0.3 * $distance}]
-      }
-      set names [lmap item $tried {[lindex $item 0] getName}]
-      set best [pick_feed [list $sram $buffer $facing $target $candidates $offset $names]]
-      if {$best ne ""} {
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne "NULL"} {
-          $input disconnect
-        }
-        $input connect [lindex $best 0]
-        lappend tried $best
-        incr changed
-      }
-      lappend updated [list $sram $buffer $facing $target $candidates $offset $tried]
-    }
-    set entries $updated
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    if {$changed == 0} {
-      break
-    }
-  }
-
-  # an early SRAM takes pads in front of its own root-gate clone
-  global pad_step
-  set padded 0
-  foreach entry $entries {
-    lassign $entry sram buffer facing
-    set feed [[net_driver [[$buffer findITerm A] getNet]] getInst]
-    set count [expr {int(round(([sram_lead $sram $facing] - $sram_clock_lead) / $pad_step))}]
-    if {[string match u_*_gate.u_icg* [$feed getName]] && $count > 0} {
-      insert_pads [$feed findITerm CLK] $count
-      incr padded $count
-    }
-  }
-  if {$padded} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-  }
-
-  foreach entry $entries {
-    lassign $entry sram buffer facing
-    utl::info FLW 42 [format "%s clock from %s, lead %.1f ps" [$sram getName] \
-      [[[$buffer findITerm A] getNet] getName] [sram_lead $sram $facing]]
-  }
 }
 
 # ---------------------------------------------------------------------------
@@ -1120,36 +699,10 @@ proc report_port_registers {corner} {
 # ---------------------------------------------------------------------------
 # Balancing by measured arrival
 # ---------------------------------------------------------------------------
-# The tree builder builds only the APB clock's tree. On core_clk, the
-# root buffer, trunk, root gates, leaf buffers and register gates are
-# placed above, the flops behind no gate get one leaf buffer on the root
-# net, and pad_clock_tree then delays each branch by its measured arrival,
-# from the root down, with pad_cell buffers.
+# Branches are delayed with pad_cell buffers, taken as pad_step ps each
+# until the pads' delay is measured.
 set pad_cell  BUFx4_ASAP7_75t_$clock_tag
 set pad_step  21.5
-
-# the flops behind no gate get a leaf buffer of their own on the root net
-proc free_flops_leaf {clock} {
-  global clock_buffers
-  set block [ord::get_db_block]
-  set net   [$block findNet ${clock}_root]
-  set members {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_register_master [[$iterm getInst] getMaster]]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend members [list $iterm $x $y]
-    }
-  }
-  if {[llength $members] == 0} {
-    return
-  }
-  set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
-  set buffer [buffer_group $master clkfree_$clock ${clock}_free $net $members]
-  lassign [group_centre $members] x y
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 95 "[llength $members] flops behind no gate on leaf buffer clkfree_$clock"
-}
 
 # the clock cells below a net: buffers and gates, by their input pin
 proc clock_children {net} {
@@ -1247,11 +800,6 @@ proc pad_branch {iterm applied target} {
   }
 }
 
-# The nets inside a pad chain feed no SRAM and take no moved register,
-# which would slow the chain's small buffers: in a trial, a chain net that
-# fed two SRAM buffers and took moved port registers put 45 ps on the
-# writer's registers below it.
-#
 # mean delay of the pad buffers at the slow corner, in ps
 proc pad_delay {} {
   set times {}
@@ -1268,69 +816,6 @@ proc pad_delay {} {
     return ""
   }
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-
-# The first round takes the latest register as the target. Each round
-# measures the arrivals with placement parasitics and the pad buffers'
-# delay, and pads every branch whose latest register is a pad's delay or
-# more under the target.
-proc pad_clock_tree {clock rounds} {
-  global pad_latest pad_added pad_count pad_step
-  if {![info exists pad_count]} {
-    set pad_count 0
-  }
-  set root [[ord::get_db_block] findNet ${clock}_root]
-  set target ""
-  for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    array unset pad_latest
-    set latest [latest_below $root pad_latest]
-    if {$target eq ""} {
-      set target $latest
-    }
-    set measured [pad_delay]
-    if {$measured ne ""} {
-      set pad_step $measured
-    }
-    set pad_added 0
-    foreach child [clock_children $root] {
-      pad_branch $child 0.0 $target
-    }
-    utl::info FLW 96 [format "round %d: latest register at %.1f ps, target %.1f ps, pad delay %.1f ps, %d pad buffers added" \
-      $round $latest $target $pad_step $pad_added]
-    if {$pad_added == 0} {
-      break
-    }
-  }
-}
-
-# No pad goes above a root gate that feeds an SRAM, so that the SRAM keeps
-# the trunk's arrival while its facing registers are padded below the gate.
-# In a trial with pads above every gate, eight SRAMs led their facing
-# registers by -104 to -38 ps.
-proc protect_sram_branches {} {
-  global sram_clock_nets
-  array unset ::pad_protected
-  set block [ord::get_db_block]
-  foreach entry $sram_clock_nets {
-    set inst [$block findInst [lindex [lindex $entry 1] 0]]
-    while {$inst ne "NULL" && ![info exists ::pad_protected([$inst getName])]} {
-      set ::pad_protected([$inst getName]) 1
-      set input [$inst findITerm CLK]
-      if {$input eq "NULL"} {
-        set input [$inst findITerm A]
-      }
-      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-        break
-      }
-      set driver [net_driver [$input getNet]]
-      if {$driver eq ""} {
-        break
-      }
-      set inst [$driver getInst]
-    }
-  }
 }
 
 # register arrivals of a clock: earliest, mean, latest, in ps

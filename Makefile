@@ -238,7 +238,7 @@ clean:
 # ---------------------------------------------------------------------------
 # Each reads the databases already in $(BUILD) and fails when one is
 # missing, so that a report never starts the flow.
-.PHONY: timing-report recovery-report
+.PHONY: timing-report recovery-report hold-report
 
 # setup and hold of the final database, by corner and mode
 timing-report:
@@ -249,6 +249,13 @@ timing-report:
 recovery-report:
 	mkdir -p $(LOGS)
 	scripts/checks/recovery_report.sh |& tee $(LOGS)/recovery_report.log
+
+# hold buffers of the final database by the paths they serve, at FF
+hold-report:
+	mkdir -p $(REPORTS)
+	test -f $(BUILD)/6_final.odb
+	SPEF=$(BUILD)/6_final.spef CSV=$(REPORTS)/hold_buffers.csv $(OPENROAD) -db $(BUILD)/6_final.odb \
+	  scripts/hold_buffers.tcl |& tee $(REPORTS)/hold_buffers.log
 
 # Hand-off views
 # ---------------------------------------------------------------------------

@@ -121,9 +121,9 @@ port budgets.
 The flow's timing ECO and its fix stage repair every hold path inside the
 block to a margin of 10 ps on their own timing, in which the nets of new
 buffers are estimated. After routing and extraction the repaired paths keep
-less: the worst hold at FF was 5.3 ps in run 009, 4.61 ps in run 010 and
-5.96 ps in run 012, the release, against the 5 ps that the block is to
-keep.
+less: the worst hold at FF was 5.3 ps in run 009, 4.61 ps in run 010,
+5.96 ps in release 1.0 (run 012) and 6.32 ps in release 1.1 (run 027),
+against the 5 ps that the block is to keep.
 Flat timing at the top, with the SoC's port nets and its own extraction,
 can read the block's hold paths a few picoseconds worse, and the Liberty
 views can read a port's hold up to 2.8 ps optimistic (section 9.4).
@@ -463,14 +463,13 @@ check-views``; run 010: 1.1 less to 3.4 more, and 2.8 less to 1.3 more).
 The SoC balances its tree against the arrival that the views give. Table
 14 gives the ``core_clk`` arrival at the register that the port delays
 count from (``ldm_*_arrival.tcl``, late, without derates) and the spread
-of all register arrivals from the project's clock check, on run 025's
-final database (the trunk tree, on main from 02ae1de) against run 019's
-(release 1.0's structure with gated SRAM clocks). The clock check reads
-SS and FF only.
+of all register arrivals from the project's clock check, on release 1.1's
+final database (run 027, the trunk tree) against run 019's (release 1.0's
+structure with gated SRAM clocks). The clock check reads SS and FF only.
 
 ======  =====================  =====================  =====================  =====================
 Corner  Views' register,       Views' register,       Register arrivals,     Register arrivals,
-        run 019                run 025                run 019                run 025
+        run 019                release 1.1            run 019                release 1.1
 ======  =====================  =====================  =====================  =====================
 SS      381.2 ps               298.0 ps               357.5 to 477.6 ps      292.8 to 370.2 ps
 TT      299.8 ps               230.1 ps               -                      -
@@ -482,15 +481,16 @@ FF      257.8 ps               192.0 ps               240.7 to 319.2 ps      188
 
 The README's status section gives the state of the latest runs, and
 ``signoff/pending`` lists every open miss with its figure, its cause and
-the run that measured it. After run 025, main's database, two of the
-project's targets are open.
+the run that measured it. In release 1.1 (run 027), main's database, two
+of the project's targets are open.
 
 * The insertion delay of ``core_clk`` (``clock_insertion``) is 292.8 to
   370.2 ps at SS (188.0 to 248.0 ps at FF), above the planned 300 ps, and
   the SoC's tree must balance it (section 9.5). Run 019 read 357.5 to
   477.6 ps.
 * The hold buffers (``hold_buffers``), 4,691, are above the plan of half
-  of run 019's count. They cost area and leakage only.
+  of run 019's count. They cost area and leakage only, and most of them
+  lie on scan shift paths, input ports and SRAM inputs.
 
 In release 1.0 the SRAM clock pins sat behind one clock gate and most of
 their facing registers behind two (``sram_gate_depth``). From run 019 on,

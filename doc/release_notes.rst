@@ -182,12 +182,26 @@ second ``make ci-flow`` ran no stage. Its netlist was identical to that of
 the copied build. ``make check-floorplan`` passed on that folder, and
 ``make check-floorplan-fault`` failed its three damaged cases as it must.
 
-5 Changes after release 1.0
-===========================
+5 Release 1.1
+=============
 
-Main is at run 025, which is not a release: its flow ran from one build
-folder on 02ae1de, not from a clean checkout. Against release 1.0 it adds
-these changes:
+Release 1.1 is run 027 (`run 027's record <../runs/027_release.rst>`__).
+A clean clone of 22b587d with an empty build folder ran ``THREADS=12
+SIGNOFF_JOBS=12 make signoff``, which built every stage from synthesis to
+GDS and the hand-off views, ran ``signoff run signoff/ldm.toml --release``
+and then the project's checks. Every database equals run 025's byte for
+byte, and the rebuilt views equal those committed on 909c903. The sign-off
+command read SIGNOFF PASS with 30 checks passed and none open, its
+recorded figures within 2% of ``runs/signoff.csv`` (run 025's record). The
+project's checks passed but the clock check, so the make ended with an
+error and the design is not signed off (section 5.2). ``make record`` on
+the same database read SIGNOFF PASS and wrote a ``runs/signoff.csv`` equal
+to the committed one byte for byte.
+
+5.1 Changes since release 1.0
+-----------------------------
+
+Release 1.1 adds these changes to release 1.0:
 
 - the SRAM clock gates, an RTL change after freeze, with the SRAM gate
   sizing, lead trimming and slew-guard steps of runs 015 to 017, so that
@@ -201,15 +215,16 @@ these changes:
 - the steps that held port registers near the mean arrival (runs 018 and
   019: moves onto other clock nets, delay buffers on single flops) and the
   ECO's SRAM feed retune, which run 019 needed, are out of the flow again,
-  since with the new tree they moved and delayed nothing (run 023).
+  since with the new tree they moved and delayed nothing (run 023);
+- the fix stage gives each load of a tie net over its slew limit a tie
+  cell of its own (run 025).
 
 Table 4 gives the figures that these changes move. Release 1.0's are
-run 012's; run 019's are main's before the new tree. Run 025's sign-off
-with ``--record`` (on 909c903) read SIGNOFF PASS with 29 checks passed,
-and its figures are in the README's Table 1 and its record.
+run 012's; run 019's are main's before the new tree, and release 1.1's
+are run 027's, equal to run 025's.
 
 ======================================  ======================  ======================  ======================
-Figure                                  Release 1.0 (run 012)   Run 019                 Run 025
+Figure                                  Release 1.0 (run 012)   Run 019                 Release 1.1 (run 027)
 ======================================  ======================  ======================  ======================
 core_clk insertion at SS (extracted)    325.9 to 439.5 ps       357.5 to 477.6 ps       292.8 to 370.2 ps
 core_clk insertion at FF (extracted)    -                       240.7 to 319.2 ps       188.0 to 248.0 ps
@@ -227,6 +242,29 @@ Utilization after fill                  53.0%                   52.9%           
 
 The idle ratio rises because the trunk and the pads above the root gates
 run ungated, where run 019's root gates stood at the pin: in the idle
-window the clock group takes 4.60 mW of run 025's 6.40 mW (macros
-included). The clock insertion delay and the hold-buffer count stay open
-(``signoff/pending``).
+window the clock group takes 4.60 mW of release 1.1's 6.40 mW (macros
+included).
+
+5.2 Known misses
+----------------
+
+Each miss stands in ``signoff/pending`` with its figure and cause, and in
+the README's Table 1. The sign-off command itself lists nothing open.
+Table 5 gives the misses of the release.
+
+=====================  ==========================================  ===========================
+Miss                   Figure (run 027)                            Target
+=====================  ==========================================  ===========================
+Clock insertion        292.8 to 370.2 ps at SS (188.0 to 248.0 ps  at most 300 ps (plan)
+                       at FF)
+Hold buffers           4,691                                       at most 2,296 (plan)
+=====================  ==========================================  ===========================
+
+Without its pads the tree reaches every register within 297.4 ps at SS.
+The pads, sized at the clock-tree stage on estimated parasitics, take the
+latest register to 370.2 ps, and the SRAM clock pins, 263 to 295 ps deep,
+need their facing registers 20 ps or more behind them, so a tree balanced
+on extracted parasitics would still reach about 315 ps. Of the hold
+buffers, 2,269 lie on scan shift paths, 1,000 on input ports and 736 on
+SRAM inputs, none of which the tree's skew sets; 681 lie on register
+paths at a median skew of +10.8 ps (run 027's record, section 4).

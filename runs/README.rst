@@ -71,6 +71,8 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 025    ebba781     recovery     +2.1       0           -          0         0      51,393 incl. macros
 025    909c903     sign-off     +2.1       0           +6.3       0         0      51,393 incl. macros
 026    ebba781+    route        -          -           -          0         0      -
+027    22b587d     recovery     +2.1       0           -          0         0      51,393 incl. macros
+027    22b587d     sign-off     +2.1       0           +6.3       0         0      51,393 incl. macros
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); runs 005
@@ -129,6 +131,11 @@ and the second, on the fix stage rebuilt, read SIGNOFF PASS.
 Run 026 is a trial of run 025's clock stage with its wires estimated from M6, ebba781 with
 ``026_clock_wire_m6.patch``, taken to detailed routing only (`run 026's
 record <026_clock_wire_m6.rst>`__).
+Run 027 is release 1.1: ``make signoff`` from a clean checkout of 22b587d
+with an empty build folder, whose databases equal run 025's byte for
+byte, and ``make record`` on the same database (`run 027's record
+<027_release.rst>`__). Its record also traces the hold buffers to the
+paths they serve.
 Sign-off rows are the sign-off
 command's (run 008's had not finished, so its row holds the checks that
 had reported; from run 009 on, hold is at FF); the other rows are the flow's own timing, with DRC markers
@@ -147,9 +154,9 @@ setup +2.13 ps, hold +8.79 ps at FF, clock slew 48.9 ps at TT, IR drop
 2 Clock insertion delay
 =======================
 
-The insertion delay of ``core_clk`` is 357.5 to 477.6 ps at SS in run 019
-against the planned 300 ps, and ``signoff/pending`` gives its cause. Three
-attempts have not closed it:
+The insertion delay of ``core_clk`` was 357.5 to 477.6 ps at SS in run 019
+against the planned 300 ps. Three attempts on the builder's tree did not
+close it:
 
 1. SLVT tree cells, cloned register gates and a root buffer at the pin
    took the tree from 458 to 632 ps to 358 to 482 ps at the clock-tree
@@ -172,6 +179,17 @@ not built. An estimate from run 021's trunk segments puts a tree with
 default-width clock wires at about 315 ps after extraction for the
 farthest register, 388 um from the clock pin (`run 021's record
 <021_own_balance.rst>`__, section 3).
+
+A fourth attempt built that tree: a trunk from a root buffer at the pin
+through eight hubs to root-gate clones at the register clusters, one
+level of leaf buffers and pads balanced by measured arrival (runs 023 and
+025). Release 1.1 (run 027) reads 292.8 to 370.2 ps at SS. Without its
+pads the tree reaches every register within 297.4 ps, and the pads,
+sized on estimated parasitics, set the miss; estimating the clock wires
+from M6 in run 026 moved the latest register by 1.6 ps. The SRAM clock
+pins, 263 to 295 ps deep, and their leads of at least 20 ps put a floor
+near 315 ps under a tree balanced on extracted parasitics
+(``signoff/pending``).
 
 3 SRAM gate depth
 =================

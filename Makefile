@@ -22,7 +22,7 @@ OUTPUTS = $(addprefix $(BUILD)/,1_synth.v 2_floorplan.odb 3_1_scan.odb 3_2_place
   3_3_scan_chains.odb 3_4_resize.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \
   5_2_route.spef 5_3_eco.odb 5_3_eco.spef 5_3_fix.odb 5_3_fix.spef 5_4_recover.odb 6_final.odb 6_final.spef 6_final.gds)
 
-.PHONY: synth floorplan scan place cts route final signoff record stamps-adopt ci-flow check-floorplan check-floorplan-fault check-reset-x check-sb-ports check-sb-ports-fault check-vt check-utilization check-latency check-scan check-clock model cases ci clean
+.PHONY: synth floorplan scan place cts route final signoff record stamps-adopt ci-flow check-floorplan check-floorplan-fault check-sram-derate check-sram-derate-fault check-reset-x check-sb-ports check-sb-ports-fault check-vt check-utilization check-latency check-scan check-clock model cases ci clean
 
 # A stage that fails leaves no output, so that a half-written database is
 # never taken for a built one.
@@ -183,6 +183,17 @@ check-floorplan-fault: $(BUILD)/3_3_scan_chains.odb
 	grep -q "does not reach scan_out" $(LOGS)/check_floorplan_chain_fault.log
 	! DAMAGE=outline $(OPENROAD) -db $< scripts/check_floorplan.tcl |& tee $(LOGS)/check_floorplan_outline_fault.log
 	grep -q "differs from the frozen outline" $(LOGS)/check_floorplan_outline_fault.log
+
+# The SRAM hold checks must read 1.10 times the library's in both modes. The
+# fault copy of the functional constraints lacks the early check derate.
+check-sram-derate: $(BUILD)/2_floorplan.odb
+	SDC=sdc/ldm_func.sdc $(OPENROAD) -db $< scripts/checks/sram_hold_derate.tcl |& tee $(LOGS)/check_sram_derate_func.log
+	SDC=sdc/ldm_shift.sdc $(OPENROAD) -db $< scripts/checks/sram_hold_derate.tcl |& tee $(LOGS)/check_sram_derate_shift.log
+
+check-sram-derate-fault: $(BUILD)/2_floorplan.odb
+	grep -v -- "-early 1.10 -cell_check" sdc/ldm_func.sdc > $(BUILD)/sram_derate_fault.sdc
+	! SDC=$(BUILD)/sram_derate_fault.sdc $(OPENROAD) -db $< scripts/checks/sram_hold_derate.tcl |& tee $(LOGS)/check_sram_derate_fault.log
+	grep -q "ratio 1.000: FAIL" $(LOGS)/check_sram_derate_fault.log
 
 check-reset-x: $(BUILD)/1_synth.v
 	scripts/checks/reset_x.sh rtl

@@ -14,6 +14,7 @@ module ldm
   input  logic         eq_valid,
   output logic         eq_ready,
   input  logic         eq_first,
+  input  logic [3:0]   eq_slot,
   input  logic [159:0] eq_data,
 
   // LLR write port, east
@@ -29,6 +30,7 @@ module ldm
   input  logic         desc_valid,
   output logic         desc_ready,
   input  logic [63:0]  desc_data,
+  input  logic [3:0]   desc_slot,
 
   // APB, north
   input  logic         apb_psel,
@@ -85,6 +87,17 @@ module ldm
   (* keep *) always_ff @(posedge core_clk) weight_rst    <= core_rst;
   (* keep *) always_ff @(posedge core_clk) demap_rst     <= core_rst;
   (* keep *) always_ff @(posedge core_clk) deint_rst     <= core_rst;
+
+  // Port copies hold eq_ready, desc_ready and llr_valid low in the same
+  // cycles as the units' copies. The equalizer, controller and combiner are
+  // not in the core's reset, so these outputs change only on clock edges.
+  logic eq_port_rst;
+  logic desc_port_rst;
+  logic llr_port_rst;
+
+  (* keep *) always_ff @(posedge core_clk) eq_port_rst   <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) desc_port_rst <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) llr_port_rst  <= core_rst;
 
   // ---------------------------------------------------------------------------
   // Unit clocks
@@ -219,7 +232,7 @@ module ldm
   logic             set_reject;
   set_t             set_info;
   logic             set_take;
-  logic             set_orphan;
+  logic             set_drop;
   logic             half_next;
   logic [1:0]       half_free;
   logic             sym_start;
@@ -239,11 +252,12 @@ module ldm
     .desc_valid   (desc_valid),
     .desc_ready   (queue_desc_ready),
     .desc_data    (desc_data),
+    .desc_slot    (desc_slot),
     .set_valid    (set_valid),
     .set_reject   (set_reject),
     .set_info     (set_info),
     .set_take     (set_take),
-    .set_orphan   (set_orphan),
+    .set_drop     (set_drop),
     .half_next    (half_next),
     .half_free    (half_free),
     .sym_start    (sym_start),
@@ -286,12 +300,13 @@ module ldm
     .eq_ready      (writer_eq_ready),
     .eq_enable     (eq_enable),
     .eq_first      (eq_first),
+    .eq_slot       (eq_slot),
     .eq_data       (eq_data),
     .set_valid     (set_valid),
     .set_reject    (set_reject),
     .set_info      (set_info),
     .set_take      (set_take),
-    .set_orphan    (set_orphan),
+    .set_drop      (set_drop),
     .half_next     (half_next),
     .half_free     (half_free),
     .sym_start     (sym_start),
@@ -321,10 +336,8 @@ module ldm
     .ev_framing    (ev_framing)
   );
 
-  // The ready outputs fall with core_rst_n itself, because the synchronized
-  // reset reaches the units two clock edges later.
-  assign eq_ready   = writer_eq_ready & core_rst_n;
-  assign desc_ready = queue_desc_ready & core_rst_n;
+  assign eq_ready   = writer_eq_ready & ~eq_port_rst;
+  assign desc_ready = queue_desc_ready & ~desc_port_rst;
 
   // symbol buffer 2L + b is bank b of layer L
   for (genvar sb = 0; sb < 8; sb++) begin : g_sb
@@ -457,9 +470,7 @@ module ldm
 
   assign back_busy = weight_busy | demap_busy | deint_busy;
 
-  // The HARQ combiner stays out of reset, so a beat must not look valid in
-  // the cycles before the synchronized reset reaches the deinterleave writer.
-  assign llr_valid = deint_llr_valid & core_rst_n;
+  assign llr_valid = deint_llr_valid & ~llr_port_rst;
 
   // ---------------------------------------------------------------------------
   // Checks

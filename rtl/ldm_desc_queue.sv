@@ -12,6 +12,7 @@ module ldm_desc_queue
   input  logic        desc_valid,
   output logic        desc_ready,
   input  logic [63:0] desc_data,
+  input  logic [3:0]  desc_slot,
 
   output logic        set_complete,
   output logic [7:0]  set_checked,
@@ -41,6 +42,7 @@ module ldm_desc_queue
   // ---------------------------------------------------------------------------
   desc_t      desc_word;
   desc_t      desc_in;
+  logic [3:0] desc_in_slot;
   logic       desc_in_valid;
   logic       desc_in_store;
   logic [2:0] set_beats;
@@ -71,7 +73,8 @@ module ldm_desc_queue
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      desc_in <= desc_word;
+      desc_in      <= desc_word;
+      desc_in_slot <= desc_slot;
     end
   end
 
@@ -101,6 +104,7 @@ module ldm_desc_queue
   logic [3:0]  check_n_sym;
   logic [1:0]  check_qm_code;
   logic [30:0] check_c_init;
+  logic [3:0]  check_slot;
 
   assign size_code = size_lookup(desc_in.n_prb);
   assign end_prb   = {1'b0, desc_in.start_prb} + {2'b00, desc_in.n_prb};
@@ -136,6 +140,7 @@ module ldm_desc_queue
       check_n_sym     <= desc_in.n_sym;
       check_qm_code   <= desc_in.qm_code;
       check_c_init    <= desc_in.c_init;
+      check_slot      <= desc_in_slot;
     end
   end
 
@@ -175,6 +180,7 @@ module ldm_desc_queue
   logic [3:0]       done_n_sym;
   logic [3:0]       done_active;
   logic [3:0][2:0]  done_entry;
+  logic [3:0]       done_slot;
   logic             collapse;
 
   // A single code block has no lower bound on its size, because no
@@ -251,6 +257,7 @@ module ldm_desc_queue
       done_n_sym  <= n_sym_next;
       done_active <= seen_next;
       done_entry  <= entry_next;
+      done_slot   <= check_slot;
     end
   end
 
@@ -273,6 +280,7 @@ module ldm_desc_queue
   logic [3:0]      record_n_sym    [8];
   logic [3:0]      record_active   [8];
   logic [3:0][2:0] record_entry    [8];
+  logic [3:0]      record_slot     [8];
 
   always_ff @(posedge clk) begin
     if (store) begin
@@ -294,6 +302,7 @@ module ldm_desc_queue
       record_n_sym[done_set]  <= done_n_sym;
       record_active[done_set] <= done_active;
       record_entry[done_set]  <= done_entry;
+      record_slot[done_set]   <= done_slot;
     end
   end
 
@@ -347,6 +356,7 @@ module ldm_desc_queue
   logic [3:0][2:0]  info_entry;
   logic [11:0]      info_len;
   logic [3:0]       info_n_sym_slot;
+  logic [3:0]       info_slot;
 
   logic             lookup_checked;
   logic             lookup_rejected;
@@ -355,6 +365,7 @@ module ldm_desc_queue
   logic [7:0]       lookup_row;
   logic [11:0]      lookup_len;
   logic [3:0]       lookup_n_sym_slot;
+  logic [3:0]       lookup_slot;
 
   logic [3:0][8:0]  entry_start_prb_selected;
   logic [3:0][10:0] entry_n_points_selected;
@@ -367,6 +378,7 @@ module ldm_desc_queue
   logic [3:0]       held_active;
   logic [11:0]      held_len;
   logic [3:0]       held_n_sym_slot;
+  logic [3:0]       held_slot;
   logic [3:0][8:0]  held_start_prb;
   logic [3:0][10:0] held_n_points;
   logic [3:0][3:0]  held_n_sym;
@@ -392,6 +404,7 @@ module ldm_desc_queue
     info_entry      = '0;
     info_len        = 12'd0;
     info_n_sym_slot = 4'd0;
+    info_slot       = 4'd0;
     for (int set = 0; set < QUEUE_ENTRIES; set++) begin
       info_checked    |= set_checked[set] & info_select[set];
       info_rejected   |= record_reject[set] & info_select[set];
@@ -399,6 +412,7 @@ module ldm_desc_queue
       info_entry      |= record_entry[set] & {12{info_select[set]}};
       info_len        |= record_len[set] & {12{info_select[set]}};
       info_n_sym_slot |= record_n_sym[set] & {4{info_select[set]}};
+      info_slot       |= record_slot[set] & {4{info_select[set]}};
     end
   end
 
@@ -409,6 +423,7 @@ module ldm_desc_queue
       lookup_active     <= info_active;
       lookup_len        <= info_len;
       lookup_n_sym_slot <= info_n_sym_slot;
+      lookup_slot       <= info_slot;
       for (int part = 0; part < LAYERS; part++) begin
         lookup_entry[part] <= 8'd1 << info_entry[part];
       end
@@ -439,6 +454,7 @@ module ldm_desc_queue
       held_active     <= (lookup_checked & ~lookup_rejected) ? lookup_active : 4'd0;
       held_len        <= lookup_len;
       held_n_sym_slot <= lookup_n_sym_slot;
+      held_slot       <= lookup_slot;
       held_start_prb  <= entry_start_prb_selected;
       held_n_points   <= entry_n_points_selected;
       held_n_sym      <= entry_n_sym_selected;
@@ -462,6 +478,7 @@ module ldm_desc_queue
   assign info.n_sym      = held_n_sym;
   assign info.n_sym_slot = held_n_sym_slot;
   assign info.len        = held_len;
+  assign info.slot       = held_slot;
 
   // ---------------------------------------------------------------------------
   // Job read port

@@ -13,13 +13,14 @@ module ldm_input_writer
   output logic             eq_ready,
   input  logic             eq_enable,
   input  logic             eq_first,
+  input  logic [3:0]       eq_slot,
   input  logic [159:0]     eq_data,
 
   input  logic             set_valid,
   input  logic             set_reject,
   input  set_t             set_info,
   output logic             set_take,
-  output logic             set_orphan,
+  output logic             set_drop,
   input  logic             half_next,
   input  logic [1:0]       half_free,
   output logic             sym_start,
@@ -69,9 +70,12 @@ module ldm_input_writer
   logic              spill_valid;
   logic [SLICES-1:0] spill_select;
   logic              spill_first;
+  logic [3:0]        spill_number;
   logic [159:0]      spill_data;
+  logic              in_load;
   logic              in_valid;
   logic              in_first;
+  logic [3:0]        in_number;
   logic [159:0]      in_data;
 
   // eq_ready comes from a flop. The beat that arrives in the cycle after the
@@ -82,6 +86,7 @@ module ldm_input_writer
   assign accept     = eq_valid & eq_ready;
   assign in_free    = ~in_valid | take;
   assign spill_next = ~in_free & (spill_valid | accept);
+  assign in_load    = in_free & (spill_valid | accept);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -97,6 +102,12 @@ module ldm_input_writer
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (in_load) begin
+      in_number <= spill_valid ? spill_number : eq_slot;
+    end
+  end
+
   // The spill flags need no reset of their own, because the input register
   // is empty from the first reset edge on and spill_next is then 0.
   always_ff @(posedge clk) begin
@@ -105,8 +116,9 @@ module ldm_input_writer
 
   always_ff @(posedge clk) begin
     if (accept && !in_free) begin
-      spill_first <= eq_first;
-      spill_data  <= eq_data;
+      spill_first  <= eq_first;
+      spill_number <= eq_slot;
+      spill_data   <= eq_data;
     end
   end
 
@@ -119,7 +131,7 @@ module ldm_input_writer
     end
 
     always_ff @(posedge clk) begin
-      if (in_free && (spill_valid || accept)) begin
+      if (in_load) begin
         in_data[16 * slice +: 16] <= spill_select[slice] ? spill_data[16 * slice +: 16]
                                                           : eq_data[16 * slice +: 16];
       end
@@ -135,7 +147,14 @@ module ldm_input_writer
   logic             at_sym_start;
   logic             set_ready;
   logic             opening;
-  logic             start_candidate;
+  logic             examine;
+  logic [3:0]       number_distance;
+  logic             number_fresh;
+  logic             number_same;
+  logic             number_behind;
+  logic             set_seen;
+  logic             set_usable;
+  logic             first_waits;
   logic             outside;
   logic             slot_start;
   logic             slot_beat;
@@ -150,18 +169,33 @@ module ldm_input_writer
     half_ok <= half_free[half_next];
   end
 
-  assign opening         = in_valid & ~in_slot & in_first;
-  assign start_candidate = opening & cfg.enable & set_valid;
+  // The slot numbers are compared a cycle ahead, from registers only. The
+  // result is stale in the cycle after the input register loads, so an
+  // eq_first with a set held waits one cycle there.
+  always_ff @(posedge clk) begin
+    number_distance <= set_info.slot - in_number;
+    number_fresh    <= ~in_load;
+  end
 
-  // An eq_first waits here while its set is still in the descriptor checks
-  // or its half is busy. The set was fixed when the beat was accepted, so
-  // the wait does not change the pairing. Inside a slot, the first beat of
-  // a symbol waits for its half.
-  assign set_take   = ~reading & start_candidate & set_ready & half_ok;
-  assign set_orphan = ~reading & opening & cfg.enable & ~set_valid;
-  assign slot_start = set_take & ~set_reject;
+  assign number_same   = number_distance == 4'd0;
+  assign number_behind = number_distance[3] & (number_distance[2:0] != 3'd0);
+
+  // An eq_first is examined while the writer waits for a slot and stage 1 is
+  // not reading. With no complete set it is discarded at once. Otherwise it
+  // waits for the oldest set's fields and number: a set of an earlier slot is
+  // dropped and the next one examined, its own set starts the slot unless the
+  // set was rejected or the block is disabled, and a later slot's set is kept.
+  assign opening     = in_valid & ~in_slot & in_first;
+  assign examine     = opening & ~reading;
+  assign set_seen    = set_valid & set_ready & number_fresh;
+  assign set_usable  = ~set_reject & cfg.enable;
+  assign first_waits = set_valid & ~(set_seen & ~number_behind & ~(number_same & set_usable & ~half_ok));
+
+  assign set_take   = examine & set_seen & number_same & set_usable & half_ok;
+  assign set_drop   = examine & set_seen & (number_behind | (number_same & ~set_usable));
+  assign slot_start = set_take;
   assign slot_beat  = in_valid & in_slot & ~reading & ~(at_sym_start & ~half_ok);
-  assign outside    = in_valid & ~in_slot & ~reading & ~(start_candidate & ~(set_ready & half_ok));
+  assign outside    = in_valid & ~in_slot & ~reading & ~(opening & first_waits);
   assign take       = slot_beat | outside;
   assign sym_start  = (slot_beat & at_sym_start) | slot_start;
   assign discard    = outside & ~slot_start;
@@ -174,7 +208,7 @@ module ldm_input_writer
       set_ready <= set_valid
                  & (set_reject | (|set_info.active))
                  & ~set_take
-                 & ~set_orphan;
+                 & ~set_drop;
     end
   end
 

@@ -59,6 +59,7 @@ package ldm_pkg;
     logic [3:0][3:0]  n_sym;
     logic [3:0]       n_sym_slot;
     logic [11:0]      len;
+    logic [3:0]       slot;
   } set_t;
 
   // configuration image, apb_clk to core_clk

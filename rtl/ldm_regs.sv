@@ -67,9 +67,10 @@ module ldm_regs
   // ---------------------------------------------------------------------------
   // Crossings
   // ---------------------------------------------------------------------------
-  // The handshake synchronizers are not reset. Each end waits for the level
-  // that the other end really drives, so a reset of either domain completes
-  // the four phases instead of hiding a pending acknowledge.
+  // Each synchronizer is cleared by the reset of the domain that reads it and
+  // then follows the level that the other domain drives. Each end waits for
+  // that level, so a reset of either domain alone completes the four phases
+  // instead of hiding a pending acknowledge.
   logic       cfg_req;
   logic       cfg_req_apb;
   logic       cfg_ack;

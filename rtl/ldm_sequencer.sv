@@ -12,12 +12,13 @@ module ldm_sequencer
   input  logic             desc_valid,
   output logic             desc_ready,
   input  logic [63:0]      desc_data,
+  input  logic [3:0]       desc_slot,
 
   output logic             set_valid,
   output logic             set_reject,
   output set_t             set_info,
   input  logic             set_take,
-  input  logic             set_orphan,
+  input  logic             set_drop,
   output logic             half_next,
   output logic [1:0]       half_free,
   input  logic             sym_start,
@@ -64,6 +65,7 @@ module ldm_sequencer
     .desc_valid   (desc_valid),
     .desc_ready   (desc_ready),
     .desc_data    (desc_data),
+    .desc_slot    (desc_slot),
     .set_complete (set_complete),
     .set_checked  (set_checked),
     .set_head     (set_head),
@@ -85,36 +87,22 @@ module ldm_sequencer
   );
 
   // ---------------------------------------------------------------------------
-  // Writer pointer and owed sets
+  // Writer pointer
   // ---------------------------------------------------------------------------
   logic [3:0] sets_waiting;
   logic [3:0] waiting_kept;
   logic [3:0] waiting_next;
   logic       sets_any;
-  logic [7:0] owed;
-  logic [7:0] owed_next;
-  logic       owed_none;
-  logic       drop;
   logic [7:0] finished;
   logic [7:0] in_use;
   logic       job_slot_end;
   logic [2:0] job_slot_set;
 
-  // sets_any and owed_none are registered, so set_valid is one gate deep
-  assign set_valid    = sets_any & owed_none;
-  assign drop         = sets_any & ~owed_none;
-  assign pass         = set_take | drop;
+  // sets_any is registered, so set_valid comes straight from a flop
+  assign set_valid    = sets_any;
+  assign pass         = set_take | set_drop;
   assign waiting_kept = sets_waiting + {3'd0, set_complete};
   assign waiting_next = waiting_kept - {3'd0, pass};
-
-  always_comb begin
-    owed_next = owed;
-    if (set_orphan && !drop && owed != 8'hFF) begin
-      owed_next = owed + 8'd1;
-    end else if (drop && !set_orphan) begin
-      owed_next = owed - 8'd1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -122,16 +110,12 @@ module ldm_sequencer
       writer_select <= 8'd1;
       sets_waiting  <= 4'd0;
       sets_any      <= 1'b0;
-      owed          <= 8'd0;
-      owed_none     <= 1'b1;
     end else begin
       writer_set    <= writer_set + {2'b00, pass};
       writer_select <= pass ? {writer_select[6:0], writer_select[7]} : writer_select;
       sets_waiting  <= waiting_next;
-      owed          <= owed_next;
-      owed_none     <= owed_next == 8'd0;
 
-      // set_take arrives late from the writer and only selects
+      // set_take and set_drop arrive late from the writer and only select
       if (pass) begin
         sets_any <= waiting_kept > 4'd1;
       end else begin
@@ -148,10 +132,10 @@ module ldm_sequencer
       finished <= 8'd0;
       in_use   <= 8'd0;
     end else begin
-      if (drop || (set_take && set_reject)) begin
+      if (set_drop) begin
         finished[writer_set] <= 1'b1;
       end
-      if (set_take && !set_reject) begin
+      if (set_take) begin
         in_use[writer_set] <= 1'b1;
       end
       if (job_valid && job_ready && job_slot_end) begin

@@ -57,6 +57,8 @@ step flow         make ci-flow
 step early        early_checks
 step floorplan    make check-floorplan
 step floorplan-fault make check-floorplan-fault
+step sram-derate  make check-sram-derate
+step sram-derate-fault make check-sram-derate-fault
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -48,8 +48,8 @@ set_load 10 [all_outputs]
 # core_clk interfaces
 # ---------------------------------------------------------------------------
 # equalizer stream, west
-set_input_delay  -clock core_clk_in  -max 355 [get_ports {eq_valid eq_first eq_data[*]}]
-set_input_delay  -clock core_clk_in  -min 0   [get_ports {eq_valid eq_first eq_data[*]}]
+set_input_delay  -clock core_clk_in  -max 355 [get_ports {eq_valid eq_first eq_slot[*] eq_data[*]}]
+set_input_delay  -clock core_clk_in  -min 0   [get_ports {eq_valid eq_first eq_slot[*] eq_data[*]}]
 set_output_delay -clock core_clk_out -max 355 [get_ports eq_ready]
 set_output_delay -clock core_clk_out -min 0   [get_ports eq_ready]
 
@@ -60,8 +60,8 @@ set_output_delay -clock core_clk_out -max 445 [get_ports {llr_valid llr_data[*] 
 set_output_delay -clock core_clk_out -min 0   [get_ports {llr_valid llr_data[*] llr_addr[*] llr_layer[*] llr_mask[*] llr_last}]
 
 # slot descriptor, north
-set_input_delay  -clock core_clk_in  -max 445 [get_ports {desc_valid desc_data[*]}]
-set_input_delay  -clock core_clk_in  -min 0   [get_ports {desc_valid desc_data[*]}]
+set_input_delay  -clock core_clk_in  -max 445 [get_ports {desc_valid desc_data[*] desc_slot[*]}]
+set_input_delay  -clock core_clk_in  -min 0   [get_ports {desc_valid desc_data[*] desc_slot[*]}]
 set_output_delay -clock core_clk_out -max 445 [get_ports desc_ready]
 set_output_delay -clock core_clk_out -min 0   [get_ports desc_ready]
 

@@ -23,6 +23,7 @@ module ldm_reset_x_tb;
   logic         eq_valid;
   logic         eq_ready;
   logic         eq_first;
+  logic [3:0]   eq_slot;
   logic [159:0] eq_data;
   logic         llr_valid;
   logic         llr_ready;
@@ -34,6 +35,7 @@ module ldm_reset_x_tb;
   logic         desc_valid;
   logic         desc_ready;
   logic [63:0]  desc_data;
+  logic [3:0]   desc_slot;
   logic         apb_psel;
   logic         apb_penable;
   logic         apb_pwrite;
@@ -55,6 +57,7 @@ module ldm_reset_x_tb;
     .eq_valid    (eq_valid),
     .eq_ready    (eq_ready),
     .eq_first    (eq_first),
+    .eq_slot     (eq_slot),
     .eq_data     (eq_data),
     .llr_valid   (llr_valid),
     .llr_ready   (llr_ready),
@@ -66,6 +69,7 @@ module ldm_reset_x_tb;
     .desc_valid  (desc_valid),
     .desc_ready  (desc_ready),
     .desc_data   (desc_data),
+    .desc_slot   (desc_slot),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),
@@ -106,10 +110,12 @@ module ldm_reset_x_tb;
     apb_rst_n   = 1'b0;
     eq_valid    = 1'b0;
     eq_first    = 1'b0;
+    eq_slot     = 4'd0;
     eq_data     = '0;
     llr_ready   = 1'b1;
     desc_valid  = 1'b0;
     desc_data   = '0;
+    desc_slot   = 4'd0;
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite  = 1'b0;

@@ -60,10 +60,9 @@ the plan.
 =====  ==========================================================  ========  ===========================================================  ==============================
 Id     Failing case                                                Severity  Fix                                                          Covered by
 =====  ==========================================================  ========  ===========================================================  ==============================
-C1     After a core reset, ``eq_first`` of slot 1 arrives one      high      The owed-set rule: a slot without a complete set is          ``reject`` (case ``late``)
-       cycle before its descriptors; slot 1 is discarded and                 discarded and the next set to complete is dropped. A
-       every later slot is paired with the previous slot's set.              rejected set keeps its queue place, so its slot is dropped.
-                                                                             No port is added.
+C1     After a core reset, ``eq_first`` of slot 1 arrives one      high      Slot numbers on ``desc_slot`` and ``eq_slot``. Slot 1 is     ``reject`` (case ``late``)
+       cycle before its descriptors; slot 1 is discarded and                 discarded, its late set is dropped at the next
+       every later slot is paired with the previous slot's set.              ``eq_first``, and slot 2 meets its own set.
 C2     The asynchronous assertion of the reset reaches the         high      ``ldm_reset_sync`` passes the cleared reset through two      reset runs; the timed paths
        synchronous resets and gate enables at different times                further plain flip-flops, so assertion is synchronous and    of the reset tree
        around one edge, so ``llr_valid`` can stay high one cycle             timed.

@@ -25,10 +25,11 @@ Clock         Function         Shift       Setup and hold uncertainty
 ``apb_clk``   5 ns             10 ns       27 ps and 8 ps
 ============  ===============  ==========  ===========================
 
-The block is timed with 5% OCV on cells and nets and 10% on the SRAMs,
-whose views are typical only. The insertion delay from each clock pin to
-the register that the port budgets count from is given at each corner by
-the hand-off views (section 9.2).
+The block is timed with 5% OCV on cells and nets. The SRAM views are
+typical only, so their arcs carry 10% both ways and their setup and hold
+checks 10% more, in both modes and in the hand-off SDC. The insertion delay
+from each clock pin to the register that the port budgets count from is
+given at each corner by the hand-off views (section 9.2).
 
 2 Reset and start-up
 ====================
@@ -46,11 +47,21 @@ it, are stated in the specification, section 7.
 The equalizer must raise ``eq_valid`` without waiting for ``eq_ready``,
 which stays low while the input writer is idle and no beat is offered.
 
-The uplink controller sends each slot's descriptor set before the slot's
-first equalizer beat. A slot whose ``eq_first`` comes before its set is
-complete is discarded, and the late set is dropped, so later slots stay
-paired with their own sets (specification, section 2.2). The ``CNT_DISCARD``
-and ``CNT_REJECT`` counters show such slots.
+The uplink controller numbers the slots that it schedules on the block,
+counting modulo 16 in the order in which the equalizer sends them. It sends
+every descriptor of a slot's set with that number on ``desc_slot``, and the
+equalizer gives the same number on ``eq_slot`` with the slot's ``eq_first``
+beat. The controller must send each slot's set before the slot's first
+equalizer beat. A slot whose set is not complete when its ``eq_first``
+arrives is discarded, and the late set is dropped when the next slot's
+``eq_first`` arrives, so every slot is processed with its own set or not at
+all (specification, section 2.2). The beats of a discarded slot are counted
+in ``CNT_DISCARD`` and set ``ERRORS.discard``. A dropped set is neither
+counted nor flagged, and ``CNT_REJECT`` counts only rejected sets.
+
+The controller and the equalizer need not be reset with the block. After a
+disable, an APB reset alone or a core reset alone, the block recovers at the
+first slot whose set arrives in time.
 
 2.1 Synchronizers
 -----------------
@@ -162,10 +173,8 @@ Signal layers       M1 to M7
 Power layers        M8 and M9, supply pins on M9
 ==================  ==============================================
 
-The abstract in ``views/`` is that of run 008, which was built before the
-outline was fixed, while it still followed each synthesis. Its size is
-280.314 x 363.15 um with the same 2.16 um margin. The views of the next run
-carry the outline of Table 4.
+The abstract in ``views/`` has this outline, 280.098 x 362.88 um, with the
+2.16 um margin.
 
 5.1 Orientation
 ---------------
@@ -207,8 +216,9 @@ Port group         Layer  Count
 ``eq_data``        M4     160
 ``eq_valid``       M4     1
 ``eq_first``       M4     1
+``eq_slot``        M4     4
 ``eq_ready``       M4     1
-Total                     163
+Total                     167
 =================  =====  =====
 
 Table 6 gives the pins of the east edge.
@@ -232,6 +242,7 @@ Table 7 gives the pins of the north edge.
 Port group                                           Layer  Count
 ===================================================  =====  =====
 ``desc_data``                                        M5     64
+``desc_slot``                                        M5     4
 ``desc_valid``, ``desc_ready``                       M5     2
 ``core_rst_n``                                       M5     1
 ``core_clk``                                         M5     1
@@ -244,12 +255,13 @@ Port group                                           Layer  Count
 ``test_mode``, ``scan_en``                           M5     2
 ``scan_in``                                          M5     17
 ``scan_out``                                         M5     17
-Total                                                       187
+Total                                                       191
 ===================================================  =====  =====
 
-``core_clk`` is placed at the exact middle of the north edge and is the
-only pin off the M5 track grid, by 0.009 um in run 008's abstract. The
-supply pins ``VDD`` and ``VSS`` are the M9 straps over the core (section 6).
+``core_clk`` is placed at the middle of the north edge. In the abstract in
+``views/`` it is centred at x = 140.049 um and is the only pin off the M5
+track grid, by 0.021 um. The supply pins ``VDD`` and ``VSS`` are the M9
+straps over the core (section 6).
 
 6 Power
 =======
@@ -278,8 +290,7 @@ M9     vertical    1.600 um  1.600 um  12.5 um   straps and supply pins
 The SRAMs' own supply stripes are on M4 and are reached by the M5 straps
 over each macro. The core's M5 straps stop 0.5 um short of each macro, so
 that the rail along the edge of the rows next to a macro has its own vias.
-The abstract in ``views/`` is that of run 012, the release, and carries
-this grid.
+The abstract in ``views/`` carries this grid.
 
 6.1 Feed points and IR drop
 ---------------------------
@@ -334,8 +345,8 @@ The SoC holds both inputs at 0 in function. Capture, with ``test_mode`` at
 1 and ``scan_en`` at 0, has no constraint file of its own and is not timed
 by the block's sign-off.
 
-Table 12 gives the 17 chains as ``views/ldm_scan.txt`` records them for run
-008. Each chain shifts on one clock, so no chain needs a lockup latch. A
+Table 12 gives the 17 chains as ``ldm_scan.txt`` in ``views/`` records
+them. Each chain shifts on one clock, so no chain needs a lockup latch. A
 chain of odd length returns its input inverted (section 9.3).
 
 ======================================  ============  ======  ========

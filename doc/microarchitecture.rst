@@ -55,6 +55,12 @@ closed and ``eq_ready`` is low. A beat offered then opens the gate, and
 ``writer_busy`` hold the gate open, so the stream is not slowed. ``ldm``
 asserts in simulation that no unit needs an edge while its gate is closed.
 
+``eq_ready``, ``desc_ready`` and ``llr_valid`` are ANDed with the
+inverse of their own registered copies of ``core_rst`` (``eq_port_rst``,
+``desc_port_rst`` and ``llr_port_rst``), loaded in the same cycle as the
+units' copies. They therefore change only on clock edges and are low in
+every cycle in which the logic behind them is in reset.
+
 ``ldm_sync`` is a two-flip-flop synchronizer for one bit, with synchronous
 reset.
 
@@ -217,16 +223,20 @@ Table 5 lists the signals between the sequencer and the writer.
 =================  ======  ==================================================================
 Signal             From    Meaning
 =================  ======  ==================================================================
-``set_valid``      seq     The oldest complete descriptor set not yet used by the writer is
-                           available. Level.
-``set_reject``     seq     That set was rejected. Valid with ``set_valid``.
-``set_info``       seq     Active layers, start PRB, N, ``n_sym``, ``n_sym_slot`` and ``len``
-                           of that set. Valid with ``set_valid`` once ``active`` or
-                           ``set_reject`` is set.
-``set_take``       writer  Pulse: the writer accepted ``eq_first`` and uses (or discards,
-                           if rejected) the set. The sequencer moves its writer pointer.
-``set_orphan``     writer  Pulse: ``eq_first`` was accepted with ``set_valid`` low. The
-                           sequencer owes one set and drops the next set to complete.
+``set_valid``      seq     A complete descriptor set that the writer has neither used nor
+                           dropped is held. Level, from a flop.
+``set_reject``     seq     The oldest such set was rejected. Valid with ``set_valid``.
+``set_info``       seq     Active layers, start PRB, N, ``n_sym``, ``n_sym_slot``, ``len``
+                           and slot number of that set. Valid with ``set_valid`` once
+                           ``active`` or ``set_reject`` is set.
+``set_take``       writer  Pulse: the held ``eq_first`` has the set's number, the set was
+                           not rejected and the block is enabled, so a slot starts with
+                           the set. The sequencer moves its writer pointer and marks the
+                           set in use.
+``set_drop``       writer  Pulse: the set belongs to an earlier slot than the held
+                           ``eq_first``, or it is that slot's own set and was rejected or
+                           the block is disabled. The sequencer moves its writer pointer
+                           and marks the set finished.
 ``half_next``      seq     Half for the next symbol the writer starts.
 ``half_free``      seq     Bit h: half h may be written.
 ``sym_start``      writer  Pulse with the first stored beat of a symbol. The sequencer marks
@@ -241,10 +251,11 @@ Signal             From    Meaning
 
 The writer takes a beat from its input register only when it can store it:
 in a slot, for the first beat of a symbol, ``half_free[half_next]`` must be
-high, and no beat is taken while ``stage1_active`` is high. While discarding
-it takes every beat. It sums ``err`` and takes the largest magnitude of I and Q (17
-bits, so that -32,768 gives 32,768) over the stored REs of each active layer
-of the symbol.
+high, and no beat is taken while ``stage1_active`` is high. Outside a slot
+it takes every beat but an ``eq_first`` that waits for a set (below). It
+sums ``err`` and takes the largest magnitude of I and Q (17 bits, so that
+-32,768 gives 32,768) over the stored REs of each active layer of the
+symbol.
 
 Table 6 lists the stages of the writer. A beat that is taken moves one stage
 per cycle. ``eq_ready`` is a flop, low while both the input and the spill
@@ -259,10 +270,10 @@ beats later.
 =============  =========================================  =======================================
 Stage          Registers                                  Work
 =============  =========================================  =======================================
-Port           ``ready``, spill register                  holds a beat while the input register
-                                                          is full
-Input          input register, framing counters           takes the beat or holds it, slot and
-                                                          symbol position, RE index per layer
+Port           ``ready``, spill register                  holds a beat and its slot number while
+                                                          the input register is full
+Input          input register, slot number, framing       takes the beat or holds it, slot and
+               counters                                   symbol position, RE index per layer
 Placement      ``w1_`` registers                          SECDED encode, magnitudes of I and Q
 Write          ``sb_ce``, ``sb_we``, ``sb_addr``,         symbol-buffer port, error injection
                ``sb_wdata``
@@ -273,12 +284,27 @@ Symbol         ``sym_err_sum``, ``sym_in_max``            sums and maximum, then
 ``sym_done`` is high three cycles after the last beat of a symbol is taken,
 in the cycle after its SRAM write.
 
+An ``eq_first`` that arrives while the writer waits for a slot is examined
+while stage 1 is not reading. With ``set_valid`` low it is discarded at once.
+Otherwise it waits in the input register for the oldest set's fields and
+number, and then raises ``set_take`` or ``set_drop``, or is discarded and the
+set kept when the set belongs to a later slot. After a ``set_drop`` for an
+earlier slot's set it stays and is compared with the next set. The writer
+registers the difference of the two slot numbers in every cycle, so that the
+compare starts from registers, and the difference is stale in the cycle after
+the input register loads. An ``eq_first`` with a set held is therefore
+taken on the second edge after it loads at the earliest. ``set_take`` only
+starts a slot, and only when the half for its first symbol is free. A slot that is discarded with
+its own set raises ``set_drop``.
+
 The descriptor queue reads ``set_reject`` and ``set_info`` through two
 registers, the set record first and then its entries, so they show the queue
 two cycles late. For two cycles after the writer pointer moves, ``active`` and
 ``set_reject`` read as 0. The writer therefore waits up to two cycles longer
-for a set after its checks end or after the pointer moves, and never takes a
-set on the flags of the set before it.
+for a set after its checks end or after the pointer moves, and never takes or
+drops a set on the flags or number of the set before it. A dropped set is
+finished at once, and its entries are released in queue order like those of
+a used set.
 
 The sequencer keeps two symbol records (one per half), filled by ``sym_done``.
 From the oldest record it issues one job per active layer, in ascending layer

@@ -27,20 +27,20 @@ main figures.
 
 Table 1 lists the main parameters.
 
-=================================  ===============================================
+=================================  ==============================================================
 Parameter                          Value
-=================================  ===============================================
+=================================  ==============================================================
 ``core_clk``                       1.125 GHz (889 ps), SS corner, 0.63 V, 100 C
 ``apb_clk``                        200 MHz, asynchronous to ``core_clk``
 IDFT points per cycle (P)          2 (``POINTS_PER_CYCLE``)
 Layers                             4
 Transform sizes                    42, N = 12 x n_prb, 12 to 1,920 points
 Butterfly latency                  at most 12 cycles (``BFLY_LATENCY``)
-Layer cycle bound                  11,600 / P + 200 = 6,000 cycles at N = 1,920
+Layer cycle bound                  11,600 / P + 200 = 6,000 engine cycles per layer at N = 1,920
 Symbol buffers                     8 x fakeram7_2048x39 (two per layer)
 Work buffers                       2 x fakeram7_256x256
 LLR format                         8 bits, two's complement, saturated to +/-127
-=================================  ===============================================
+=================================  ==============================================================
 
 2 Data flow
 ===========
@@ -82,26 +82,46 @@ Register file          ``ldm_regs``             APB registers, configuration ima
 2.2 Slot framing
 ----------------
 
-A descriptor set is complete when its last beat (``last`` = 1) has been
-accepted. The writer pairs slots and descriptor sets strictly in order, with
-these rules:
+The uplink controller numbers the slots that it schedules on the block,
+counting modulo 16 in the order in which the equalizer sends them. Every
+descriptor of a slot's set carries that number on ``desc_slot``, and the
+equalizer gives the same number on ``eq_slot`` with the slot's ``eq_first``
+beat. ``eq_slot`` is ignored on every other beat. A set takes the number
+given with its last descriptor, and it is complete when that descriptor
+(``last`` = 1) has been accepted.
 
-1. A beat with ``eq_first`` = 1, accepted while the writer waits for a slot,
-   takes the oldest complete set that the writer has not used. If that set was
-   rejected, the slot is discarded.
-2. If no complete set is held when ``eq_first`` arrives, the slot is discarded
-   and one set is owed. The next set to complete is then dropped, so that
-   later slots still meet their own sets.
-3. Every beat that arrives while the writer waits for a slot and does not
-   start one by rule 1 is discarded and counted. This covers the beats after
-   a core reset, those of a discarded or rejected slot, those sent while the
-   block is disabled and stray beats between slots. Each ``eq_first`` that
-   finds no complete set owes one more set.
-4. ``eq_first`` on a beat inside a slot is ignored and sets the framing error
-   flag.
+While the writer waits for a slot, every beat without ``eq_first`` is
+discarded. A beat with ``eq_first`` and slot number T is held and compared
+with the oldest complete set that has been neither used nor dropped. With S
+the number of that set, and distances counted modulo 16, these rules apply:
 
-A rejected set keeps its place in the queue as one entry, so that the slot it
-belongs to is dropped and not paired with the next set.
+1. If no complete set is held, the slot is discarded at once. A set whose
+   last descriptor is accepted on the same edge as the ``eq_first``, or
+   later, is not held at that moment.
+2. If S is 1 to 7 behind T, the set belongs to an earlier slot. It is
+   dropped, and the next complete set is compared in the same way.
+3. If S equals T, the slot uses the set. If the set was rejected, or the
+   block is disabled (``CTRL.enable`` = 0 in the image that the core holds),
+   the slot is discarded and the set is dropped with it.
+4. If S is 1 to 8 ahead of T, the slot is discarded and the set is kept for
+   its own slot.
+
+The rules are the same while the block is disabled, so a slot sent then
+drops its own set and any older one and leaves later sets in place. A
+discarded slot loses all its beats. ``eq_first`` on a beat inside a slot is
+ignored and sets the framing error flag.
+
+Each slot is therefore processed with its own set or not at all. After a
+disable, an APB reset alone or a core reset alone, the block recovers at the
+first slot whose set is complete before its ``eq_first``. A set that
+completes after its slot's ``eq_first`` (design review, case C1) leaves that
+slot to be discarded by rule 1, and is itself dropped by rule 2 when the
+next slot's ``eq_first`` arrives, so the next slot meets its own set.
+
+Every discarded beat is counted in ``CNT_DISCARD`` and sets the
+``discard`` flag. A dropped set is not counted and sets no flag. A rejected
+set is counted in ``CNT_REJECT`` and sets the ``desc_reject`` flag when it
+completes, whether its slot arrives or not.
 
 A slot has ``n_sym_slot`` data symbols, the largest ``n_sym`` of its
 layers, and each symbol has ``len`` beats, the largest ``(start_prb + n_prb)
@@ -180,8 +200,9 @@ rejected when ``n_prb`` is not an allowed size, ``start_prb + n_prb`` exceeds
 ``floor(n_sym x N / n_cb)`` is below 16, or bit 63 is set. The last rule keeps
 a 16-RE group to at most two parts, which one code block never needs. A set is rejected when any of its descriptors is
 rejected, when two descriptors name the same layer, or when a fifth
-descriptor arrives before ``last``. A rejected set sets the ``desc_reject``
-flag and counter.
+descriptor arrives before ``last``. Such a set still ends at its last
+descriptor, and it keeps one queue entry, as every rejected set does. A
+rejected set sets the ``desc_reject`` flag and counter.
 
 3.3 Symbol-buffer word
 ----------------------
@@ -360,9 +381,17 @@ against a floating-point inverse DFT by the reference model's self-test.
 
 A stage of N points takes N / 2 cycles plus its fill and drain, about 20
 cycles. A 1,920-point layer takes 6 x 960 + 6 x 20 = 5,880 cycles, within the
-bound of 6,000. The butterfly and twiddle datapath takes ``BFLY_LATENCY``
-cycles (at most 12) from the butterfly input registers to the rounded,
-twiddled result, and the RTL asserts the bound.
+bound of 6,000. The bound counts the engine's cycles per layer with
+``llr_ready`` high, from the start of one layer's stage 1 to the start of the
+next layer's. The drain of a layer's result, N / 2 cycles, overlaps the next
+layer and adds to the layer's latency. With the engine idle, the last LLR
+beat of a 1,920-point layer comes 6,882 cycles after the symbol's last
+equalizer beat at 256QAM, and four cycles fewer for each lower modulation
+(6,870 at QPSK).
+
+The butterfly and twiddle datapath takes ``BFLY_LATENCY`` cycles (at most 12)
+from the butterfly input registers to the rounded, twiddled result, and the
+RTL asserts the bound.
 
 5 Weight unit and demapper
 ==========================
@@ -371,8 +400,8 @@ twiddled result, and the RTL asserts the bound.
 ---------------------------
 
 The weight unit computes, for each layer symbol, a gain (gm, gs) and a
-threshold step D from the MMSE sum ``esum`` (at least 1), the size N (table
-index s), m and the block exponent E:
+threshold step D from the MMSE sum ``esum``, taken as 1 when it is 0, the
+size N (table index s), m and the block exponent E:
 
 1. ``k = bits(esum) - 1``, ``u = esum x 2^(18-k)``, ``i = u[17:12]``,
    ``fr = u[11:0]``;
@@ -462,16 +491,23 @@ kind of handshake.
 7.2 Core reset alone
 --------------------
 
-While ``core_rst_n`` is asserted, ``eq_ready``, ``desc_ready`` and
-``llr_valid`` are low and every core register is cleared: the queue, the
-contexts, the halves and the slot in flight. The APB side keeps its registers,
-reports ``STATUS.core_reset`` and completes an access to a core register
-(``STATUS``, ``ERRORS`` and the counters) with ``apb_pslverr``. A read of
-``STATUS`` in that state still returns bit 0 set.
-After the release the core requests the image and discards ``eq_`` beats until
-a slot starts by the framing rules. The release passes the two asynchronously
-cleared flip-flops of ``ldm_reset_sync`` and two further plain flip-flops, so
-that it is synchronous and timed.
+``eq_ready``, ``desc_ready`` and ``llr_valid`` come from flops on
+``core_clk`` and change only on its rising edges. Counting the rising edges
+of ``core_clk`` after ``core_rst_n`` falls from 1, the synchronized reset
+``core_rst`` is asserted after edge 2 and the units' registered copies after
+edge 3. The three outputs are low after edge 3 and in every cycle in which the
+units are in reset. A beat can still transfer on edges 1 to 3, because the
+logic behind each port is not yet in reset, and whatever that logic holds is
+then cleared with the rest.
+
+The reset clears every core register: the queue, the contexts, the halves and
+the slot in flight. The APB side keeps its registers, reports
+``STATUS.core_reset`` and completes an access to a core register (``STATUS``,
+``ERRORS`` and the counters) with ``apb_pslverr``. A read of ``STATUS`` in
+that state still returns bit 0 set. After the release the core requests the
+image and discards ``eq_`` beats until a slot starts by the framing rules. The
+release passes the two asynchronously cleared flip-flops of ``ldm_reset_sync``
+and two further plain flip-flops, so that it is synchronous and timed.
 
 The cycles after a core reset are counted on ``core_clk`` from the release as
 the core sees it. Cycle 1 is the first cycle in which the synchronized reset
@@ -486,17 +522,32 @@ in the cycle after it is offered, because the writer's clock gate has closed
 Cycle 3 follows from the reset path. The units' registered copies of
 ``core_rst`` fall at the end of cycle 1 (section 8), so the writer is in reset
 through cycle 1 and may not accept a beat then. ``eq_ready`` is the AND of a
-flop that the writer's reset clears and the writer's registered clock enable,
-which stays open while that flop is low. The flop is first loaded out of
-reset at the end of cycle 2.
+flop that the writer's reset clears, the writer's registered clock enable,
+which stays open while that flop is low, and the inverse of the port's own
+reset copy, which falls with the units' copies. The flop is first loaded out
+of reset at the end of cycle 2.
+
+``desc_ready`` rises only once the core has taken an image with
+``CTRL.enable`` set. With ``apb_clk`` at 200 MHz, the first descriptor after a
+core reset transfers on the 116th to 121st rising edge of ``core_clk`` after
+``core_rst_n`` rises at the earliest, depending on the phase of the two
+clocks.
 
 7.3 APB reset alone
 -------------------
 
-While ``apb_rst_n`` is asserted, ``apb_pready`` is low and the APB registers
-return to their reset values. The core keeps its image, finishes the slot in
-flight and takes the reset values at the next slot boundary, which disable
-the block until software enables it again.
+``apb_pready`` is a flop, and the reset reaches it through ``ldm_reset_sync``.
+It is low after the third rising edge of ``apb_clk`` after ``apb_rst_n``
+falls and stays low until the reset ends. A transfer can still complete on
+edges 1 to 3, and the reset then undoes what it wrote, as it undoes every
+earlier write. The APB registers return to their reset values. The first
+transfer after an APB reset completes on the sixth rising edge of
+``apb_clk`` after ``apb_rst_n`` rises at the earliest, and a transfer begun
+earlier waits for it.
+
+The core keeps its image, finishes the slot in flight and takes the reset
+values at the next slot boundary, which disable the block until software
+enables it again.
 
 8 Clocks, test and power
 ========================
@@ -520,7 +571,8 @@ of odd length returns its input inverted.
 
 Each unit takes its own registered copy of the synchronized core reset, so
 every unit enters and leaves reset one cycle after the synchronizer's
-output, all in the same cycle.
+output, all in the same cycle. ``eq_ready``, ``desc_ready`` and
+``llr_valid`` are held low by three more copies taken in that cycle.
 
 9 Size
 ======

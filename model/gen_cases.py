@@ -215,6 +215,39 @@ def case_late(generator):
             build_slot(generator, later, 28, [[0, 1], [1], [0, 0, 1]])], 0
 
 
+def case_pairing(generator):
+    first = [layer(1, 2, 0, 4, 0, 1, c_init_of(0xA001, 40))]
+    second = [layer(0, 1, 0, 1, 1, 1, c_init_of(0xA100, 41))]
+    third = [layer(3, 1, 0, 1, 2, 1, c_init_of(0xA203, 42))]
+    four = [layer(n, 1, 0, 1, n, 1, c_init_of(0xA300 + n, 43)) for n in (2, 0, 3, 1)]
+    three = [layer(n, 1, 0, 1, 3 - n, 1, c_init_of(0xA400 + n, 44)) for n in (1, 3, 2)]
+    rejected = [layer(0, 7, 0, 1, 1, 1, c_init_of(0xA500, 45))]
+    full = [[layer(n, 1, 0, 1, (n + k) % 4, 1, c_init_of(0xA600 + 16 * k + n, 46)) for n in (3, 1, 0, 2)]
+            for k in (0, 1)]
+    slots = [build_slot(generator, first, 25, [[0, 1], [1], [0, 1, 2], [1, 1]]),
+             build_slot(generator, second, 25, [[1]]),
+             build_slot(generator, third, 28, [[0, 1]]),
+             build_slot(generator, four, 25, [[1, 2]]),
+             build_slot(generator, three, 25, [[0, 1]]),
+             build_slot(generator, rejected, 25, [[1]])]
+    slots += [build_slot(generator, layers, 25, [[1, 2]]) for layers in full]
+    return slots, 0
+
+
+def case_recovery(generator):
+    sets = [[layer(1, 2, 0, 4, 0, 1, c_init_of(0xB001, 50))],
+            [layer(0, 2, 0, 1, 1, 1, c_init_of(0xB100, 51))],
+            [layer(3, 1, 0, 1, 2, 1, c_init_of(0xB203, 52))],
+            [layer(2, 3, 0, 1, 3, 2, c_init_of(0xB302, 53))],
+            [layer(1, 2, 0, 1, 1, 1, c_init_of(0xB401, 54))]]
+    return [build_slot(generator, layers, 26, [[0, 1], [1], [0, 1, 2], [1, 1]]) for layers in sets], 0
+
+
+def case_numbers(generator):
+    sets = [[layer(k % 4, 1, 0, 1, (k // 4 + k) % 4, 1, c_init_of(0xC000 + k, 60 + k))] for k in range(9)]
+    return [build_slot(generator, layers, 25, [[0, 1, 2]]) for layers in sets], 0
+
+
 def case_overflow(generator):
     comb = [(generator.randint(-64, 64), generator.randint(-64, 64)) for _ in range(1920)]
     for k in (0, 384, 768, 1152, 1536):
@@ -341,6 +374,9 @@ CASES_BY_NAME = {
     "overflow":   (case_overflow, 109),
     "gains":      (case_gains, 110),
     "rounding":   (case_rounding, 111),
+    "pairing":    (case_pairing, 112),
+    "recovery":   (case_recovery, 113),
+    "numbers":    (case_numbers, 114),
 }
 
 

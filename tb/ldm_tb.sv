@@ -57,6 +57,7 @@ module ldm_tb;
   logic         eq_valid;
   logic         eq_ready;
   logic         eq_first;
+  logic [3:0]   eq_slot;
   logic [159:0] eq_data;
   logic         llr_valid;
   logic         llr_ready;
@@ -68,6 +69,7 @@ module ldm_tb;
   logic         desc_valid;
   logic         desc_ready;
   logic [63:0]  desc_data;
+  logic [3:0]   desc_slot;
   logic         apb_psel;
   logic         apb_penable;
   logic         apb_pwrite;
@@ -89,6 +91,7 @@ module ldm_tb;
     .eq_valid    (eq_valid),
     .eq_ready    (eq_ready),
     .eq_first    (eq_first),
+    .eq_slot     (eq_slot),
     .eq_data     (eq_data),
     .llr_valid   (llr_valid),
     .llr_ready   (llr_ready),
@@ -100,6 +103,7 @@ module ldm_tb;
     .desc_valid  (desc_valid),
     .desc_ready  (desc_ready),
     .desc_data   (desc_data),
+    .desc_slot   (desc_slot),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),
@@ -123,6 +127,9 @@ module ldm_tb;
   real    core_sample;
   longint cycle_count;
   longint last_transfer;
+  real    last_rise;
+  int     fall_edges;
+  int     rise_edges;
 
   // Inputs change on falling edges and are sampled a quarter cycle before
   // the rising edge, so no check depends on the order of same-time events.
@@ -134,9 +141,15 @@ module ldm_tb;
     core_low    = core_period - core_high;
     core_sample = $floor(core_low * 500.0) / 1000.0;
     core_clk    = 1'b0;
+    last_rise   = 0.0;
+    fall_edges  = 0;
+    rise_edges  = 0;
     forever begin
       #(core_low);
-      core_clk = 1'b1;
+      last_rise  = $realtime;
+      fall_edges = fall_edges + 1;
+      rise_edges = rise_edges + 1;
+      core_clk   = 1'b1;
       #(core_high);
       core_clk = 1'b0;
     end
@@ -178,6 +191,16 @@ module ldm_tb;
   int           slot0_end;
   int           slot0_llr_end;
 
+  // slot numbers, and where each slot starts in eq.hex and llr.hex
+  int           slot_counter;
+  int           slot_total;
+  int           stray_beat;
+  int           desc_set    [DESC_MAX];
+  logic [3:0]   set_number  [DESC_MAX];
+  logic [3:0]   slot_number [DESC_MAX];
+  int           slot_begin  [DESC_MAX + 1];
+  int           llr_begin   [DESC_MAX + 1];
+
   // ---------------------------------------------------------------------------
   // Stream state
   // ---------------------------------------------------------------------------
@@ -191,6 +214,9 @@ module ldm_tb;
   bit          core_reset_check;
   bit          apb_reset_check;
   bit          first_cycle_check;
+  bit          free_beats;
+  bit          vary_numbers;
+  bit          llr_hold;
   logic [4:0]  error_mask;
   logic [31:0] lfsr;
   int          desc_next;
@@ -247,14 +273,27 @@ module ldm_tb;
     return 1'b1;
   endfunction
 
+  // A set takes the number sent with its last descriptor, so the others
+  // may carry another one.
+  function automatic logic [3:0] desc_number(input int index);
+    logic [3:0] number;
+    number = set_number[desc_set[index]];
+    if (vary_numbers && !desc_mem[index][2]) begin
+      number = number + 4'd8;
+    end
+    return number;
+  endfunction
+
   always begin
     @(negedge core_clk);
     if (desc_allowed()) begin
       desc_valid = 1'b1;
       desc_data  = desc_mem[desc_next];
+      desc_slot  = desc_number(desc_next);
     end else begin
       desc_valid = 1'b0;
       desc_data  = '0;
+      desc_slot  = 4'(slot_counter + 9);
     end
 
     #(core_sample);
@@ -282,7 +321,24 @@ module ldm_tb;
     if (late_mode && slot == 0 && beat_next == slot0_start) begin
       return 1'b1;
     end
-    return desc_next >= set_end[slot];
+    return free_beats || desc_next >= set_end[slot];
+  endfunction
+
+  // eq_slot is read only with eq_first. Other beats carry numbers of later
+  // slots, which would drop the waiting set if they were compared.
+  function automatic logic [3:0] beat_number(input int index);
+    int slot;
+    slot = beat_slot[index];
+    if (slot < 0) begin
+      return 4'(slot_counter + index % 7);
+    end
+    if (!beat_mem[index][160]) begin
+      return slot_number[slot] + 4'(1 + index % 7);
+    end
+    if (index == stray_beat && slot + 1 < slot_total) begin
+      return slot_number[slot + 1];
+    end
+    return slot_number[slot];
   endfunction
 
   // Idle gaps after some beats (+eq_gap=N, up to N - 1 cycles) let the
@@ -308,10 +364,12 @@ module ldm_tb;
     end else if (presenting_rest) begin
       eq_valid = 1'b1;
       eq_first = rest_mem[rest_next][160];
+      eq_slot  = 4'(slot_counter + 3 + rest_next % 5);
       eq_data  = rest_mem[rest_next][159:0];
     end else if (beat_allowed()) begin
       eq_valid = 1'b1;
       eq_first = beat_mem[beat_next][160];
+      eq_slot  = beat_number(beat_next);
       eq_data  = beat_mem[beat_next][159:0];
     end else begin
       eq_valid = 1'b0;
@@ -376,6 +434,9 @@ module ldm_tb;
   endfunction
 
   function automatic logic next_llr_ready();
+    if (llr_hold) begin
+      return 1'b0;
+    end
     if (!back_pressure) begin
       return 1'b1;
     end
@@ -390,6 +451,8 @@ module ldm_tb;
     llr_ready = next_llr_ready();
 
     #(core_sample);
+    core_reset_check = monitors_on && !core_rst_n && fall_edges >= 3;
+    release_check();
     if (core_reset_check && (eq_ready || desc_ready || llr_valid)) begin
       fail($sformatf("core reset asserted but eq_ready %0d desc_ready %0d llr_valid %0d",
                      eq_ready, desc_ready, llr_valid));
@@ -421,6 +484,42 @@ module ldm_tb;
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Core reset at the ports
+  // ---------------------------------------------------------------------------
+  // The equalizer, the controller and the HARQ combiner stay out of the core
+  // reset, so the handshake outputs may change only on rising edges of
+  // core_clk. They are low from the third edge after core_rst_n falls.
+  always @(eq_ready or desc_ready or llr_valid) begin
+    if (monitors_on && $realtime != last_rise) begin
+      fail($sformatf("eq_ready %0d desc_ready %0d llr_valid %0d changed %0.3f ns after a rising edge of core_clk",
+                     eq_ready, desc_ready, llr_valid, $realtime - last_rise));
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    fall_edges = 0;
+  end
+
+  always @(posedge core_rst_n) begin
+    rise_edges = 0;
+  end
+
+  // The first eq_ beat after a core reset transfers on the seventh rising
+  // edge after core_rst_n rises, and none of the outputs rises before it.
+  function automatic void release_check();
+    if (!monitors_on || !core_rst_n || rise_edges > 6) begin
+      return;
+    end
+    if (rise_edges < 6 && (eq_ready || desc_ready || llr_valid)) begin
+      fail($sformatf("before edge %0d after core_rst_n rose: eq_ready %0d desc_ready %0d llr_valid %0d",
+                     rise_edges + 1, eq_ready, desc_ready, llr_valid));
+    end
+    if (rise_edges == 6 && !eq_ready) begin
+      fail("eq_ready low before the seventh rising edge after core_rst_n rose");
+    end
+  endfunction
 
   always begin
     @(negedge apb_clk);
@@ -651,6 +750,7 @@ module ldm_tb;
 
     set_total = 0;
     for (int index = 0; index < desc_total; index++) begin
+      desc_set[index] = set_total;
       if (desc_mem[index][2]) begin
         set_end[set_total] = index + 1;
         set_total          = set_total + 1;
@@ -663,6 +763,7 @@ module ldm_tb;
     for (int index = 0; index < beat_total; index++) begin
       if (beat_mem[index][160]) begin
         slot = slot + 1;
+        slot_begin[slot] = index;
         if (slot == 0) begin
           slot0_start = index;
         end
@@ -684,7 +785,50 @@ module ldm_tb;
         end
       end
     end
+
+    // set s and slot s carry the same number, counted on from the last case
+    slot_total             = slot + 1;
+    slot_begin[slot_total] = beat_total;
+    stray_beat             = -1;
+    number_case(slot_counter);
+    slot_counter = slot_counter + slot_total;
   endtask
+
+  function automatic void number_case(input int first);
+    for (int index = 0; index < set_total || index < slot_total; index++) begin
+      set_number[index]  = 4'(first + index);
+      slot_number[index] = 4'(first + index);
+    end
+  endfunction
+
+  // Keeps the expected LLR beats of the slots in keep. The model wrote every
+  // slot with its own set, and a rejected set has no beats.
+  function automatic void keep_slots(input logic [63:0] keep, input logic [63:0] rejected);
+    int source;
+    int target;
+    int layers;
+    int lasts;
+    source = 0;
+    target = 0;
+    for (int slot = 0; slot < slot_total; slot++) begin
+      layers          = rejected[slot] ? 0 : set_end[slot] - (slot == 0 ? 0 : set_end[slot - 1]);
+      lasts           = 0;
+      llr_begin[slot] = target;
+      while (lasts < layers && source < llr_total) begin
+        lasts = lasts + int'(llr_mem[source][164]);
+        if (keep[slot]) begin
+          llr_mem[target] = llr_mem[source];
+          target          = target + 1;
+        end
+        source = source + 1;
+      end
+    end
+    llr_begin[slot_total] = target;
+    if (source != llr_total) begin
+      fatal($sformatf("case %s: %0d of %0d LLR beats matched to slots", case_name, source, llr_total));
+    end
+    llr_total = target;
+  endfunction
 
   // twice the transform and port time
   function automatic longint case_budget();
@@ -763,6 +907,118 @@ module ldm_tb;
     end
   endtask
 
+  task automatic send_sets(input int descriptors);
+    longint budget;
+    longint start;
+    budget    = case_budget();
+    start     = cycle_count;
+    desc_stop = descriptors;
+    while (desc_next < descriptors) begin
+      core_step();
+      if (cycle_count - start > budget) begin
+        fatal($sformatf("watchdog: case %s passed %0d cycles waiting for descriptor %0d, at descriptor %0d",
+                        case_name, budget, descriptors, desc_next));
+      end
+    end
+  endtask
+
+  task automatic send_beats(input int beats);
+    beat_stop = beats;
+    wait_beat(beats);
+  endtask
+
+  task automatic wait_llrs(input int beats);
+    longint budget;
+    longint start;
+    budget = case_budget();
+    start  = cycle_count;
+    while (llr_next < beats) begin
+      core_step();
+      if (cycle_count - start > budget) begin
+        fatal($sformatf("watchdog: case %s passed %0d cycles waiting for LLR beat %0d, at beat %0d",
+                        case_name, budget, beats, llr_next));
+      end
+    end
+  endtask
+
+  task automatic wait_desc_ready();
+    longint budget;
+    longint start;
+    budget = case_budget();
+    start  = cycle_count;
+    while (!desc_ready) begin
+      core_step();
+      if (cycle_count - start > budget) begin
+        fatal($sformatf("watchdog: case %s passed %0d cycles waiting for desc_ready", case_name, budget));
+      end
+    end
+  endtask
+
+  task automatic wait_llr_valid();
+    longint budget;
+    longint start;
+    budget = case_budget();
+    start  = cycle_count;
+    while (!llr_valid) begin
+      core_step();
+      if (cycle_count - start > budget) begin
+        fatal($sformatf("watchdog: case %s passed %0d cycles waiting for llr_valid", case_name, budget));
+      end
+    end
+  endtask
+
+  // With no set held and no slot in flight the queue has eight free entries,
+  // so it takes eight descriptors at once and then holds desc_ready low.
+  task automatic fill_queue(input int descriptors);
+    if (descriptors - desc_next != 8) begin
+      fatal($sformatf("case %s: %0d descriptors to fill the queue", case_name, descriptors - desc_next));
+    end
+    desc_stop = descriptors;
+    repeat (24) begin
+      core_step();
+    end
+    if (desc_next != descriptors) begin
+      fail($sformatf("case %s: the empty queue took %0d of 8 descriptors", case_name, 8 - descriptors + desc_next));
+    end
+    repeat (8) begin
+      if (desc_ready) begin
+        fail($sformatf("case %s: desc_ready high with eight entries held", case_name));
+        break;
+      end
+      core_step();
+    end
+  endtask
+
+  // core_rst_n falls offset ns after a rising edge of core_clk
+  task automatic core_reset_fall(input real offset);
+    @(posedge core_clk);
+    #(offset);
+    core_rst_n = 1'b0;
+    fall_edges = 0;
+  endtask
+
+  task automatic core_reset_release(input int edges);
+    while (fall_edges < edges) begin
+      core_step();
+    end
+    core_rst_n = 1'b1;
+    rise_edges = 0;
+  endtask
+
+  task automatic check_after_reset(input longint discards, input longint slots);
+    logic [31:0] zero   [COUNTERS];
+    logic [31:0] counts [COUNTERS];
+    longint      events [COUNTERS];
+    for (int index = 0; index < COUNTERS; index++) begin
+      zero[index]   = '0;
+      events[index] = 0;
+    end
+    events[DISCARD] = discards;
+    events[SLOTS]   = slots;
+    check_counters(zero, events, 1'b0, counts);
+    report_case(counts);
+  endtask
+
   function automatic void meta_events(output longint events [COUNTERS]);
     events[CORR]    = longint'(meta[3]);
     events[UNCORR]  = longint'(meta[4]);
@@ -796,6 +1052,7 @@ module ldm_tb;
       end
       stray = (slot0_end + stray) / 2;
       beat_mem[stray][160] = 1'b1;
+      stray_beat           = stray;
       $display("case %-11s eq_first added on beat %0d inside slot 1", name, stray);
     end
 
@@ -848,11 +1105,14 @@ module ldm_tb;
     end
     $display("case %-11s core reset after %0d eq beats and %0d LLR beats compared", case_name, beat_next, llr_next);
 
-    // The beat on the port stays there as the first of the slot's rest, and
-    // case check is queued behind it with its first descriptor presented.
-    core_rst_n       = 1'b0;
-    core_reset_check = 1'b1;
-    rest             = slot0_end - beat_next;
+    // Beats still transfer on the first three edges after the fall. The beat
+    // on the port then stays there as the first of the slot's rest, and case
+    // check is queued behind it with its first descriptor presented.
+    core_rst_n = 1'b0;
+    repeat (3) begin
+      core_step();
+    end
+    rest = slot0_end - beat_next;
     for (int index = 0; index < rest; index++) begin
       rest_mem[index] = beat_mem[beat_next + index];
     end
@@ -956,6 +1216,293 @@ module ldm_tb;
     run_case("check", 1'b0, 1'b0);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Slot pairing cases
+  // ---------------------------------------------------------------------------
+  // Slot B arrives while the block is disabled, by a CTRL write or by an APB
+  // reset alone, and is dropped with its set. Slot C then meets its own set.
+  // Sets F to I carry another number on every descriptor but the last.
+  task automatic run_pairing(input bit apb_reset);
+    logic [31:0] baseline [COUNTERS];
+    logic [31:0] counts   [COUNTERS];
+    longint      events   [COUNTERS];
+    logic [31:0] data;
+    logic        slverr;
+
+    load_case("pairing");
+    case_name = apb_reset ? "apb_alone" : "disable";
+    keep_slots(64'hFD, 64'h20);
+    clear_errors();
+    read_counters(baseline);
+    apb_write(ADDR_ECC_INJECT, meta[8]);
+    enable_block(1);
+    vary_numbers = 1'b1;
+    free_beats   = 1'b1;
+    start_streams(0, 0, llr_total);
+
+    // set A and slot A, and set B while slot A streams
+    send_sets(set_end[0]);
+    beat_stop = slot_begin[1];
+    wait_beat(slot_begin[0] + 4);
+    send_sets(set_end[1]);
+
+    // disabled from the end of slot A
+    if (apb_reset) begin
+      @(negedge apb_clk);
+      apb_rst_n       = 1'b0;
+      apb_reset_check = 1'b1;
+      repeat (6) begin
+        @(negedge apb_clk);
+      end
+      apb_reset_check = 1'b0;
+      apb_rst_n       = 1'b1;
+      apb_transfer(1'b0, ADDR_CTRL, '0, APB_WAITS, data, slverr);
+      if (slverr || data !== 32'h0) begin
+        fail($sformatf("CTRL read in the first apb_clk cycle after the APB reset: pslverr %0d data %08h",
+                       slverr, data));
+      end
+    end else begin
+      apb_write(ADDR_CTRL, 32'h0);
+    end
+    if (beat_next >= slot_begin[1]) begin
+      fail($sformatf("case %s: slot A ended before the block was disabled", case_name));
+    end
+    $display("case %-11s disabled at eq beat %0d of slot A's %0d, slots %0d to %0d", case_name,
+             beat_next - slot_begin[0], slot_begin[1] - slot_begin[0], slot_number[0], slot_number[slot_total - 1]);
+    wait_beat(slot_begin[1]);
+    wait_llrs(llr_begin[1]);
+    repeat (16) begin
+      if (desc_ready) begin
+        fail($sformatf("case %s: desc_ready high after slot A with the block disabled", case_name));
+        break;
+      end
+      core_step();
+    end
+
+    // slot B is discarded and drops set B
+    send_beats(slot_begin[2]);
+    repeat (32) begin
+      core_step();
+    end
+
+    // enabled again, sets C, F and G fill the queue before slot C
+    enable_block(1);
+    wait_desc_ready();
+    fill_queue(set_end[4]);
+    send_beats(slot_begin[5]);
+
+    // rejected set R and its slot, then sets H and I fill the queue
+    wait_llrs(llr_begin[5]);
+    send_sets(set_end[5]);
+    send_beats(slot_begin[6]);
+    repeat (32) begin
+      core_step();
+    end
+    fill_queue(set_end[7]);
+    beat_stop = beat_total;
+    wait_streams();
+    vary_numbers = 1'b0;
+    free_beats   = 1'b0;
+
+    meta_events(events);
+    events[DISCARD] = events[DISCARD] + longint'(slot_begin[2] - slot_begin[1]);
+    events[SLOTS]   = events[SLOTS] - 1;
+    check_counters(baseline, events, 1'b0, counts);
+    report_case(counts);
+  endtask
+
+  // A core reset alone in slot A loses set B. Slot B is discarded, and slots
+  // C, D and E, each sent 20 cycles after its set, meet their own sets.
+  task automatic run_core_alone();
+    int rest;
+
+    load_case("recovery");
+    case_name = "core_alone";
+    keep_slots(64'h1D, 64'h0);
+    enable_block(1);
+    free_beats = 1'b1;
+    start_streams(0, 0, llr_total);
+    send_sets(set_end[0]);
+    beat_stop = slot_begin[1];
+    wait_beat(slot_begin[0] + 40);
+
+    // set B is offered as core_rst_n falls and is taken on the next edge
+    core_reset_fall(0.3);
+    desc_stop = set_end[1];
+    while (fall_edges < 3) begin
+      core_step();
+    end
+    if (desc_next != set_end[1]) begin
+      fail($sformatf("case %s: set B not taken on the edges after core_rst_n fell", case_name));
+    end
+    llr_next = llr_begin[2];
+    rest     = slot_begin[1] - beat_next;
+    $display("case %-11s core reset after %0d eq beats of slot A, slots %0d to %0d", case_name,
+             beat_next - slot_begin[0], slot_number[0], slot_number[slot_total - 1]);
+    core_reset_release(8);
+
+    // slot A's rest, then slot B once the image is taken
+    wait_beat(slot_begin[1]);
+    wait_image();
+    send_beats(slot_begin[2]);
+    for (int slot = 2; slot < 5; slot++) begin
+      send_sets(set_end[slot]);
+      repeat (20) begin
+        core_step();
+      end
+      send_beats(slot_begin[slot + 1]);
+    end
+    wait_streams();
+    free_beats = 1'b0;
+    check_after_reset(longint'(rest + slot_begin[2] - slot_begin[1]), 3);
+  endtask
+
+  // The controller sends sets two slots ahead, so a core reset in slot X
+  // loses the sets of X + 1 and X + 2, and those slots find the set of X + 3.
+  task automatic run_core_ahead();
+    int rest;
+
+    load_case("recovery");
+    case_name = "core_ahead";
+    keep_slots(64'h19, 64'h0);
+    enable_block(1);
+    free_beats = 1'b1;
+    start_streams(0, 0, llr_total);
+    send_sets(set_end[2]);
+    beat_stop = slot_begin[1];
+    wait_beat(slot_begin[0] + 40);
+
+    // fall late in the low phase, after the bench samples the ports
+    core_reset_fall(core_high + 0.3);
+    while (fall_edges < 3) begin
+      core_step();
+    end
+    llr_next = llr_begin[3];
+    rest     = slot_begin[1] - beat_next;
+    $display("case %-11s core reset after %0d eq beats of slot X, slots %0d to %0d", case_name,
+             beat_next - slot_begin[0], slot_number[0], slot_number[slot_total - 1]);
+    core_reset_release(8);
+
+    // slot s goes once the set of slot s + 2 is taken
+    wait_beat(slot_begin[1]);
+    for (int slot = 1; slot < 5; slot++) begin
+      send_sets(set_end[slot + 2 < 5 ? slot + 2 : 4]);
+      send_beats(slot_begin[slot + 1]);
+    end
+    wait_streams();
+    free_beats = 1'b0;
+    check_after_reset(longint'(rest + slot_begin[3] - slot_begin[1]), 2);
+  endtask
+
+  // core_rst_n falls while an LLR beat waits for llr_ready, stray eq_ beats
+  // are discarded and the sets of slots 1 to 5 are sent. Those sets are lost,
+  // so slots 1 to 5 are discarded and slots 6 to 8 meet their own sets.
+  task automatic run_core_ports();
+    int rest;
+    int taken;
+    int strays;
+
+    load_case("numbers");
+    case_name = "core_ports";
+    keep_slots(64'h1C0, 64'h0);
+    enable_block(1);
+    free_beats = 1'b1;
+    start_streams(0, 0, llr_total);
+    llr_hold = 1'b1;
+    send_sets(set_end[0]);
+    send_beats(slot_begin[1]);
+    wait_llr_valid();
+
+    for (int index = 0; index < 40; index++) begin
+      rest_mem[index] = {1'b0, beat_mem[index][159:0]};
+    end
+    rest_next  = 0;
+    rest_total = 40;
+    desc_stop  = set_end[7];
+    while (desc_next < set_end[1]) begin
+      core_step();
+    end
+
+    // Set 2 and a stray beat transfer on the edge before the fall, and every
+    // port may still transfer on the three edges after it.
+    core_reset_fall(0.15);
+    taken  = desc_next;
+    strays = rest_next;
+    for (int rise = 1; rise <= 3; rise++) begin
+      if (!eq_ready || !desc_ready || !llr_valid) begin
+        fail($sformatf("case %s: before edge %0d after core_rst_n fell: eq_ready %0d desc_ready %0d llr_valid %0d",
+                       case_name, rise, eq_ready, desc_ready, llr_valid));
+      end
+      core_step();
+    end
+    if (taken != set_end[2] || desc_next - taken != 3 || rest_next - strays != 3) begin
+      fail($sformatf("case %s: %0d descriptors and %0d eq_ beats taken on edges 1 to 3, %0d descriptors before",
+                     case_name, desc_next - taken, rest_next - strays, taken));
+    end
+    rest     = rest_total - rest_next;
+    llr_hold = 1'b0;
+    $display("case %-11s core reset with %0d stray beats left and sets 1 to %0d lost, slots %0d to %0d",
+             case_name, rest, desc_next - 1, slot_number[0], slot_number[slot_total - 1]);
+    core_reset_release(8);
+
+    // the remaining sets go first, then slots 1 to 8
+    wait_image();
+    send_sets(desc_total);
+    beat_stop = beat_total;
+    wait_streams();
+    free_beats = 1'b0;
+    check_after_reset(longint'(rest + slot_begin[6] - slot_begin[1]), 3);
+  endtask
+
+  // Seven slots come before their sets, and the eighth drops those seven
+  // sets in a row. Then eight sets are sent ahead and lost in a core reset
+  // between slots, so the ninth set is eight slots ahead of the next slot.
+  task automatic run_numbers();
+    logic [31:0] baseline [COUNTERS];
+    logic [31:0] counts   [COUNTERS];
+    longint      events   [COUNTERS];
+
+    load_case("numbers");
+    case_name = "numbers";
+    keep_slots(64'h80, 64'h0);
+    clear_errors();
+    read_counters(baseline);
+    enable_block(1);
+    free_beats = 1'b1;
+    start_streams(0, 0, llr_total);
+    $display("case %-11s slots %0d to %0d before their sets", case_name, slot_number[0], slot_number[6]);
+    send_beats(slot_begin[7]);
+    repeat (16) begin
+      core_step();
+    end
+    fill_queue(set_end[7]);
+    send_beats(slot_begin[8]);
+    wait_streams();
+    slot_counter = slot_counter - 1;
+    for (int index = 0; index < COUNTERS; index++) begin
+      events[index] = 0;
+    end
+    events[DISCARD] = longint'(slot_begin[7]);
+    events[SLOTS]   = 1;
+    check_counters(baseline, events, 1'b0, counts);
+    report_case(counts);
+
+    load_case("numbers");
+    keep_slots(64'h100, 64'h0);
+    start_streams(0, 0, llr_total);
+    $display("case %-11s sets %0d to %0d lost between slots, then set %0d", case_name, set_number[0],
+             set_number[7], set_number[8]);
+    fill_queue(set_end[7]);
+    core_reset_fall(core_high + 0.1);
+    core_reset_release(8);
+    wait_image();
+    send_sets(desc_total);
+    beat_stop = beat_total;
+    wait_streams();
+    free_beats = 1'b0;
+    check_after_reset(longint'(slot_begin[8]), 1);
+  endtask
+
   task automatic run_workload();
     logic [31:0] cap;
     longint      layer_cycles;
@@ -1046,6 +1593,14 @@ module ldm_tb;
     core_reset_check  = 1'b0;
     apb_reset_check   = 1'b0;
     first_cycle_check = 1'b0;
+    free_beats        = 1'b0;
+    vary_numbers      = 1'b0;
+    llr_hold          = 1'b0;
+    slot_counter      = 0;
+    stray_beat        = -1;
+    slot_total        = 0;
+    eq_slot           = '0;
+    desc_slot         = '0;
     presenting_rest   = 1'b0;
     late_beat_taken   = 1'b0;
     desc_next         = 0;
@@ -1079,6 +1634,9 @@ module ldm_tb;
     monitors_on = 1'b1;
     check_identity();
 
+    // The first slot number puts a wrap from 15 to 0 inside each pairing case.
+    slot_counter = test_name == "core_reset_even" ? 11 : 12;
+
     // runs
     case (test_name)
       "workload":        run_workload();
@@ -1092,10 +1650,24 @@ module ldm_tb;
         back_pressure = 1'b1;
         run_case("slots", 1'b0, 1'b0);
       end
-      "core_reset_even": run_core_reset(2);
-      "core_reset_odd":  run_core_reset(3);
-      "apb_reset_even":  run_apb_reset(2);
-      "apb_reset_odd":   run_apb_reset(3);
+      "core_reset_even": begin
+        run_core_reset(2);
+        run_core_alone();
+        run_core_ports();
+      end
+      "core_reset_odd":  begin
+        run_core_reset(3);
+        run_core_ahead();
+        run_numbers();
+      end
+      "apb_reset_even":  begin
+        run_apb_reset(2);
+        run_pairing(1'b1);
+      end
+      "apb_reset_odd":   begin
+        run_apb_reset(3);
+        run_pairing(1'b0);
+      end
       "reject":          begin
         run_case("reject", 1'b0, 1'b0);
         error_mask = 5'b01000;

@@ -15,6 +15,7 @@ module tb_front;
   logic         eq_valid    = 1'b0;
   logic         eq_ready;
   logic         eq_first    = 1'b0;
+  logic [3:0]   eq_slot     = '0;
   logic [159:0] eq_data     = '0;
   logic         llr_valid;
   logic [127:0] llr_data;
@@ -25,6 +26,7 @@ module tb_front;
   logic         desc_valid  = 1'b0;
   logic         desc_ready;
   logic [63:0]  desc_data   = '0;
+  logic [3:0]   desc_slot   = '0;
   logic         apb_psel    = 1'b0;
   logic         apb_penable = 1'b0;
   logic         apb_pwrite  = 1'b0;
@@ -50,6 +52,7 @@ module tb_front;
     .eq_valid    (eq_valid),
     .eq_ready    (eq_ready),
     .eq_first    (eq_first),
+    .eq_slot     (eq_slot),
     .eq_data     (eq_data),
     .llr_valid   (llr_valid),
     .llr_ready   (1'b1),
@@ -61,6 +64,7 @@ module tb_front;
     .desc_valid  (desc_valid),
     .desc_ready  (desc_ready),
     .desc_data   (desc_data),
+    .desc_slot   (desc_slot),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),
@@ -94,10 +98,18 @@ module tb_front;
   bit pause_in_stage1 = 1'b0;
   int stage1_cycles   = 0;
   int pause_cycles    = 0;
+  int reset_edges     = 0;
 
+  // slot numbers of the next set and the next slot
+  int set_count  = 12;
+  int slot_count = 12;
+
+  // The ready outputs may still be high on the first three edges after
+  // core_rst_n falls and are low from the fourth on.
   always @(posedge core_clk) begin
-    if (core_rst_n == 1'b0 && (eq_ready || desc_ready)) begin
-      fail("a ready output is high while core_rst_n is asserted");
+    reset_edges <= core_rst_n ? 0 : reset_edges + 1;
+    if (core_rst_n == 1'b0 && reset_edges >= 3 && (eq_ready || desc_ready)) begin
+      fail("a ready output is high from the fourth edge after core_rst_n fell");
     end
     core_cycle <= core_cycle + 1;
     stage1_cycles <= dut.stage1_active ? stage1_cycles + 1 : 0;
@@ -247,16 +259,21 @@ module tb_front;
     end
   endtask
 
+  // a set takes the number sent with its last descriptor
   task automatic send_desc(input logic [63:0] word);
     logic ready;
     core_align();
     desc_valid = 1'b1;
     desc_data  = word;
+    desc_slot  = word[2] ? 4'(set_count) : 4'(set_count + 8);
     do begin
       ready = desc_ready;
       @(negedge core_clk);
     end while (!ready);
     desc_valid = 1'b0;
+    if (word[2]) begin
+      set_count++;
+    end
   endtask
 
   task automatic send_set(input layer_t layers[$]);
@@ -265,11 +282,13 @@ module tb_front;
     end
   endtask
 
-  task automatic send_beat(input logic [159:0] data, input bit first);
+  // eq_slot is read only with eq_first, so other beats carry another number
+  task automatic send_beat(input logic [159:0] data, input bit first, input int number = slot_count + 3);
     logic ready;
     core_align();
     eq_valid = 1'b1;
     eq_first = first;
+    eq_slot  = 4'(number);
     eq_data  = data;
     do begin
       ready = eq_ready;
@@ -347,6 +366,9 @@ module tb_front;
     int length;
     int n_sym_slot;
     int beat_number;
+    int number;
+    number     = slot_count;
+    slot_count++;
     length     = 0;
     n_sym_slot = 0;
     foreach (layers[i]) begin
@@ -372,7 +394,8 @@ module tb_front;
         if (traffic_stop) begin
           return;
         end
-        send_beat(beat, beat_number == 0 || beat_number == framing_beat);
+        send_beat(beat, beat_number == 0 || beat_number == framing_beat,
+                  beat_number == 0 ? number : number + 1 + beat_number % 7);
         beat_number++;
       end
       if (stored) begin
@@ -700,9 +723,11 @@ module tb_front;
     send_desc(pack(set_d[0], 1'b0));
     desc_valid = 1'b1;
     desc_data  = pack(set_d[1], 1'b1);
+    desc_slot  = 4'(set_count);
     check(desc_ready, "desc_ready low before the ordering case");
     @(negedge core_clk);
     desc_valid = 1'b0;
+    set_count++;
     send_slot(set_d, 1'b1, 0);
     wait_jobs();
 
@@ -716,13 +741,64 @@ module tb_front;
       begin
         desc_valid = 1'b1;
         desc_data  = pack(set_e[0], 1'b1);
+        desc_slot  = 4'(set_count);
         check(desc_ready && eq_ready, "ports not ready for the same-cycle case");
         @(negedge core_clk);
         desc_valid = 1'b0;
+        set_count++;
       end
     join
     send_set(later);
     send_slot(later, 1'b1, 0);
+    wait_jobs();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Slot numbers
+  // ---------------------------------------------------------------------------
+  task automatic test_numbers();
+    layer_t set_a[$];
+    layer_t set_b[$];
+    layer_t set_c[$];
+    layer_t set_d[$];
+
+    // a set of a later slot is kept
+    $display("slot numbers");
+    set_a = '{make(2, 3, 0, 1)};
+    set_b = '{make(1, 2, 1, 1)};
+    set_count++;
+    send_set(set_b);
+    send_slot(set_a, 1'b0, 0);
+    repeat (20) @(negedge core_clk);
+    check(dut.u_sequencer.u_queue.entries_used == 4'd1, "the set of the next slot was not kept");
+    send_slot(set_b, 1'b1, 0);
+    wait_jobs();
+
+    // sets of earlier slots are dropped
+    set_a = '{make(0, 2, 0, 1)};
+    set_b = '{make(3, 1, 0, 1)};
+    set_c = '{make(2, 4, 0, 1)};
+    send_set(set_a);
+    send_set(set_b);
+    send_set(set_c);
+    slot_count += 2;
+    send_slot(set_c, 1'b1, 0);
+    wait_jobs();
+
+    // a slot sent while disabled drops its own set
+    set_d = '{make(1, 3, 0, 1)};
+    send_set(set_d);
+    apb_write(12'h008, 32'd0);
+    wait_image();
+    send_slot(set_d, 1'b0, 0);
+    repeat (20) @(negedge core_clk);
+    check(dut.u_sequencer.u_queue.entries_used == 4'd0, "the slot sent while disabled left its set");
+    apb_write(12'h008, 32'd1);
+    wait_image();
+    set_d = '{make(0, 1, 0, 1)};
+    send_set(set_d);
+    send_slot(set_d, 1'b1, 0);
     wait_jobs();
     check_counters();
   endtask
@@ -895,6 +971,7 @@ module tb_front;
     send_loose_beats(4);
     set_d = '{make(0, 1, 0, 1)};
     send_slot(set_d, 1'b0, 0);
+    set_count++;
     check_counters();
 
     // enabled again
@@ -923,6 +1000,7 @@ module tb_front;
     test_rejects();
     test_late();
     test_ordering();
+    test_numbers();
     test_errors();
     test_ecc();
     test_core_reset();

@@ -352,10 +352,10 @@ chain of odd length returns its input inverted (section 9.3).
 ======================================  ============  ======  ========
 Chains                                  Clock         Length  Inverted
 ======================================  ============  ======  ========
-0, 3, 6, 9 and 12                       ``core_clk``  1,167   yes
-1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15    ``core_clk``  1,168   no
+0, 1, 3, 4, 6, 8, 9, 11, 12 and 14      ``core_clk``  1,171   yes
+2, 5, 7, 10, 13 and 15                  ``core_clk``  1,172   no
 16                                      ``apb_clk``   87      yes
-All                                                   18,770
+All                                                   18,829
 ======================================  ============  ======  ========
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are

@@ -268,3 +268,23 @@ on extracted parasitics would still reach about 315 ps. Of the hold
 buffers, 2,269 lie on scan shift paths, 1,000 on input ports and 736 on
 SRAM inputs, none of which the tree's skew sets; 681 lie on register
 paths at a median skew of +10.8 ps (run 027's record, section 4).
+
+6 After release 1.1
+===================
+
+Main adds these changes to release 1.1, which no release holds yet:
+
+- slots and descriptor sets are paired by slot number, on the new inputs
+  ``eq_slot`` and ``desc_slot`` (specification, section 2.2), in place of
+  the owed-set rule, so that a disable, an APB reset alone or a core reset
+  alone no longer pairs later slots with other slots' sets;
+- ``eq_ready``, ``desc_ready`` and ``llr_valid`` are held low by port
+  copies of the synchronized core reset in place of the ``core_rst_n``
+  pin, and change only on ``core_clk`` edges (specification, section 7.2);
+- the SRAM hold checks carry the 10% derate in both modes and in the
+  hand-off constraints (integration notes, section 1).
+
+Run 028 laid these out (`run 028's record
+<../runs/028_slot_numbers.rst>`__). It has not had a full sign-off run,
+so the next release needs ``make record`` and ``make signoff`` on a clean
+checkout.

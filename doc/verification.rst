@@ -27,7 +27,10 @@ with the model's functions.
 2 Bench runs
 ============
 
-Table 1 lists the runs of the top-level testbench.
+Table 1 lists the runs of the top-level testbench. In every run each
+descriptor set and each slot carry their slot number, counted from 11 or 12
+so that the numbers wrap, and ``eq_ready``, ``desc_ready`` and
+``llr_valid`` may change only at a rising edge of ``core_clk``.
 
 ======================  =========================================================================
 Run                     Content
@@ -48,9 +51,17 @@ Run                     Content
                         first cycle after it, then a checked slot (R3, R5); the odd run
                         leaves random gaps of up to seven cycles after about 30% of the
                         equalizer beats (``+eq_gap=8``), so the writer's gate closes and opens
-                        within slots (1,618 closures against 4 without gaps; G1 to G3)
-``apb_reset_even``      the same for an APB reset alone; the slot in flight completes (R5)
-``apb_reset_odd``
+                        within slots (1,618 closures against 4 without gaps; G1 to G3);
+                        a core reset alone with sets lost, late and sent two slots ahead,
+                        and a reset asserted between clock edges while an LLR beat waits
+                        (cases ``recovery`` and ``numbers``: ``core_alone`` and
+                        ``core_ports`` in the even run, ``core_ahead`` and slot numbers at
+                        every distance from 1 to 8 across the wrap in the odd run)
+``apb_reset_even``      the same for an APB reset alone; the slot in flight completes (R5);
+``apb_reset_odd``       a slot sent after the image with ``CTRL.enable`` = 0 is taken drops
+                        its own set, and the next slot meets its set after re-enabling, with
+                        the queue filled to eight entries (case ``pairing``: ``apb_alone``
+                        in the even run, ``disable`` in the odd run)
 ``reject``              a rejected set, sets rejected for each set-level reason, an accepted
                         1-PRB single-block layer, then the late-descriptor case (R3, C1)
 ``ecc``                 single and double flips injected, counts checked (R13)
@@ -61,6 +72,13 @@ Run                     Content
 
 3 Results
 =========
+
+On 7e059a6, with the slot numbers and the cases above, ``signoff run
+signoff/ldm.toml --only lock,design,bench`` passed all 12 runs, and
+``--only mutants,coverage`` caught 29 of 30 mutants over all modules and
+20 of 20 in control logic, with coverage passing. The survivor is a symbol
+buffer's write enable stuck at 1. The rest of this section gives the
+figures of earlier commits.
 
 The figures below come from ``signoff run signoff/ldm.toml --only
 lock,design,bench,mutants,coverage`` on commit cfca3a2, which holds the

@@ -73,6 +73,7 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 026    ebba781+    route        -          -           -          0         0      -
 027    22b587d     recovery     +2.1       0           -          0         0      51,393 incl. macros
 027    22b587d     sign-off     +2.1       0           +6.3       0         0      51,393 incl. macros
+028    ec3fab0     recovery     +2.1       0           -          0         0      51,506 incl. macros
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); runs 005
@@ -136,6 +137,10 @@ with an empty build folder, whose databases equal run 025's byte for
 byte, and ``make record`` on the same database (`run 027's record
 <027_release.rst>`__). Its record also traces the hold buffers to the
 paths they serve.
+Run 028 lays out the RTL of ec3fab0 (slot numbers, port reset copies,
+SRAM hold derate) with release 1.1's flow, with the project's checks and
+part of the sign-off command's, and no full sign-off run (`run 028's
+record <028_slot_numbers.rst>`__).
 Sign-off rows are the sign-off
 command's (run 008's had not finished, so its row holds the checks that
 had reported; from run 009 on, hold is at FF); the other rows are the flow's own timing, with DRC markers

@@ -19,10 +19,12 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
 # The SRAM views are typical only, so their arcs carry 10% both ways and
-# their setup and hold checks 10% more.
+# their setup and hold checks 10% more. A hold check takes the early
+# -cell_check derate, so it is set above 1 here.
 set srams [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x256}]
 set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late  1.10 -cell_delay -cell_check $srams
+set_timing_derate -early 1.10 -cell_check $srams
 
 # ---------------------------------------------------------------------------
 # Test
@@ -46,8 +48,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # equalizer stream, west
-set_input_delay  {*}$outside -max 355 [get_ports {eq_valid eq_first eq_data[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {eq_valid eq_first eq_data[*]}]
+set_input_delay  {*}$outside -max 355 [get_ports {eq_valid eq_first eq_slot[*] eq_data[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {eq_valid eq_first eq_slot[*] eq_data[*]}]
 set_output_delay {*}$outside -max 355 [get_ports eq_ready]
 set_output_delay {*}$outside -min 0   [get_ports eq_ready]
 
@@ -58,8 +60,8 @@ set_output_delay {*}$outside -max 445 [get_ports {llr_valid llr_data[*] llr_addr
 set_output_delay {*}$outside -min 0   [get_ports {llr_valid llr_data[*] llr_addr[*] llr_layer[*] llr_mask[*] llr_last}]
 
 # slot descriptor, north
-set_input_delay  {*}$outside -max 445 [get_ports {desc_valid desc_data[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {desc_valid desc_data[*]}]
+set_input_delay  {*}$outside -max 445 [get_ports {desc_valid desc_data[*] desc_slot[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {desc_valid desc_data[*] desc_slot[*]}]
 set_output_delay {*}$outside -max 445 [get_ports desc_ready]
 set_output_delay {*}$outside -min 0   [get_ports desc_ready]
 

@@ -123,12 +123,22 @@ section 1.2 plans it. Every tree cell is an SLVT cell.
 * After routing, the ECO splits each clock net whose register pins read
   more than 60 ps of slew at SS into leaf buffers of at most 16 flops in a
   20 um tile.
+* The ECO then gives each port register or scan head that arrives more
+  than 30 ps before the mean at SS ``BUFx4`` pads of its own in front of
+  its clock pin, as many as bring it nearest the mean, and removes the hold
+  buffers chained from its outputs, which its early clock needed; the
+  ECO's hold repair puts back what the new arrival needs (message
+  FLW-0054).
 
-With the branches padded to one arrival, the port registers stay near the
-mean arrival without further steps: the flow reports them against 30 ps
-after the tree is built and again in the ECO (message FLW-0090), and the
-earlier steps that moved port registers onto other clock nets or delayed
-them by clock buffers are no longer in the flow.
+The pads balance each branch to its latest register, so a register far from
+the rest of its leaf stays early. The flops behind no gate share one leaf
+that reaches reset registers beside several edges, and in run 028 six of
+them lay 50 to 92 ps before the mean at the ECO, and the leaf's farthest
+pins, the core reset synchronizer's, read a clock slew of 60.7 ps at TT
+against the limit of 60 ps. The other port registers stay near the mean
+arrival: the flow reports them against 30 ps after the tree is built and
+again in the ECO (message FLW-0090), and the earlier steps that moved port
+registers onto other clock nets are no longer in the flow.
 
 Table 3 gives the tree against run 019's at the clock-tree stage, on one
 placement (record of run 023, variant D).

@@ -2,8 +2,8 @@
 # Arrival in ps of each clock's rising edge at the register that the
 # port delays count from, early and late, without derates
 set register_arrival(apb_clk,register) {u_regs.image[4]$_DFFE_PP_/CLK}
-set register_arrival(apb_clk,early)    88.23
-set register_arrival(apb_clk,late)     96.64
-set register_arrival(core_clk,register) {u_demapper.sum[2][5]$_DFF_P_/CLK}
-set register_arrival(core_clk,early)    298.91
-set register_arrival(core_clk,late)     313.08
+set register_arrival(apb_clk,early)    88.17
+set register_arrival(apb_clk,late)     96.59
+set register_arrival(core_clk,register) {u_deinterleave.group_length[6]$_DFFE_PP_/CLK}
+set register_arrival(core_clk,early)    298.56
+set register_arrival(core_clk,late)     313.51

@@ -2,8 +2,8 @@
 # Arrival in ps of each clock's rising edge at the register that the
 # port delays count from, early and late, without derates
 set register_arrival(apb_clk,register) {u_regs.image[19]$_DFFE_PP_/CLK}
-set register_arrival(apb_clk,early)    67.54
-set register_arrival(apb_clk,late)     73.43
-set register_arrival(core_clk,register) {u_sequencer.record_sym[1][0]$_DFFE_PP_/CLK}
-set register_arrival(core_clk,early)    231.59
-set register_arrival(core_clk,late)     242.29
+set register_arrival(apb_clk,early)    67.51
+set register_arrival(apb_clk,late)     73.41
+set register_arrival(core_clk,register) {u_idft.g_core[1].u_butterfly.product_terms[41]$_DFFE_PP_/CLK}
+set register_arrival(core_clk,early)    231.72
+set register_arrival(core_clk,late)     242.28

@@ -149,3 +149,105 @@ proc place_port_buffers {} {
   }
   utl::info FLW 52 "$moved port buffers moved to their pins"
 }
+
+# ---------------------------------------------------------------------------
+# Early port registers
+# ---------------------------------------------------------------------------
+# The clock-tree stage pads each branch to the latest register below it, so
+# a register far from the rest of its leaf stays early. The 18 flops behind
+# no gate share one leaf that spreads over the die: in run 028 six of them,
+# reset registers, lay 50 to 92 ps before the mean at the ECO, against the
+# flow's port target of 30 ps, and the two core reset synchronizer flops at
+# its far end read a clock slew of 60.7 ps at TT, over the limit of 60 ps.
+# Each port register or scan head more than port_skew_target before the
+# mean at the slow corner gets pad buffers of its own in front of its clock
+# pin, as many as bring it nearest the mean, and the last pad drives the
+# pin alone.
+#
+# Such a register's outputs carry the hold buffers that its early clock
+# needed: with engine_rst 92 ps early, four of them (127 ps at SS) made its
+# reset path to the weight store the block's worst setup path (+2.8 ps).
+# The hold buffers in a chain from a padded register's outputs, each the
+# only load of its input net, are removed, and the ECO's hold repair puts
+# back what the new clock needs.
+proc hold_chain {net} {
+  set found {}
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend found $inst
+    set net [clock_output $inst]
+  }
+  return $found
+}
+
+proc pad_port_registers {corner} {
+  global port_skew_target pad_cell
+  sta::worst_slack_cmd max
+  set step [pad_delay]
+  if {$step eq ""} {
+    utl::error FLW 56 "no clock pad buffers to measure"
+  }
+  set mean [expr {[sta::time_ui_sta [mean_clock_arrival core_clk $corner]] * 1e12}]
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $pad_cell]
+  set registers [dict create]
+  foreach inst [concat [port_registers] [scan_head_registers]] {
+    dict set registers [$inst getName] $inst
+  }
+  set added 0
+  set padded 0
+  set chains {}
+  dict for {name inst} $registers {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set time [mid_arrival [iterm_pin $clock] $corner]
+    if {$time eq "" || $mean - $time <= $port_skew_target} {
+      continue
+    }
+    set count [expr {int(round(($mean - $time) / $step))}]
+    lassign [$clock getAvgXY] found x y
+    for {set i 0} {$i < $count} {incr i} {
+      set net    [$clock getNet]
+      set buffer [odb::dbInst_create $block $master clkport_$added]
+      set new    [odb::dbNet_create $block clkport_net_$added]
+      $new setSigType CLOCK
+      $clock disconnect
+      $clock connect $new
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    set chain {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend chain {*}[hold_chain [$iterm getNet]]
+      }
+    }
+    lappend chains {*}$chain
+    utl::info FLW 54 [format "%s at %+.1f ps from the mean: %d pad buffers, %d hold buffers removed" \
+      $name [expr {$time - $mean}] $count [llength $chain]]
+    incr padded
+  }
+  # remove_buffers with no instance would remove every buffer
+  if {[llength $chains]} {
+    remove_buffers {*}[lmap inst $chains {$inst getName}]
+  }
+  utl::info FLW 55 [format "%d port registers padded with %d buffers of %.1f ps, %d hold buffers removed" \
+    $padded $added $step [llength $chains]]
+}

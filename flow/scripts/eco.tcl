@@ -42,6 +42,7 @@ set before [cell_places]
 # ---------------------------------------------------------------------------
 global_route -start_incremental
 split_slow_leaves
+pad_port_registers slow
 report_port_registers slow
 place_port_buffers
 repair_design

@@ -133,8 +133,9 @@ The flow's timing ECO and its fix stage repair every hold path inside the
 block to a margin of 10 ps on their own timing, in which the nets of new
 buffers are estimated. After routing and extraction the repaired paths keep
 less: the worst hold at FF was 5.3 ps in run 009, 4.61 ps in run 010,
-5.96 ps in release 1.0 (run 012) and 6.32 ps in release 1.1 (run 027),
-against the 5 ps that the block is to keep.
+5.96 ps in release 1.0 (run 012), 6.32 ps in release 1.1 (run 027) and
+8.66 ps in run 029, the layout of main's RTL with the 10% derate on the
+SRAM hold checks, against the 5 ps that the block is to keep.
 Flat timing at the top, with the SoC's port nets and its own extraction,
 can read the block's hold paths a few picoseconds worse, and the Liberty
 views can read a port's hold up to 2.8 ps optimistic (section 9.4).
@@ -467,6 +468,9 @@ next to it. On run 012's database (the release) every port agrees within
 5 ps at SS, TT and FF: the view reads setup from 0.7 ps less to 3.5 ps
 more than flat timing, and hold from 2.8 ps less to 1.0 ps more (``make
 check-views``; run 010: 1.1 less to 3.4 more, and 2.8 less to 1.3 more).
+On run 029's database, whose views ``views/`` holds, the views read setup
+from 0.70 ps less to 3.05 ps more and hold from 2.39 ps less to 0.93 ps
+more, the widest at SS.
 
 9.5 Clock insertion delay
 -------------------------
@@ -474,17 +478,17 @@ check-views``; run 010: 1.1 less to 3.4 more, and 2.8 less to 1.3 more).
 The SoC balances its tree against the arrival that the views give. Table
 14 gives the ``core_clk`` arrival at the register that the port delays
 count from (``ldm_*_arrival.tcl``, late, without derates) and the spread
-of all register arrivals from the project's clock check, on release 1.1's
-final database (run 027, the trunk tree) against run 019's (release 1.0's
-structure with gated SRAM clocks). The clock check reads SS and FF only.
+of all register arrivals from the project's clock check, on run 029's
+final database, whose views ``views/`` holds, against release 1.1's (run
+027; both the trunk tree). The clock check reads SS and FF only.
 
 ======  =====================  =====================  =====================  =====================
 Corner  Views' register,       Views' register,       Register arrivals,     Register arrivals,
-        run 019                release 1.1            run 019                release 1.1
+        release 1.1            run 029                release 1.1            run 029
 ======  =====================  =====================  =====================  =====================
-SS      381.2 ps               298.0 ps               357.5 to 477.6 ps      292.8 to 370.2 ps
-TT      299.8 ps               230.1 ps               -                      -
-FF      257.8 ps               192.0 ps               240.7 to 319.2 ps      188.0 to 248.0 ps
+SS      298.0 ps               313.5 ps               292.8 to 370.2 ps      301.0 to 379.0 ps
+TT      230.1 ps               242.3 ps               -                      -
+FF      192.0 ps               203.4 ps               188.0 to 248.0 ps      199.3 to 253.7 ps
 ======  =====================  =====================  =====================  =====================
 
 10 Open items
@@ -492,16 +496,17 @@ FF      257.8 ps               192.0 ps               240.7 to 319.2 ps      188
 
 The README's status section gives the state of the latest runs, and
 ``signoff/pending`` lists every open miss with its figure, its cause and
-the run that measured it. In release 1.1 (run 027), main's database, two
-of the project's targets are open.
+the run that measured it. In run 029, the layout of main's RTL, two of
+the project's targets are open.
 
-* The insertion delay of ``core_clk`` (``clock_insertion``) is 292.8 to
-  370.2 ps at SS (188.0 to 248.0 ps at FF), above the planned 300 ps, and
-  the SoC's tree must balance it (section 9.5). Run 019 read 357.5 to
-  477.6 ps.
-* The hold buffers (``hold_buffers``), 4,691, are above the plan of half
-  of run 019's count. They cost area and leakage only, and most of them
-  lie on scan shift paths, input ports and SRAM inputs.
+* The insertion delay of ``core_clk`` (``clock_insertion``) is 301.0 to
+  379.0 ps at SS (199.3 to 253.7 ps at FF), above the planned 300 ps, and the SoC's
+  tree must balance it (section 9.5). Release 1.1 read 292.8 to 370.2 ps,
+  run 019 357.5 to 477.6 ps.
+* The hold buffers (``hold_buffers``), 5,436 (release 1.1: 4,691), are
+  above the plan of half of run 019's count. They cost area and leakage
+  only, and most of them lie on scan shift paths, input ports and SRAM
+  inputs.
 
 In release 1.0 the SRAM clock pins sat behind one clock gate and most of
 their facing registers behind two (``sram_gate_depth``). From run 019 on,

@@ -221,9 +221,16 @@ the branches unequally. A clock-wire estimate from M6 in place of M5
 moved the latest routed register by only 1.6 ps (run 026), so the pads
 are to be balanced on the extracted database, with the SRAM leads held. The latest register at the final database, a flop behind
 no gate, also gains a leaf-split buffer that the ECO adds for slew after
-the pads are sized. The 300 ps target is therefore still missed by
-70.2 ps, and ``signoff/pending`` keeps it with these figures (record of
-run 025).
+the pads are sized. The 300 ps target was therefore missed by
+70.2 ps in run 025.
+
+On run 029's final database, the layout of the slot-number RTL with the
+ECO's pads for early port registers, the tree reaches the registers in
+301.0 to 379.0 ps at SS (mean 339.6 ps) and in 199.3 to 253.7 ps at FF,
+with SRAM leads of 42.2 to 54.7 ps at SS and equal gate depth; the
+register that the port budgets count from arrives at 313.5 ps at SS.
+``signoff/pending`` keeps the miss with these figures (record of run
+029).
 
 2 Sequencer and input writer
 ============================

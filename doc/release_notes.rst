@@ -284,7 +284,14 @@ Main adds these changes to release 1.1, which no release holds yet:
 - the SRAM hold checks carry the 10% derate in both modes and in the
   hand-off constraints (integration notes, section 1).
 
-Run 028 laid these out (`run 028's record
-<../runs/028_slot_numbers.rst>`__). It has not had a full sign-off run,
-so the next release needs ``make record`` and ``make signoff`` on a clean
-checkout.
+- the timing ECO gives each port register more than 30 ps before the mean
+  arrival at SS clock pads of its own and removes the hold buffers that
+  its early clock needed (microarchitecture, section 1.1).
+
+Run 029 laid these out, reusing run 028's databases up to detailed routing
+(`run 029's record <../runs/029_port_pads.rst>`__). ``make record`` on its
+final database read SIGNOFF PASS (29 checks passed, none failed) and wrote ``runs/signoff.csv``.
+The project's checks pass but the clock insertion delay (301.0 to 379.0 ps
+at SS), and the hold buffers number 5,436. No release has been cut from it:
+the next release needs ``make signoff`` under the release bars, from a
+clean checkout.

@@ -77,8 +77,11 @@ On 7e059a6, with the slot numbers and the cases above, ``signoff run
 signoff/ldm.toml --only lock,design,bench`` passed all 12 runs, and
 ``--only mutants,coverage`` caught 29 of 30 mutants over all modules and
 20 of 20 in control logic, with coverage passing. The survivor is a symbol
-buffer's write enable stuck at 1. The rest of this section gives the
-figures of earlier commits.
+buffer's write enable stuck at 1. The full sign-off run of run 029
+(``make record`` on b6015b9, the same RTL) passed the bench, coverage
+(99.97% of lines, 99.57% of branches), the mutants with the same
+survivor, and the gate-level bench (24 of 24). The rest of this section
+gives the figures of earlier commits.
 
 The figures below come from ``signoff run signoff/ldm.toml --only
 lock,design,bench,mutants,coverage`` on commit cfca3a2, which holds the

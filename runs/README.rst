@@ -74,6 +74,8 @@ Run    Commit      Stage        WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DRC 
 027    22b587d     recovery     +2.1       0           -          0         0      51,393 incl. macros
 027    22b587d     sign-off     +2.1       0           +6.3       0         0      51,393 incl. macros
 028    ec3fab0     recovery     +2.1       0           -          0         0      51,506 incl. macros
+029    b6015b9     recovery     +2.0       0           -          0         0      51,507 incl. macros
+029    b6015b9     sign-off     +2.0       0           +8.7       0         0      51,507 incl. macros
 =====  ==========  ===========  =========  ==========  =========  ========  =====  ===========================
 
 Runs 001 to 004 are of the trial netlist (25c1aed and earlier); runs 005
@@ -141,6 +143,9 @@ Run 028 lays out the RTL of ec3fab0 (slot numbers, port reset copies,
 SRAM hold derate) with release 1.1's flow, with the project's checks and
 part of the sign-off command's, and no full sign-off run (`run 028's
 record <028_slot_numbers.rst>`__).
+Run 029 runs the ECO of b6015b9, which pads the port registers that the
+tree left early, on run 028's routed database, and ``make record`` on its
+final database (`run 029's record <029_port_pads.rst>`__).
 Sign-off rows are the sign-off
 command's (run 008's had not finished, so its row holds the checks that
 had reported; from run 009 on, hold is at FF); the other rows are the flow's own timing, with DRC markers

@@ -53,7 +53,8 @@ every descriptor of a slot's set with that number on ``desc_slot``, and the
 equalizer gives the same number on ``eq_slot`` with the slot's ``eq_first``
 beat. The controller must send each slot's set before the slot's first
 equalizer beat. A slot whose set is not complete when its ``eq_first``
-arrives is discarded, and the late set is dropped when the next slot's
+arrives is discarded, unless a set of an earlier slot is still held and is
+dropped first. A late set left held is dropped when the next slot's
 ``eq_first`` arrives, so every slot is processed with its own set or not at
 all (specification, section 2.2). The beats of a discarded slot are counted
 in ``CNT_DISCARD`` and set ``ERRORS.discard``. A dropped set is neither
@@ -113,9 +114,11 @@ Chains 0 to 16, shift      ``scan_in``, ``scan_out``               both        2
 =========================  ======================================  ==========  ==============
 
 In the shift mode the functional interfaces keep their budgets. Each reset
-is bounded from its pin to its synchronizer by one period of its clock in
-function and by 10 ns in shift, without clock latency and without a hold
-check. ``test_mode`` and ``scan_en`` are constant in each mode (section 7).
+is bounded from its pin by one period of its clock in function, where it
+reaches only its synchronizer, and by 10 ns in shift, where through the
+``test_mode`` bypass it also reaches the registers that its domain's reset
+feeds, without clock latency and without a hold check. ``test_mode`` and
+``scan_en`` are constant in each mode (section 7).
 
 The port delays count from the clock pin of one register near the mean
 arrival, which ``at_mean_arrival`` of the sign-off tool's SDC library picks
@@ -132,13 +135,12 @@ port budgets.
 The flow's timing ECO and its fix stage repair every hold path inside the
 block to a margin of 10 ps on their own timing, in which the nets of new
 buffers are estimated. After routing and extraction the repaired paths keep
-less: the worst hold at FF was 5.3 ps in run 009, 4.61 ps in run 010,
-5.96 ps in release 1.0 (run 012), 6.32 ps in release 1.1 (run 027) and
-8.66 ps in run 029, the layout of main's RTL with the 10% derate on the
-SRAM hold checks, against the 5 ps that the block is to keep.
-Flat timing at the top, with the SoC's port nets and its own extraction,
-can read the block's hold paths a few picoseconds worse, and the Liberty
-views can read a port's hold up to 2.8 ps optimistic (section 9.4).
+less: the worst hold at FF is 8.66 ps in the delivered layout (run 029),
+with the 10% derate on the SRAM hold checks, against the 5 ps that the
+block is to keep. Flat timing at the top, with the SoC's port nets and its
+own extraction, can read the block's hold paths a few picoseconds worse,
+and the Liberty views can read a port's hold slack higher than flat timing
+does (section 9.4).
 
 The SoC must therefore close hold on every path through a block port with
 a margin of its own of at least 10 ps at SS and FF, and must not count on the
@@ -461,16 +463,12 @@ clock-to-output arc is 20 ps slower.
 
 A Liberty pin carries its port net as one capacitance, where flat timing
 sees the net's resistance too, so the driver of a long port net differs
-between the two. On runs 008 and 009 ``llr_ready`` and ``llr_mask[3]``,
-whose port buffers lay 50 to 77 um from their pins, differed by 6 to 10
-ps. The ECO now moves every port buffer further than 25 um from its pin
-next to it. On run 012's database (the release) every port agrees within
-5 ps at SS, TT and FF: the view reads setup from 0.7 ps less to 3.5 ps
-more than flat timing, and hold from 2.8 ps less to 1.0 ps more (``make
-check-views``; run 010: 1.1 less to 3.4 more, and 2.8 less to 1.3 more).
-On run 029's database, whose views ``views/`` holds, the views read setup
-from 0.70 ps less to 3.05 ps more and hold from 2.39 ps less to 0.93 ps
-more, the widest at SS.
+between the two, so the ECO moves every port buffer further than 25 um
+from its pin next to it. On the delivered layout (run 029), whose views
+``views/`` holds, every port agrees within 5 ps at SS, TT and FF: the
+views read setup slack from 0.70 ps less to 3.05 ps more than flat timing,
+and hold slack from 2.39 ps less to 0.93 ps more, the widest at SS (``make
+check-views``).
 
 9.5 Clock insertion delay
 -------------------------
@@ -478,40 +476,33 @@ more, the widest at SS.
 The SoC balances its tree against the arrival that the views give. Table
 14 gives the ``core_clk`` arrival at the register that the port delays
 count from (``ldm_*_arrival.tcl``, late, without derates) and the spread
-of all register arrivals from the project's clock check, on run 029's
-final database, whose views ``views/`` holds, against release 1.1's (run
-027; both the trunk tree). The clock check reads SS and FF only.
+of all register arrivals from the project's clock check, on the final
+database of the delivered layout (run 029), whose views ``views/`` holds.
+The clock check reads SS and FF only.
 
-======  =====================  =====================  =====================  =====================
-Corner  Views' register,       Views' register,       Register arrivals,     Register arrivals,
-        release 1.1            run 029                release 1.1            run 029
-======  =====================  =====================  =====================  =====================
-SS      298.0 ps               313.5 ps               292.8 to 370.2 ps      301.0 to 379.0 ps
-TT      230.1 ps               242.3 ps               -                      -
-FF      192.0 ps               203.4 ps               188.0 to 248.0 ps      199.3 to 253.7 ps
-======  =====================  =====================  =====================  =====================
+======  ===============  ==================
+Corner  Views' register  Register arrivals
+======  ===============  ==================
+SS      313.5 ps         301.0 to 379.0 ps
+TT      242.3 ps         -
+FF      203.4 ps         199.3 to 253.7 ps
+======  ===============  ==================
 
 10 Open items
 =============
 
 The README's status section gives the state of the latest runs, and
 ``signoff/pending`` lists every open miss with its figure, its cause and
-the run that measured it. In run 029, the layout of main's RTL, two of
-the project's targets are open.
+the run that measured it. In the delivered layout (run 029) two of the
+project's targets are open.
 
-* The insertion delay of ``core_clk`` (``clock_insertion``) is 301.0 to
-  379.0 ps at SS (199.3 to 253.7 ps at FF), above the planned 300 ps, and the SoC's
-  tree must balance it (section 9.5). Release 1.1 read 292.8 to 370.2 ps,
-  run 019 357.5 to 477.6 ps.
-* The hold buffers (``hold_buffers``), 5,436 (release 1.1: 4,691), are
-  above the plan of half of run 019's count. They cost area and leakage
-  only, and most of them lie on scan shift paths, input ports and SRAM
-  inputs.
+* The insertion delay of ``core_clk`` (``clock_insertion``) is above the
+  planned 300 ps at SS (section 9.5), and the SoC's tree must balance it.
+* The hold buffers (``hold_buffers``), 5,436, are above the planned
+  2,296. They cost area and leakage only, and most of them lie on scan
+  shift paths, input ports and SRAM inputs.
 
-In release 1.0 the SRAM clock pins sat behind one clock gate and most of
-their facing registers behind two (``sram_gate_depth``). From run 019 on,
-the SRAMs and every facing register sit behind two.
-
-Hold at FF inside the block, 4.61 ps in run 010, is 5.96 ps in run 012 and
-keeps the 5 ps of section 3.1. The IR drop, 1.66% on VDD and 2.16% on
-VSS in run 012, is within the planned 2.7% (section 6.1).
+The SRAM clock pins and every facing register sit behind two clock gates.
+Hold at FF inside the block keeps the 5 ps of section 3.1, and the IR
+drop, 1.58% on VDD and 1.72% on VSS, is within the planned 2.7% (section
+6.1).

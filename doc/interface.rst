@@ -173,8 +173,11 @@ Work buffer, stage and next stage    The next stage starts after the last word o
 Descriptor queue, full               ``desc_ready`` is low. No descriptor is dropped.
 ``eq_first`` and its descriptors     A set is complete only after its last descriptor. An
                                      ``eq_first`` accepted on the same edge as that descriptor
-                                     comes earlier, so its slot is discarded. The set is dropped
-                                     when a later slot's ``eq_first`` arrives (specification, 2.2).
+                                     comes earlier, so its slot is discarded, unless a set of an
+                                     earlier slot is still held and is dropped first. The set is
+                                     then compared if its last descriptor is accepted before the
+                                     edge of that drop. A set left held is dropped when a later
+                                     slot's ``eq_first`` arrives (specification, 2.2).
 APB write and image request          The image is captured whole in one ``apb_clk`` cycle. A
                                      write in the same cycle is in the next image.
 APB access during a core reset       ID, CAP, CTRL, ERR_MASK and ECC_INJECT complete normally.

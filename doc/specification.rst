@@ -99,7 +99,10 @@ the number of that set, and distances counted modulo 16, these rules apply:
    last descriptor is accepted on the same edge as the ``eq_first``, or
    later, is not held at that moment.
 2. If S is 1 to 7 behind T, the set belongs to an earlier slot. It is
-   dropped, and the next complete set is compared in the same way.
+   dropped on the edge on which the ``eq_first`` may leave its input
+   register (interface, section 1), and the next complete set is compared
+   in the same way. A set whose last descriptor is accepted before that
+   edge is compared next.
 3. If S equals T, the slot uses the set. If the set was rejected, or the
    block is disabled (``CTRL.enable`` = 0 in the image that the core holds),
    the slot is discarded and the set is dropped with it.
@@ -115,7 +118,8 @@ Each slot is therefore processed with its own set or not at all. After a
 disable, an APB reset alone or a core reset alone, the block recovers at the
 first slot whose set is complete before its ``eq_first``. A set that
 completes after its slot's ``eq_first`` (design review, case C1) leaves that
-slot to be discarded by rule 1, and is itself dropped by rule 2 when the
+slot to be discarded by rule 1, unless a set of an earlier slot is still held
+and is dropped first. A set left held is itself dropped by rule 2 when the
 next slot's ``eq_first`` arrives, so the next slot meets its own set.
 
 Every discarded beat is counted in ``CNT_DISCARD`` and sets the
@@ -385,9 +389,9 @@ bound of 6,000. The bound counts the engine's cycles per layer with
 ``llr_ready`` high, from the start of one layer's stage 1 to the start of the
 next layer's. The drain of a layer's result, N / 2 cycles, overlaps the next
 layer and adds to the layer's latency. With the engine idle, the last LLR
-beat of a 1,920-point layer comes 6,882 cycles after the symbol's last
-equalizer beat at 256QAM, and four cycles fewer for each lower modulation
-(6,870 at QPSK).
+beat of a 1,920-point layer with one code block comes 6,882 cycles after
+the symbol's last equalizer beat at 256QAM, and four cycles fewer for each
+lower modulation (6,870 at QPSK).
 
 The butterfly and twiddle datapath takes ``BFLY_LATENCY`` cycles (at most 12)
 from the butterfly input registers to the rounded, twiddled result, and the

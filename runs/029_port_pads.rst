@@ -65,6 +65,11 @@ it gives sign-off's reading of run 028 in place of the flow's estimate.
 Since only a comment changed, ``make stamps-adopt`` took the outputs as
 built from the committed scripts, and no stage was run again.
 
+Later, the comments above the reset bounds in both mode constraints, and
+in their copies among the views, were rewritten to say what each bound
+reaches. Only comments changed, so ``make stamps-adopt`` again took the
+outputs as built, and no stage was run again.
+
 3 What ran
 ==========
 

@@ -102,12 +102,14 @@ set_output_delay {*}$outside -min 0    [get_ports {scan_out[16]}]
 # With the synchronizers bypassed the tester drives both resets directly.
 # They stay asynchronous inputs, each bound to one shift period.
 
-# core reset: bounded to its synchronizer and ports
+# core reset: through the test_mode bypass the pin reaches its synchronizer,
+# the registered reset copies and the clock-gate enable flops
 set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n]
 # core reset: asynchronous, so no hold check
 set_false_path -hold -from [get_ports core_rst_n]
 
-# APB reset: bounded to its synchronizer
+# APB reset: through the test_mode bypass the pin reaches its synchronizer
+# and the synchronous resets of the apb_clk registers
 set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_rst_n]
 # APB reset: asynchronous, so no hold check
 set_false_path -hold -from [get_ports apb_rst_n]

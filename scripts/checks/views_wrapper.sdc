@@ -95,7 +95,8 @@ set_output_delay -clock apb_clk_out -min 0    [get_ports {scan_out[16]}]
 # ---------------------------------------------------------------------------
 # Resets
 # ---------------------------------------------------------------------------
-# core reset: bounded to its synchronizer and ports
+# core reset: test_mode at 0 blocks the bypass, so the pin reaches only its
+# synchronizer
 set_max_delay -ignore_clock_latency 889 -from [get_ports core_rst_n]
 # core reset: asynchronous, so no hold check
 set_false_path -hold -from [get_ports core_rst_n]
